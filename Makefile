@@ -192,6 +192,7 @@ help:
 # ------------------------------------------------------------------------------
 
 -include flow/hitorg/hitorg.mk
+-include eco/spill_count/eco.mk
 -include model/model.mk
 include tools/equiv.mk
 include tools/gates.mk
@@ -214,10 +215,12 @@ CI           := $(BUILD)/ci
 
 ci: ci-function ci-flow ci-early
 
-# Testbench, design files and mutants on the RTL
-ci-function:
+# Testbench, design files and mutants on the RTL, and the testbench of
+# release 1.1 on its patched copy
+ci-function: eco-src
 	$(SIGNOFF) run signoff/hitorg.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/hitorg_function
 	$(SIGNOFF) run signoff/layer_pair.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI)/layer_pair_function
+	$(SIGNOFF) run signoff/hitorg_spill_count.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/hitorg_spill_count_function
 
 # The partition through placement, its proof against the RTL, and its floorplan
 ci-flow: place-layer_pair timing-layer_pair equiv-layer_pair check-floorplan-layer_pair
@@ -252,16 +255,20 @@ tables: $(HO)/final.def $(HO)/scan_chains.txt $(LP)/layer_pair.lef
 
 .PHONY: signoff
 
-# Every level from the checkout to GDS, the sign-off command on each, and the
-# project's own checks of what the command does not measure, each of them
-# also on its bad input. Every step runs even when one before it fails, and
+# Every level from the checkout to GDS, release 1.1's ECO on release 1.0's
+# top, the sign-off command on each, and the project's own checks of what the
+# command does not measure on both tops, each of them also on its bad input. Every step runs even when one before it fails, and
 # the summary names each step's outcome.
 OWN_CHECKS := gates gates-bad check-floorplan-layer_pair-final check-floorplan-layer_pair-bad \
               flat-timing flat-timing-bad tm2-spacing ir-load ir-load-bad clock-slew clock-slew-bad cell-count
 
-signoff: layer_pair hitorg
+# The same checks on release 1.1's top, the spill counter ECO
+OWN_CHECKS_ECO := gates-eco gates-eco-bad flat-timing-eco flat-timing-eco-bad tm2-spacing-eco \
+                  ir-load-eco ir-load-eco-bad clock-slew-eco cell-count-eco
+
+signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef
 	@start=$$(date +%s); status=0; mkdir -p $(BUILD)/signoff; : > $(BUILD)/signoff/summary.txt; \
-	for step in signoff-layer_pair signoff-hitorg $(OWN_CHECKS); do \
+	for step in signoff-layer_pair signoff-hitorg signoff-hitorg_spill_count $(OWN_CHECKS) $(OWN_CHECKS_ECO); do \
 	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; status=1; fi; \
 	    echo "$$step $$result" | tee -a $(BUILD)/signoff/summary.txt; \
 	done; \

@@ -58,7 +58,10 @@ check-floorplan-layer_pair-bad: $(LP)/4_place.odb
 
 # The routed levels' instances counted by kind, the block with four partitions
 .PHONY: cell-count
-cell-count: $(LP)/layer_pair.def $(HO)/final.def
-	@mkdir -p $(CHECKS)
-	python3 flow/checks/cell_count.py layer_pair=$(LP)/layer_pair.def hitorg=$(HO)/final.def \
-	    --copies layer_pair=4 | tee $(CHECKS)/cell_count.txt
+CELL_COUNT_TOP ?= $(HO)
+CELL_COUNT_OUT ?= $(CHECKS)/cell_count.txt
+
+cell-count: $(LP)/layer_pair.def $(CELL_COUNT_TOP)/final.def
+	@mkdir -p $(dir $(CELL_COUNT_OUT))
+	python3 flow/checks/cell_count.py layer_pair=$(LP)/layer_pair.def hitorg=$(CELL_COUNT_TOP)/final.def \
+	    --copies layer_pair=4 | tee $(CELL_COUNT_OUT)

@@ -7,19 +7,22 @@
 # so it runs after the level's sign-off. CLOCK_SLEW_SPEF=flow reads the flow's
 # own SPEF instead, for a look between layouts. A missing input fails.
 
-CLOCK_SLEW_OUT     := $(BUILD)/checks/clock_slew
+CLOCK_SLEW_OUT     ?= $(BUILD)/checks/clock_slew
+CLOCK_SLEW_TOP     ?= $(HO)
+CLOCK_SLEW_TOP_RUN ?= hitorg
 CLOCK_SLEW_LIMIT   := 0.150
 CLOCK_SLEW_CORNERS := slow typ fast
 CLOCK_SLEW_MODES   := func scan_shift scan_capture mbist
 CLOCK_SLEW_SPEF    ?= signoff
 CLOCK_SLEW_THREADS := 3
 
-# $(call slew_jobs,LEVEL,NETLIST,FLOW SPEF): one line a corner and mode
+# $(call slew_jobs,LEVEL,NETLIST,FLOW SPEF[,SIGN-OFF RUN]): one line a corner and
+# mode; the sign-off run's name is the level's unless given
 define slew_jobs
 for corner in $(CLOCK_SLEW_CORNERS); do for mode in $(CLOCK_SLEW_MODES); do \
 	    if [ "$(CLOCK_SLEW_SPEF)" = flow ]; then spef=$(3); \
-	    else spef=$$(ls $(BUILD)/signoff/$(1)/parasitics/$${corner}_*.spef 2>/dev/null | head -n 1); \
-	        spef=$${spef:-$(BUILD)/signoff/$(1)/parasitics/$${corner}.spef}; fi; \
+	    else spef=$$(ls $(BUILD)/signoff/$(or $(4),$(1))/parasitics/$${corner}_*.spef 2>/dev/null | head -n 1); \
+	        spef=$${spef:-$(BUILD)/signoff/$(or $(4),$(1))/parasitics/$${corner}.spef}; fi; \
 	    echo "$(1) $$corner $$mode $(2) $$spef"; \
 	done; done
 endef
@@ -54,7 +57,7 @@ endef
 clock-slew:
 	@mkdir -p $(CLOCK_SLEW_OUT)
 	@$(call slew_jobs,layer_pair,$(LP)/layer_pair.v,$(LP)/layer_pair.spef) > $(CLOCK_SLEW_OUT).jobs
-	@$(call slew_jobs,hitorg,$(HO)/final.v,$(HO)/final.spef) >> $(CLOCK_SLEW_OUT).jobs
+	@$(call slew_jobs,hitorg,$(CLOCK_SLEW_TOP)/final.v,$(CLOCK_SLEW_TOP)/final.spef,$(CLOCK_SLEW_TOP_RUN)) >> $(CLOCK_SLEW_OUT).jobs
 	$(call clock_slew_run,$(CLOCK_SLEW_OUT),$(CLOCK_SLEW_OUT).jobs,$(CLOCK_SLEW_LIMIT))
 
 # The partition with the hub of its SRAM clock branch swapped for the kit's

@@ -5,9 +5,12 @@
 
 # These targets read the final files of both levels and never rebuild them. A
 # missing input fails the target. The views go to $(HANDOFF_OUT), the check
-# reports to $(HANDOFF_CHECKS).
+# reports to $(HANDOFF_CHECKS). HANDOFF_TOP, HANDOFF_TOP_DB and HANDOFF_TOP_RUN
+# name the top's layout folder, database and sign-off run.
 
 HANDOFF_TOP       ?= $(BUILD)/hitorg
+HANDOFF_TOP_DB    ?= 9_finish.odb
+HANDOFF_TOP_RUN   ?= hitorg
 HANDOFF_PARTITION ?= $(BUILD)/layer_pair
 HANDOFF_SIGNOFF   ?= $(BUILD)/signoff
 HANDOFF_OUT       ?= $(BUILD)/handoff
@@ -41,11 +44,11 @@ handoff_spef = $(or $(firstword $(wildcard $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(
 HANDOFF_ENV = HANDOFF_DEF=$(HANDOFF_TOP)/final.def HANDOFF_NETLIST=$(HANDOFF_TOP)/final.v \
     HANDOFF_PARTITION_LEF=$(HANDOFF_PARTITION)/layer_pair.lef \
     $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_PARTITION_LIB_$(shell echo $(corner) | tr a-z A-Z)=$(HANDOFF_PARTITION)/layer_pair_$(corner).lib \
-        HANDOFF_SPEF_$(shell echo $(corner) | tr a-z A-Z)=$(call handoff_spef,hitorg,$(corner),$(HANDOFF_TOP)/final.spef))
+        HANDOFF_SPEF_$(shell echo $(corner) | tr a-z A-Z)=$(call handoff_spef,$(HANDOFF_TOP_RUN),$(corner),$(HANDOFF_TOP)/final.spef))
 
 HANDOFF_TIMING_NEEDS = $(HANDOFF_TOP)/final.def $(HANDOFF_TOP)/final.v \
     $(HANDOFF_PARTITION)/layer_pair.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARTITION)/layer_pair_$(corner).lib \
-        $(call handoff_spef,hitorg,$(corner)) $(call handoff_spef,layer_pair,$(corner)))
+        $(call handoff_spef,$(HANDOFF_TOP_RUN),$(corner)) $(call handoff_spef,layer_pair,$(corner)))
 
 .PHONY: handoff-views handoff-check handoff-sdc handoff-sdc-check handoff-sdc-check-bad \
         handoff-lef-check handoff-lef-check-bad handoff-arc-check handoff-arc-check-bad handoff-timing-views
@@ -158,12 +161,12 @@ handoff-lef-check-bad:
 
 # The top's slow timing view against flat timing of the same paths, with the
 # partition's own netlist and SPEF in place of its view
-HANDOFF_ARC_NEEDS = $(HANDOFF_OUT)/hitorg_slow.lib $(HANDOFF_TOP)/final.v $(call handoff_spef,hitorg,slow) \
+HANDOFF_ARC_NEEDS = $(HANDOFF_OUT)/hitorg_slow.lib $(HANDOFF_TOP)/final.v $(call handoff_spef,$(HANDOFF_TOP_RUN),slow) \
     $(HANDOFF_PARTITION)/layer_pair.v $(call handoff_spef,layer_pair,slow)
 
 HANDOFF_ARC_ENV = ARC_PLAN=$(HANDOFF_CHECKS)/arc_plan.tsv ARC_OUT=$(HANDOFF_CHECKS)/arc_flat.tsv \
     ARC_TOP_NETLIST=$(HANDOFF_TOP)/final.v ARC_PARTITION_NETLIST=$(HANDOFF_PARTITION)/layer_pair.v \
-    ARC_TOP_SPEF=$(call handoff_spef,hitorg,slow,$(HANDOFF_TOP)/final.spef) \
+    ARC_TOP_SPEF=$(call handoff_spef,$(HANDOFF_TOP_RUN),slow,$(HANDOFF_TOP)/final.spef) \
     ARC_PARTITION_SPEF=$(call handoff_spef,layer_pair,slow,$(HANDOFF_PARTITION)/layer_pair.spef)
 
 handoff-arc-check:
@@ -214,8 +217,8 @@ handoff-timing-views:
 	        VIEW_OUT=$(HANDOFF_OUT) $(PNR_RUN) flow/handoff/timing_view.tcl \
 	        > $(HANDOFF_OUT)/layer_pair_$$corner.log 2>&1 \
 	        || { tail -n 5 $(HANDOFF_OUT)/layer_pair_$$corner.log; exit 1; }; \
-	    spef=$$(ls $(HANDOFF_SIGNOFF)/hitorg/parasitics/$${corner}_*.spef); \
-	    FLOW_BUILD=$(HANDOFF_TOP) VIEW_LEVEL=hitorg VIEW_CORNER=$$corner VIEW_SPEF=$$spef \
+	    spef=$$(ls $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/parasitics/$${corner}_*.spef); \
+	    FLOW_BUILD=$(HANDOFF_TOP) VIEW_DB=$(HANDOFF_TOP_DB) VIEW_LEVEL=hitorg VIEW_CORNER=$$corner VIEW_SPEF=$$spef \
 	        VIEW_PARTITION_LIB=$(HANDOFF_OUT)/layer_pair_$$corner.lib \
 	        VIEW_OUT=$(HANDOFF_OUT) $(PNR_RUN) flow/handoff/timing_view.tcl \
 	        > $(HANDOFF_OUT)/hitorg_$$corner.log 2>&1 \
@@ -236,7 +239,7 @@ handoff-views: handoff-sdc handoff-timing-views
 	    $(HANDOFF_OUT)/
 	@rm -f $(HANDOFF_OUT)/*.log
 	@$(foreach corner,$(HANDOFF_CORNERS),\
-	    cp $(call handoff_spef,hitorg,$(corner),$(HANDOFF_TOP)/final.spef) $(HANDOFF_OUT)/hitorg_$(corner).spef; \
+	    cp $(call handoff_spef,$(HANDOFF_TOP_RUN),$(corner),$(HANDOFF_TOP)/final.spef) $(HANDOFF_OUT)/hitorg_$(corner).spef; \
 	    cp $(call handoff_spef,layer_pair,$(corner),$(HANDOFF_PARTITION)/layer_pair.spef) $(HANDOFF_OUT)/layer_pair_$(corner).spef;)
 	@cd $(HANDOFF_OUT) && rm -f SHA256SUMS && sha256sum * > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 	@ls $(HANDOFF_OUT)

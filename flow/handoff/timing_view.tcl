@@ -4,7 +4,8 @@
 # ==============================================================================
 
 # Run in the layout tool with VIEW_LEVEL, VIEW_CORNER, VIEW_SPEF and VIEW_OUT
-# set, and VIEW_PARTITION_LIB for the top. The view is written as the flow's
+# set, and VIEW_PARTITION_LIB for the top; VIEW_DB names another database of
+# the top than its finish stage's, such as an ECO's. The view is written as the flow's
 # abstract step writes it, but on the sign-off's extraction of the corner, so
 # that it agrees with the timing that the sign-off and flat timing read.
 
@@ -26,7 +27,7 @@ if {![file readable $spef]} {
 read_kit $corner
 if {$level eq "hitorg"} {
     read_liberty $::env(VIEW_PARTITION_LIB)
-    read_db $::env(FLOW_BUILD)/9_finish.odb
+    read_db $::env(FLOW_BUILD)/[expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "9_finish.odb"}]
     set ::sdc_mode func
 } else {
     read_db $::env(FLOW_BUILD)/9_fill.odb

@@ -160,8 +160,9 @@ $(HO)/hitorg_%.lib: $(HO)/9_finish.odb $(HO)/final.spef $(LP)/layer_pair_%.lib f
 	    $(PNR_RUN) flow/hitorg/abstract.tcl)
 
 # The views are collected and checked by flow/handoff/handoff.mk, from the
-# signed-off layouts and the sign-off's extraction.
-.PHONY: handoff
-handoff: $(HITORG_VIEWS) $(HO)/final.gds $(HO)/final.v $(HO)/final.spef $(LAYER_PAIR_VIEWS) $(LP)/layer_pair.gds
-	$(MAKE) --no-print-directory handoff-views
-	$(MAKE) --no-print-directory handoff-check
+# signed-off layouts and the sign-off's extraction. Release 1.0's go to a
+# folder of their own; make handoff gives the current release's.
+.PHONY: handoff-release-1.0
+handoff-release-1.0: $(HITORG_VIEWS) $(HO)/final.gds $(HO)/final.v $(HO)/final.spef $(LAYER_PAIR_VIEWS) $(LP)/layer_pair.gds
+	$(MAKE) --no-print-directory handoff-views HANDOFF_OUT=$(BUILD)/handoff_1.0 HANDOFF_CHECKS=$(BUILD)/checks/handoff_1.0
+	$(MAKE) --no-print-directory handoff-check HANDOFF_OUT=$(BUILD)/handoff_1.0 HANDOFF_CHECKS=$(BUILD)/checks/handoff_1.0
