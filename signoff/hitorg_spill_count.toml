@@ -144,11 +144,14 @@ except = ["_*_", "fanout*", "load_slew*", "max_cap*", "rebuffer*", "remap*",
           "u_spill_arbiter.spill_count_q*", "eco_clock_leaf_*"]
 reason = "the replaced cones' gates and the repair buffers among them are removed (the ECO lists them in reports/eco_removed.txt); the counter's flops are new sinks of the clk tree, and a new leaf buffer takes those for which no leaf within reach has room under the fanout limit of 8"
 
-# Bounds from the first trial: 686 cells added (610 of the new cones and
-# flops, 73 repair buffers, 3 leaf buffers) and 1,937 nets rerouted.
+# Bounds from the trials. The first added 686 cells (610 of the new cones and
+# flops, 73 repair buffers, 3 leaf buffers) and rerouted 1,937 nets, but its
+# new read decode left the top's setup slack at 0.549 ns. The repair on
+# extracted wires that followed adds 133 buffers and sizes new cells, which
+# keeps release 1.0's 0.738 ns: 819 cells added and 2,085 nets rerouted.
 [[goal]]
 figure = "cells_added"
-max = 720
+max = 850
 
 [[goal]]
 figure = "cells_moved"
@@ -156,4 +159,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2050
+max = 2200

@@ -613,31 +613,47 @@ write_db $build/eco_3_connect.odb
 # Start cells keep their size and their nets their buffers: only new cells
 # are sized, and only new and changed nets are buffered. Clock nets and the
 # tree stay as they are, and no cell is moved or rebuilt.
-set new_cells [dict create]
-foreach inst $added { dict set new_cells $inst 1 }
-foreach inst [$block getInsts] {
-    if {![dict exists $new_cells $inst]} { $inst setDoNotTouch 1 }
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getSigType] eq "CLOCK" || \
-        (![dict exists $touched [$net getName]] && ![string match eco_* [$net getName]])} {
-        $net setDoNotTouch 1
+# With driven_only, only the nets that new cells drive stay free.
+proc hold_start_cells {{driven_only 0}} {
+    global block added touched
+    set new_cells [dict create]
+    foreach inst $added { dict set new_cells $inst 1 }
+    foreach inst [$block getInsts] {
+        if {![dict exists $new_cells $inst]} { $inst setDoNotTouch 1 }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set free [expr {[dict exists $touched [$net getName]] || [string match eco_* [$net getName]]}]
+        if {$driven_only} {
+            set free 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [dict exists $new_cells [$iterm getInst]]} { set free 1 }
+            }
+        }
+        if {[$net getSigType] eq "CLOCK" || !$free} {
+            $net setDoNotTouch 1
+        }
     }
 }
 
+# What the repair left free and changed is new or touched from then on.
+proc release_start_cells {} {
+    global block added
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 } else { lappend added $inst }
+    }
+    set added [lsort -unique $added]
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} { $net setDoNotTouch 0 } else { touch $net }
+    }
+}
+
+hold_start_cells
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $flow(setup_margin) -skip_cell_moves -skip_remap -skip_last_gasp
 repair_timing -hold -hold_margin $flow(hold_margin_routed) -skip_cell_moves
-
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 } else { lappend added $inst }
-}
-set added [lsort -unique $added]
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} { $net setDoNotTouch 0 } else { touch $net }
-}
+release_start_cells
 
 lock_start_cells LOCKED
 detailed_placement
@@ -657,6 +673,34 @@ foreach name [dict keys $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_route_drc.rpt -or_seed $flow(route_seed) -verbose 1
+
+# ------------------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------------------
+
+# The new read multiplexer and decode span the top's register region. The
+# sign-off's extraction reads up to twice the capacitance of the flow's on
+# such long wires, so the first trial's decode gates, sized on the flow's,
+# drove 1.6 ns edges there and took the top's worst setup slack from 0.738
+# to 0.549 ns. One round on the extracted wires therefore holds the nets that
+# new cells drive to 0.6 ns edges and the new paths to 1.2 ns of slack, which
+# leaves room for that factor; old paths under that slack are held and only
+# reported. The changed nets are routed again.
+set eco_setup_margin 1.2
+set eco_max_slew     0.6
+extract_parasitics -ext_model_file $kit(rcx_rules)
+global_route -start_incremental
+hold_start_cells 1
+set_max_transition $eco_max_slew [current_design]
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_remap -skip_last_gasp
+repair_timing -hold -hold_margin $flow(hold_margin_routed) -skip_cell_moves
+release_start_cells
+lock_start_cells LOCKED
+detailed_placement
+lock_start_cells PLACED
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_route_drc.rpt -or_seed $flow(route_seed) -verbose 1
 
