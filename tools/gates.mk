@@ -18,6 +18,18 @@ GATES_PAIR_CHAINS  = $(BUILD)/layer_pair/reports/9_fill_chains.txt $(BUILD)/laye
 GATES_TOP_ORDER    = $(lastword $(GATES_TOP_CHAINS))
 GATES_PAIR_ORDER   = $(lastword $(GATES_PAIR_CHAINS))
 
+# APB ID and TAP IDCODE of each release's top, as 8 lower-case hex digits.
+# The MBIST run expects the pair of the top under test, and its -bad run is
+# given the other release's pair.
+HITORG_ID              := 48490001
+HITORG_IDCODE          := 10484001
+ECO_SPILL_COUNT_ID     := 48490002
+ECO_SPILL_COUNT_IDCODE := 20484001
+GATES_ID                = $(HITORG_ID)
+GATES_IDCODE            = $(HITORG_IDCODE)
+GATES_OTHER_ID          = $(ECO_SPILL_COUNT_ID)
+GATES_OTHER_IDCODE      = $(ECO_SPILL_COUNT_IDCODE)
+
 GATES_KIT       := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 GATES_CELLS     := $(GATES_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                    $(GATES_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -67,21 +79,33 @@ define gates_pass
 	@echo "[gates] $(1) passed" | tee -a $(GATES)/$(1)/result.txt
 endef
 
-# $(call gates_fail,RUN,FINDING): a bad input must fail with the named finding
+# $(call gates_fail,RUN,FINDING[,SECOND FINDING]): a bad input must fail with
+# each named finding
 define gates_fail
-	@if [ "$$(cat $(GATES)/$(1)/status)" = 0 ] || ! grep -Eq '$(2)' $(GATES)/$(1)/sim.log; then \
-	    echo "[gates] $(1): the bad input was not caught as expected ($(2))" \
+	@if [ "$$(cat $(GATES)/$(1)/status)" = 0 ] || ! grep -Eq '$(2)' $(GATES)/$(1)/sim.log$(if $(3), \
+	        || ! grep -Eq '$(3)' $(GATES)/$(1)/sim.log); then \
+	    echo "[gates] $(1): the bad input was not caught as expected ($(2)$(if $(3), and $(3)))" \
 	        | tee -a $(GATES)/$(1)/result.txt; exit 1; \
 	fi
 	@echo "[gates] $(1): the bad input fails as expected" | tee -a $(GATES)/$(1)/result.txt
 endef
 
+# $(call gates_ids,RUN,ID,IDCODE): plusargs file of the expected IDs
+define gates_ids
+	@mkdir -p $(GATES)/$(1)
+	@for value in '$(2)' '$(3)'; do \
+	    [[ $$value =~ ^[0-9a-f]{8}$$ ]] || { echo "[gates] $(1): ID '$$value' is not 8 lower-case hex digits"; exit 1; }; \
+	done
+	@printf '+block_id=%s\n+idcode=%s\n' $(2) $(3) > $(GATES)/$(1)/ids.f
+endef
+
 .PHONY: gates gates-bad scan-flush reset-x mbist-gates scan-flush-bad reset-x-bad mbist-gates-bad \
-        scan-capture scan-capture-bad macro-pins macro-pins-bad spill-pins spill-pin-faults spill-pins-bad
+        mbist-ids-bad scan-capture scan-capture-bad macro-pins macro-pins-bad spill-pins spill-pin-faults \
+        spill-pins-bad scan-flush-chains-bad gates-eco gates-eco-bad
 
 gates: scan-flush scan-capture reset-x mbist-gates macro-pins spill-pins spill-pin-faults
 
-gates-bad: scan-flush-bad scan-capture-bad reset-x-bad mbist-gates-bad macro-pins-bad spill-pins-bad
+gates-bad: scan-flush-bad scan-capture-bad reset-x-bad mbist-gates-bad mbist-ids-bad macro-pins-bad spill-pins-bad
 
 # ------------------------------------------------------------------------------
 # Scan flush
@@ -102,12 +126,23 @@ scan-flush-bad:
 	@mkdir -p $(GATES)/scan_flush_bad
 	python3 $(GATES_BENCH)/chain_lengths.py $(GATES_TOP_CHAINS) $(GATES_PAIR_CHAINS) \
 	    $(GATES)/scan_flush_bad/lengths.f
-	@skipped=$$(awk 'NR == 6 { print $$3 }' $(GATES_TOP_ORDER)); \
-	next=$$(awk 'NR == 6 { print $$4 }' $(GATES_TOP_ORDER)); \
+	@skipped=$$(awk '$$1 == "scan_in[5]" { print $$3 }' $(GATES_TOP_ORDER)); \
+	next=$$(awk '$$1 == "scan_in[5]" { print $$4 }' $(GATES_TOP_ORDER)); \
 	python3 $(GATES_BENCH)/rewire.py $(GATES_TOP) $(GATES)/scan_flush_bad/final.v \
 	    --instance "$$next" --pin SCD --like "$$skipped"
 	$(call gates_sim,scan_flush_bad,scan_flush_tb,$(SCAN_FLUSH_FILES),$(GATES)/scan_flush_bad/final.v,$(GATES_PAIR),$(GATES_SRAM_CORE),$(GATES)/scan_flush_bad/lengths.f)
 	$(call gates_fail,scan_flush_bad,chain 5: length [0-9]+$(comma) expected [0-9]+)
+
+# The other release's chain files with this netlist: every chain whose length
+# the ECO changed must differ.
+scan-flush-chains-bad:
+	@test -n "$(GATES_OTHER_TOP_CHAINS)" \
+	    || { echo "[gates] scan_flush_chains_bad: GATES_OTHER_TOP_CHAINS names no chain files"; exit 1; }
+	@mkdir -p $(GATES)/scan_flush_chains_bad
+	python3 $(GATES_BENCH)/chain_lengths.py $(GATES_OTHER_TOP_CHAINS) $(GATES_PAIR_CHAINS) \
+	    $(GATES)/scan_flush_chains_bad/lengths.f
+	$(call gates_sim,scan_flush_chains_bad,scan_flush_tb,$(SCAN_FLUSH_FILES),$(GATES_TOP),$(GATES_PAIR),$(GATES_SRAM_CORE),$(GATES)/scan_flush_chains_bad/lengths.f)
+	$(call gates_fail,scan_flush_chains_bad,chain [0-9]+: length [0-9]+$(comma) expected [0-9]+)
 
 # ------------------------------------------------------------------------------
 # Scan capture with the BIST pins watched
@@ -164,7 +199,8 @@ reset-x-bad:
 MBIST_GATES_FILES := $(GATES_BENCH)/gate_tap.sv $(GATES_BENCH)/mbist_gates_tb.sv
 
 mbist-gates:
-	$(call gates_sim,mbist,mbist_gates_tb,$(MBIST_GATES_FILES),$(GATES_TOP),$(GATES_PAIR),$(GATES_SRAM_CORE))
+	$(call gates_ids,mbist,$(GATES_ID),$(GATES_IDCODE))
+	$(call gates_sim,mbist,mbist_gates_tb,$(MBIST_GATES_FILES),$(GATES_TOP),$(GATES_PAIR),$(GATES_SRAM_CORE),$(GATES)/mbist/ids.f)
 	$(call gates_pass,mbist,MBIST GATES PASS)
 
 # Bit 5 of word 165 of u_pair2.u_sram_l1_0 (macro 10) stuck at 0
@@ -172,8 +208,15 @@ mbist-gates-bad:
 	@mkdir -p $(GATES)/mbist_bad
 	python3 $(GATES_BENCH)/stuck_sram.py $(GATES_SRAM_CORE) $(GATES)/mbist_bad/sram_core.v \
 	    --instance u_pair2.u_sram_l1_0 --address 165 --bit 5 --value 0
-	$(call gates_sim,mbist_bad,mbist_gates_tb,$(MBIST_GATES_FILES),$(GATES_TOP),$(GATES_PAIR),$(GATES)/mbist_bad/sram_core.v)
+	$(call gates_ids,mbist_bad,$(GATES_ID),$(GATES_IDCODE))
+	$(call gates_sim,mbist_bad,mbist_gates_tb,$(MBIST_GATES_FILES),$(GATES_TOP),$(GATES_PAIR),$(GATES)/mbist_bad/sram_core.v,$(GATES)/mbist_bad/ids.f)
 	$(call gates_fail,mbist_bad,MBIST_FAIL 0x00000400)
+
+# The other release's ID and IDCODE: both reads must be found wrong.
+mbist-ids-bad:
+	$(call gates_ids,mbist_ids_bad,$(GATES_OTHER_ID),$(GATES_OTHER_IDCODE))
+	$(call gates_sim,mbist_ids_bad,mbist_gates_tb,$(MBIST_GATES_FILES),$(GATES_TOP),$(GATES_PAIR),$(GATES_SRAM_CORE),$(GATES)/mbist_ids_bad/ids.f)
+	$(call gates_fail,mbist_ids_bad,IDCODE read 0x$(GATES_IDCODE)$(comma) expected 0x$(GATES_OTHER_IDCODE),ID \(0x000\) read 0x$(GATES_ID)$(comma) error 0$(comma) expected 0x$(GATES_OTHER_ID))
 
 # ------------------------------------------------------------------------------
 # Macro functional pins
@@ -337,3 +380,35 @@ spill-pins-bad:
 	    exit 1; \
 	fi
 	@echo "[gates] spill_pins_bad: the bad input fails as expected" | tee -a $(GATES)/spill_pins_bad/result.txt
+
+# ------------------------------------------------------------------------------
+# Release 1.1 top
+# ------------------------------------------------------------------------------
+
+# Every run above, on the ECO's top with its own chain files and IDs, in a
+# folder of its own. The partition netlist is release 1.0's.
+ECO_GATES_TOP        = $(BUILD)/eco_spill_count/final.v
+ECO_GATES_TOP_CHAINS = $(BUILD)/eco_spill_count/reports/eco_chains.txt $(BUILD)/eco_spill_count/scan_chains.txt
+ECO_GATES            = $(BUILD)/gates_eco
+
+ECO_GATES_SET = GATES_TOP=$(ECO_GATES_TOP) GATES_TOP_CHAINS="$(ECO_GATES_TOP_CHAINS)" GATES=$(ECO_GATES) \
+                GATES_ID=$(ECO_SPILL_COUNT_ID) GATES_IDCODE=$(ECO_SPILL_COUNT_IDCODE) \
+                GATES_OTHER_ID=$(HITORG_ID) GATES_OTHER_IDCODE=$(HITORG_IDCODE) \
+                GATES_OTHER_TOP_CHAINS="$(BUILD)/hitorg/reports/9_finish_chains.txt $(BUILD)/hitorg/scan_chains.txt"
+
+# $(call eco_gates_inputs): the ECO's netlist and chain files must exist
+define eco_gates_inputs
+	@for file in $(ECO_GATES_TOP) $(ECO_GATES_TOP_CHAINS); do \
+	    test -f $$file || { echo "[gates] $$file is missing, so the ECO's top cannot be run"; exit 1; }; \
+	done
+endef
+
+gates-eco:
+	$(call eco_gates_inputs)
+	$(MAKE) --no-print-directory gates $(ECO_GATES_SET)
+
+# Release 1.0's chain files on the ECO's netlist are a bad input of their own,
+# since the ECO changes chain lengths.
+gates-eco-bad:
+	$(call eco_gates_inputs)
+	$(MAKE) --no-print-directory gates-bad scan-flush-chains-bad $(ECO_GATES_SET)
