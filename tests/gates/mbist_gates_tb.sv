@@ -21,9 +21,6 @@ module mbist_gates_tb;
   localparam int  ACCESS_LIMIT  = 64;
   localparam int  MACROS        = 17;
 
-  localparam logic [31:0] IDCODE   = 32'h1048_4001;
-  localparam logic [31:0] BLOCK_ID = 32'h4849_0001;
-
   // Registers
   localparam logic [11:0] REG_ID         = 12'h000;
   localparam logic [11:0] REG_CONTROL    = 12'h004;
@@ -174,6 +171,25 @@ module mbist_gates_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Expected identification
+  // ----------------------------------------------------------------------------
+
+  // Each release's top has its own ID and IDCODE, so the make include passes
+  // the pair of the netlist under test.
+  logic [31:0] expected_id;
+  logic [31:0] expected_idcode;
+
+  task automatic read_expected_ids();
+    if (!$value$plusargs("block_id=%h", expected_id) || !$value$plusargs("idcode=%h", expected_idcode)) begin
+      $fatal(1, "no expected ID and IDCODE given (+block_id=, +idcode=)");
+    end
+    if ($isunknown(expected_id) || $isunknown(expected_idcode)) begin
+      $fatal(1, "expected ID 0x%08h or IDCODE 0x%08h unreadable", expected_id, expected_idcode);
+    end
+    $display("expected ID 0x%08h, IDCODE 0x%08h", expected_id, expected_idcode);
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Runs
   // ----------------------------------------------------------------------------
 
@@ -193,8 +209,8 @@ module mbist_gates_tb;
     u_tap.shift_dr(32, '0, captured);
     idcode_read = captured[31:0];
     $display("IDCODE 0x%08h", idcode_read);
-    if (idcode_read !== IDCODE) begin
-      $error("IDCODE read 0x%08h, expected 0x%08h", idcode_read, IDCODE);
+    if (idcode_read !== expected_idcode) begin
+      $error("IDCODE read 0x%08h, expected 0x%08h", idcode_read, expected_idcode);
       failures++;
     end
   endtask
@@ -229,7 +245,7 @@ module mbist_gates_tb;
     longint      end_count;
     int          polls = 0;
 
-    apb_expect(REG_ID, BLOCK_ID, "ID");
+    apb_expect(REG_ID, expected_id, "ID");
     apb_expect(REG_STATUS, 32'h0, "STATUS before the run");
 
     apb_access(1'b1, REG_CONTROL, 32'h1, status, error, start_count);
@@ -320,6 +336,7 @@ module mbist_gates_tb;
   // ----------------------------------------------------------------------------
 
   initial begin
+    read_expected_ids();
     #(RESET_LENGTH);
     rst_n   = 1'b1;
     presetn = 1'b1;
