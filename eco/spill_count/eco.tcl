@@ -597,9 +597,14 @@ foreach item $eco_registers {
     dict incr taken $chain
 }
 
+# The stitch order keeps the form of the release's: ports bare, flops braced.
 set file [open $build/scan_chains.txt w]
 dict for {chain names} $order {
-    puts $file $names
+    set words {}
+    foreach name $names {
+        lappend words [expr {[regexp {^(scan_in|scan_out|u_pair[0-9]+/)} $name] ? $name : [list $name]}]
+    }
+    puts $file [join $words " "]
 }
 close $file
 report_chains $reports/eco_chains.txt
