@@ -196,6 +196,7 @@ help:
 -include model/model.mk
 include tools/equiv.mk
 include tools/gates.mk
+include tools/spill_wrap.mk
 include flow/checks/checks.mk
 -include flow/checks/signoff_checks.mk
 -include flow/checks/clock_slew.mk
@@ -213,7 +214,7 @@ CI           := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-flow ci-early early-layer_pair early-hitorg signoff-layer_pair signoff-hitorg
 
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early ci-wrap
 
 # Testbench, design files and mutants on the RTL, and the testbench of
 # release 1.1 on its patched copy
@@ -221,6 +222,10 @@ ci-function: eco-src
 	$(SIGNOFF) run signoff/hitorg.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/hitorg_function
 	$(SIGNOFF) run signoff/layer_pair.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI)/layer_pair_function
 	$(SIGNOFF) run signoff/hitorg_spill_count.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/hitorg_spill_count_function
+
+# Release 1.1's counter across 2^32, which its testbench cannot reach
+.PHONY: ci-wrap
+ci-wrap: spill-wrap spill-wrap-bad
 
 # The partition through placement, its proof against the RTL, and its floorplan
 ci-flow: place-layer_pair timing-layer_pair equiv-layer_pair check-floorplan-layer_pair
@@ -242,40 +247,62 @@ pictures: $(HO)/final.def $(LP)/layer_pair.def
 	@IMAGE_DEF=$(LP)/layer_pair.def IMAGE_OUT=runs/layer_pair_routed.png IMAGE_WIDTH=900 \
 	    $(VIEWER_RUN) flow/common/image.tcl > $(LP)/logs/routed_image.log 2>&1
 
-# Tables of the routed top for the documents, committed under doc/generated/
-# and named after the run that made the layout (TABLES_RUN)
-TABLES_RUN ?= the current build
+# Tables of the routed top for the documents, committed under doc/generated/,
+# and named after the run that made the layout (TABLES_RUN). They describe
+# the current release's top, the ECO's (TABLES_TOP and TABLES_CHAINS name
+# release 1.0's files to make its tables).
+TABLES_RUN    ?= the current build
+TABLES_TOP    ?= $(EC)
+TABLES_CHAINS ?= $(EC)/reports/eco_chains.txt
 .PHONY: tables
-tables: $(HO)/final.def $(HO)/scan_chains.txt $(LP)/layer_pair.lef
+tables: $(TABLES_TOP)/final.def $(TABLES_TOP)/scan_chains.txt $(LP)/layer_pair.lef
 	@mkdir -p doc/generated
-	python3 flow/hitorg/floorplan_tables.py $(HO)/final.def $(LP)/layer_pair.lef \
+	python3 flow/hitorg/floorplan_tables.py $(TABLES_TOP)/final.def $(LP)/layer_pair.lef \
 	    doc/generated/floorplan.rst --run "$(TABLES_RUN)"
-	python3 flow/hitorg/chain_table.py $(HO)/scan_chains.txt $(HO)/reports/9_finish_chains.txt \
+	python3 flow/hitorg/chain_table.py $(TABLES_TOP)/scan_chains.txt $(TABLES_CHAINS) \
 	    $(LP)/reports/9_fill_chains.txt doc/generated/scan_chains.rst --run "$(TABLES_RUN)"
 
 .PHONY: signoff
 
 # Every level from the checkout to GDS, release 1.1's ECO on release 1.0's
 # top, the sign-off command on each, and the project's own checks of what the
-# command does not measure on both tops, each of them also on its bad input. Every step runs even when one before it fails, and
-# the summary names each step's outcome.
-OWN_CHECKS := gates gates-bad check-floorplan-layer_pair-final check-floorplan-layer_pair-bad \
+# command does not measure on both tops, each of them also on its bad input.
+# Every step runs even when one before it fails, and the summary names each
+# step's outcome; the target fails unless every step passed. The gate-level
+# log is build/signoff/gates.log.
+OWN_CHECKS := check-floorplan-layer_pair-final check-floorplan-layer_pair-bad \
               flat-timing flat-timing-bad tm2-spacing ir-load ir-load-bad clock-slew clock-slew-bad cell-count
 
 # The same checks on release 1.1's top, the spill counter ECO
-OWN_CHECKS_ECO := gates-eco gates-eco-bad flat-timing-eco flat-timing-eco-bad tm2-spacing-eco \
+OWN_CHECKS_ECO := spill-wrap spill-wrap-bad flat-timing-eco flat-timing-eco-bad tm2-spacing-eco \
                   ir-load-eco ir-load-eco-bad clock-slew-eco cell-count-eco
 
+# The gate-level runs read only the netlists and chain files, so they run
+# beside the sign-off runs, on both tops.
+GATE_CHECKS := gates gates-bad gates-eco gates-eco-bad
+
+# $(call signoff_steps,STEPS,SUMMARY): runs each step even when one before it
+# fails, and adds its outcome to the summary
+define signoff_steps
+for step in $(1); do \
+	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; fi; \
+	    echo "$$step $$result" | tee -a $(2); \
+	done
+endef
+
 signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef
-	@start=$$(date +%s); status=0; mkdir -p $(BUILD)/signoff; : > $(BUILD)/signoff/summary.txt; \
-	for step in signoff-layer_pair signoff-hitorg signoff-hitorg_spill_count $(OWN_CHECKS) $(OWN_CHECKS_ECO); do \
-	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; status=1; fi; \
-	    echo "$$step $$result" | tee -a $(BUILD)/signoff/summary.txt; \
-	done; \
+	@start=$$(date +%s); mkdir -p $(BUILD)/signoff; \
+	: > $(BUILD)/signoff/summary.txt; : > $(BUILD)/signoff/gates_summary.txt; \
+	( $(call signoff_steps,$(GATE_CHECKS),$(BUILD)/signoff/gates_summary.txt) ) > $(BUILD)/signoff/gates.log 2>&1 & \
+	gates=$$!; \
+	$(call signoff_steps,signoff-layer_pair signoff-hitorg signoff-hitorg_spill_count $(OWN_CHECKS) $(OWN_CHECKS_ECO),$(BUILD)/signoff/summary.txt); \
+	wait $$gates; \
+	cat $(BUILD)/signoff/gates_summary.txt | tee -a $(BUILD)/signoff/summary.txt; \
 	echo "[signoff] $$(grep -c ' passed$$' $(BUILD)/signoff/summary.txt) steps passed," \
 	    "$$(grep -c ' FAILED$$' $(BUILD)/signoff/summary.txt) failed, in $$(( $$(date +%s) - start )) s" \
 	    | tee -a $(BUILD)/signoff/summary.txt; \
-	exit $$status
+	[ $$(grep -c ' passed$$' $(BUILD)/signoff/summary.txt) = \
+	  $$(echo signoff-layer_pair signoff-hitorg signoff-hitorg_spill_count $(OWN_CHECKS) $(OWN_CHECKS_ECO) $(GATE_CHECKS) | wc -w) ]
 
 # Whole sign-off of each level, outside CI. With nothing pending the release
 # bars apply. SIGNOFF_FLAGS=--record writes the run's figures to
