@@ -17,6 +17,24 @@ hitorg,setup_slack_ns,0.738123
 hitorg,synth_cells,11125
 hitorg,timed_endpoints,49570
 hitorg,wire_length_um,4.15881e+06
+hitorg_spill_count,bench_cycles,8006
+hitorg_spill_count,bench_mbist_cycles,7233
+hitorg_spill_count,bench_mbist_tap_cycles,7698
+hitorg_spill_count,bench_packet_gbps,64.918
+hitorg_spill_count,bench_road_latency_cycles,6
+hitorg_spill_count,cell_area_um2,388380
+hitorg_spill_count,core_area_um2,1.8509e+07
+hitorg_spill_count,die_area_um2,1.87801e+07
+hitorg_spill_count,excepted_endpoints,18083
+hitorg_spill_count,exceptions,28
+hitorg_spill_count,hold_slack_ns,0.066974
+hitorg_spill_count,max_delays_ns,168.503
+hitorg_spill_count,period_ns,8.503
+hitorg_spill_count,power_mw,200.225
+hitorg_spill_count,setup_slack_ns,0.738064
+hitorg_spill_count,synth_cells,11307
+hitorg_spill_count,timed_endpoints,49954
+hitorg_spill_count,wire_length_um,4.26747e+06
 layer_pair,bench_cycles,7990
 layer_pair,bench_mbist_cycles,7233
 layer_pair,bench_mbist_tap_cycles,7698
