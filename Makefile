@@ -239,11 +239,12 @@ early-layer_pair: $(LP)/4_place.odb
 early-hitorg: $(HO)/5_stitch.odb $(LAYER_PAIR_VIEWS)
 	$(SIGNOFF) run signoff/hitorg.toml --early $(HO)/5_stitch.def -j $(SIGNOFF_JOBS) --out $(CI)/hitorg_early
 
-# Pictures of the routed levels for the records under runs/
+# Pictures of the routed levels for the records under runs/; the top's is the
+# current release's, the ECO's layout
 .PHONY: pictures
-pictures: $(HO)/final.def $(LP)/layer_pair.def
-	@HITORG_IMAGE_DEF=$(HO)/final.def HITORG_IMAGE=runs/hitorg_routed HITORG_IMAGE_WIDTH=900 HITORG_IMAGE_WHOLE=1 \
-	    $(VIEWER_RUN) flow/hitorg/image.tcl > $(HO)/logs/routed_image.log 2>&1
+pictures: $(EC)/final.def $(LP)/layer_pair.def
+	@HITORG_IMAGE_DEF=$(EC)/final.def HITORG_IMAGE=runs/hitorg_routed HITORG_IMAGE_WIDTH=900 HITORG_IMAGE_WHOLE=1 \
+	    $(VIEWER_RUN) flow/hitorg/image.tcl > $(EC)/logs/routed_image.log 2>&1
 	@IMAGE_DEF=$(LP)/layer_pair.def IMAGE_OUT=runs/layer_pair_routed.png IMAGE_WIDTH=900 \
 	    $(VIEWER_RUN) flow/common/image.tcl > $(LP)/logs/routed_image.log 2>&1
 
