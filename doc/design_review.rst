@@ -16,6 +16,9 @@ faults that they could show with a failing case. The plan was then fixed.
 Findings DR-1 to DR-19 come from that review, and DR-20 to DR-24 from a second
 review of the fixed plan. Later changes to the architecture were reviewed in
 the same way, and their findings (DR-25 to DR-36) are given in section 3.
+The plan's section 11, which makes release 1.1 as an ECO, was reviewed in the
+same way against the released repository, and its findings (DR-37 to DR-44),
+with four more from the ECO work (DR-45 to DR-48), are given in section 5.
 
 2 Findings
 ==========
@@ -424,3 +427,144 @@ latency, the fit of two macros per row in the partition, the pin counts on
 each edge, the three channels for the south-edge signals, equal chain lengths,
 the depth of a fanout-8 clock tree, and the IR split of 1.6% into 0.5% and
 1.1%.
+
+5 Release 1.1
+=============
+
+Release 1.1 adds SPILL_COUNT and new IDs to release 1.0 by an ECO on its
+routed top, as the specification gives in section 16. Its findings are listed
+below in the same form. The sign-off of release 1.1 is the configuration
+``hitorg_spill_count``, named here with the check or item that covers a
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 34 15
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-37
+     - The ID and the IDCODE are defined in ``hitorg_pkg``, which is also
+       the partition's first RTL file. Marking the revision there gives the
+       top a partition RTL other than the one signed off, so the top's
+       levels check fails or the partition must be signed off again.
+     - serious
+     - ``hitorg_pkg`` stays byte-identical and keeps release 1.0's values.
+       Release 1.1's ID is set in ``apb_registers`` and its IDCODE in
+       ``tap_controller``, which only the top reads.
+     - ``hitorg_spill_count`` check ``levels`` against release 1.0's
+       partition run, and ``signoff lock`` (``hitorg_pkg.sv``
+       byte-identical)
+   * - DR-38
+     - The gate-level MBIST bench expects IDCODE 0x1048_4001 and ID
+       0x4849_0001. It then fails on one of the two top netlists, and
+       ``make signoff`` runs both.
+     - serious
+     - The gate-level benches take the expected IDs of the netlist that they
+       run on from the make include.
+     - gate-level MBIST runs (``make mbist-gates``) on both top netlists,
+       and their bad inputs, in which each netlist is given the other's IDs
+   * - DR-39
+     - The ECO writes no chain report or stitch order, so the gate-level
+       scan runs read release 1.0's chain files and expect the old lengths.
+     - minor
+     - The ECO script writes both, and the gate-level runs of release 1.1
+       read them.
+     - scan flush of all 16 chains on the ECO's netlist with the ECO's chain
+       report
+   * - DR-40
+     - SPILL_COUNT's read value is defined at an internal ``clk`` edge. Under
+       one spill per cycle a testbench at the ports cannot predict it.
+     - minor
+     - The interface specification, section 6, bounds a read between the
+       spill words delivered before its setup phase and the spilled hits
+       accepted before ``apb_pready`` rises, and makes it exact at idle.
+     - testbench runs ``spill`` (exact at idle, bounded under one spill
+       per cycle and past 2^16), ``resets``, ``mbist_apb``, ``apb`` and
+       ``reset_all`` of the patched testbench, and the wrap run
+       (``make spill-wrap``)
+   * - DR-41
+     - The leaves of the clock tree are full at fanout 8. The new flops then
+       need a new leaf buffer, which the ``[frozen]`` clock_tree item flags.
+     - minor
+     - New sinks join leaves up to fanout 8, a new leaf buffer is added
+       where no leaf within 200 um has room, and it is listed as an
+       exception with its reason.
+     - ``hitorg_spill_count`` frozen item clock_tree, ``clock-slew-eco``
+   * - DR-42
+     - The goal of no moved cell conflicts with a repair that resizes start
+       cells.
+     - minor
+     - Repair holds every start cell and unchanged net. It sizes only new
+       cells and buffers only new and changed nets.
+     - ``hitorg_spill_count`` frozen item placement and goal cells_moved
+   * - DR-43
+     - Release 1.1 would be handed off with release 1.0's timing views,
+       though the arcs from ``apb_paddr`` change with the new decode.
+     - minor
+     - ``make handoff`` writes release 1.1's views from the ECO's database
+       and its sign-off extraction.
+     - ``handoff-arc-check`` and ``handoff-sdc-check`` on the ECO's views
+   * - DR-44
+     - The cell budget was a share of the block, not of the top, and left
+       out the cones of the APB decode and the TAP.
+     - minor
+     - 300 to 600 cells, 1.5 to 3% of the top's 19,700, later replaced by the
+       goal of DR-46.
+     - ``hitorg_spill_count`` goal cells_added, set from the first trial
+   * - DR-45
+     - A purely structural comparison of the two synthesized netlists
+       flagged 1,818 endpoints as changed. Synthesis of the changed modules
+       restructured unrelated logic (buffer trees, inverter pairs, other
+       cell choices), so most of the top's cones would have been copied.
+     - medium
+     - The comparison is functional. Structural hashing takes buffers as
+       wires and cancels inverter pairs, random simulation parts the changed
+       cones, and a proof shows that all others are equal. 80 endpoints
+       changed.
+     - ``hitorg_spill_count`` checks ``equiv`` (final netlist against the
+       patched synthesis) and ``rtl``
+   * - DR-46
+     - The plan's budget of 300 to 600 cells counted the new logic only. An
+       ECO by cones copies the whole cone of each changed register, such as
+       the 32-bit read multiplexer of ``read_data_q`` with all its sources.
+       The first trial copied 578 cells and removed 445, and repair added
+       buffers, so 686 cells were added.
+     - minor
+     - The goals are set from the trials with their reason in the
+       configuration: at most 850 cells added (819 with the repair of
+       DR-47) and 2,200 nets rerouted (2,085).
+     - ``hitorg_spill_count`` check ``goals``
+   * - DR-47
+     - The first trial repaired the new logic on the flow's extraction
+       only. On the sign-off's extraction, which reads up to twice the
+       capacitance on long wires, the new decode's weak gates drove 1.6 ns
+       edges, and the top's worst setup slack fell from 0.738 to 0.549 ns,
+       past the record's 2% of the period.
+     - minor
+     - A second repair after routing, with only the nets that new cells
+       drive free, holds them to 0.6 ns edges and the new paths to 1.2 ns of
+       slack. The top keeps 0.738 ns, for 133 more buffers.
+     - ``hitorg_spill_count`` check ``slack`` and the record's before-and-
+       after table
+   * - DR-48
+     - The testbench cannot reach 2^32 spills, and a run that presets the
+       counter fails the sign-off command's design check, since the bench
+       may not reach inside the design. A thirteenth run also breaks the
+       design check's limit of twelve.
+     - minor
+     - The new checks run as phases of existing runs. The wrap runs in the
+       simulator apart from the sign-off command, with a top around the
+       testbench that writes the counter at idle, and its bad input (a
+       counter that stops at 2^32 - 1) must fail.
+     - ``make spill-wrap`` and ``spill-wrap-bad``, in CI and in
+       ``make signoff``
+
+The review also held that a configuration named ``hitorg_spill_count`` fails
+the lock check unless a locked limits file of that name exists. The
+sign-off command's lock check asks for a locked limits file of the
+configuration's own name only where one is locked, and a configuration that
+includes the locked ``hitorg.limits.toml`` passes, so this is not a fault.

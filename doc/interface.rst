@@ -25,6 +25,17 @@ road end-of-event beats before it.
 The function, pipeline, pages and MBIST algorithm are given in the
 specification. Bit ranges are written msb:lsb.
 
+This specification is of release 1.1. Release 1.0 differs only in the items
+below, which the ID register and the TAP's IDCODE tell apart.
+
+================  ===========================================  ==========================================
+Item              Release 1.0                                  Release 1.1
+================  ===========================================  ==========================================
+ID (APB 0x000)    0x4849_0001                                  0x4849_0002
+IDCODE (TAP)      0x1048_4001, version field 1                 0x2048_4001, version field 2
+APB 0x068         unmapped, served on the pclk side, reads 0   SPILL_COUNT, clk side (section 6)
+================  ===========================================  ==========================================
+
 2 Top ports
 ===========
 
@@ -342,13 +353,14 @@ listed below.
 ======  ===============  ======  ============  ====  ===================================
 Offset  Name             Access  Reset value   Side  Content
 ======  ===============  ======  ============  ====  ===================================
-0x000   ID               RO      0x4849_0001   pclk  block identifier
+0x000   ID               RO      0x4849_0002   pclk  block identifier of release 1.1, 0x4849_0001 in release 1.0
 0x004   CONTROL          WO      0x0000_0000   clk   bit 0 MBIST_START, a write of 1 starts MBIST
 0x008   STATUS           RO/W1C  0x0000_0000   clk   MBIST state, table below
 0x00C   MBIST_FAIL       RO      0x0000_0000   clk   bit n is the fail flag of macro n, bits 31:17 zero
 0x010   MBIST_ADDR[n]    RO      0x0000_0000   clk   at 0x010 + 4n for n = 0 to 16, bits 8:0 first failing address of macro n
 0x060   ERROR_COUNT      RO      0x0000_0000   clk   bits 15:0 out-of-range hits, saturating at 0xFFFF
 0x064   EVENT_COUNT      RO      0x0000_0000   clk   bits 15:0 events completed by the roads, modulo 65,536
+0x068   SPILL_COUNT      RO      0x0000_0000   clk   bits 31:0 spill words written into the spill store, modulo 2^32
 ======  ===============  ======  ============  ====  ===================================
 
 A read of CONTROL returns 0 from the pclk side at any time. Macro n is
@@ -360,8 +372,26 @@ passed.
 ERROR_COUNT adds every out-of-range hit, so eight such hits in one cycle add
 eight. EVENT_COUNT counts the road end-of-event beats that have passed E2, so a
 read that starts after an event's ``pkt_eoe`` beat has been transferred
-includes that event. Both counters, the pages and the event numbers are
-cleared by ``rst_n`` only and are kept through MBIST.
+includes that event. SPILL_COUNT adds one for each word written into the
+spill store in functional operation, so each hit that spills counts once,
+whether its word has left on the spill stream or not. It is in release 1.1
+only. The three counters, the pages and the event numbers are cleared by
+``rst_n`` only, not by ``presetn``, and are kept through MBIST, which never
+writes the spill store through its functional port. Writes to SPILL_COUNT are
+ignored without error, as for the other read-only registers.
+
+SPILL_COUNT is read through the same request and acknowledge as ERROR_COUNT
+and EVENT_COUNT, and takes its value at an internal ``clk`` edge between the
+start and the end of the access. A read is therefore specified by bounds that
+can be checked at the ports. Let D be the number of spill words transferred
+on the spill stream (``spill_valid`` and ``spill_ready`` high) after ``rst_n``
+rose and before the setup phase of the read. Let S be the number of hits that
+spill among those transferred on the hit streams after ``rst_n`` rose and
+before ``apb_pready`` rises to end the read. The read returns a value V with
+D <= V <= S. When no spill traffic is in flight during the read, because the
+hits that spilled before the setup phase have left on the spill stream and no
+hit spills until ``apb_pready`` rises, D equals S and V is exact. The bounds
+are stated for counts below 2^32, since the register wraps there.
 
 The STATUS bits are as follows.
 
@@ -394,12 +424,15 @@ instructions are listed below.
 ======  ==============  ======  ===================  =================================
 Code    Instruction     Length  Capture              Update-DR
 ======  ==============  ======  ===================  =================================
-0001    IDCODE          32      0x1048_4001          none
+0001    IDCODE          32      0x2048_4001          none
 1000    MBIST_CTRL      1       busy                 a 1 requests an MBIST start
 1001    MBIST_STATUS    64      MBIST state          none
 1010    SCAN_MODE       1       0                    none, ``test_mode`` is high while this is the current instruction
 1111    BYPASS          1       0                    none
 ======  ==============  ======  ===================  =================================
+
+The table gives the IDCODE of release 1.1. Release 1.0 captures 0x1048_4001,
+which differs in the version field (bits 31:28) only, as section 1 gives.
 
 All other codes select BYPASS. ``test_mode`` is driven by the register cell
 ``u_tap_controller.test_mode_q``. ``tap_tdo`` is 0 after ``trst_n`` and
@@ -504,6 +537,9 @@ The cases on the spill path are resolved as follows.
        would otherwise be broken.
    * - ``spill_ready`` waiting for packets
      - Not allowed. An event with more than 512 spills would never complete.
+   * - SPILL_COUNT read while hits spill
+     - The value lies within the bounds of section 6. Whether a word written
+       during the access is counted is free.
 
 8.3 Roads and packets
 ---------------------
@@ -599,7 +635,7 @@ specification, section 10. The outcome of each reset alone is as follows.
        once, and no ``clk`` port transfers a beat until after release. Work
        not yet delivered is lost. A run in progress stops. After release the
        block is as after power-up: event numbers 0, pages 0, STATUS bits 0 to
-       4 zero, MBIST results, ERROR_COUNT and EVENT_COUNT zero.
+       4 zero, MBIST results, ERROR_COUNT, EVENT_COUNT and SPILL_COUNT zero.
    * - First ``clk`` cycles after ``rst_n`` rises
      - ``hit_ready`` rises within 8 ``clk`` cycles. A beat offered from the
        first cycle waits and is then transferred as the first beat of event 0.

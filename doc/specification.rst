@@ -35,6 +35,17 @@ Ports, bit layouts, registers and TAP instructions are given in the interface
 specification. This document gives the function, the architecture
 and the physical plan.
 
+The block has had the two releases below. Ports, clocks, modes, the outline
+and the partition are the same in both.
+
+=======  ===================================  =====================================================
+Release  Made from                            Content
+=======  ===================================  =====================================================
+1.0      commit c469cf3                       first release, signed off at both levels
+1.1      ECO on release 1.0's routed top      SPILL_COUNT register at APB 0x068, APB ID 0x4849_0002,
+                                              TAP IDCODE 0x2048_4001 (section 16)
+=======  ===================================  =====================================================
+
 2 Function
 ==========
 
@@ -116,7 +127,7 @@ Unit                    Function
 ``road_intake``         E0 register with a skid buffer of two, road distribution, page select
 ``packet_assembly``     E5 elbow register, road ID shadow pipeline, E6 packet register and skid buffer, stall
 ``event_sequencer``     event completion, road admission, page clear trigger, spill tag window
-``spill_arbiter``       four-to-one round-robin arbiter, spill store, output buffer
+``spill_arbiter``       four-to-one round-robin arbiter, spill store, output buffer, spill counter (release 1.1)
 ``apb_registers``       APB slave and the pclk side of the registers
 ``mbist_controller``    start rule, March C- and mask pass, command bus, result collection
 ``tap_controller``      IEEE 1149.1 TAP, instruction and data registers, ``test_mode``
@@ -320,6 +331,15 @@ therefore have words in the path at one time.
 fills the store, stops its layers and so never completes, and no packet of it
 can leave.
 
+From release 1.1 the arbiter counts the words written into the store in the
+32-bit register ``spill_count_q``, which APB reads as SPILL_COUNT. The count
+increments on each write of port A in functional operation
+(``write_valid_q``), so each spilled hit counts once, whether its word has
+left on the spill stream or not. MBIST never writes the store through port
+A, and ``state_clear`` leaves the count, so it is kept through a run. What a
+read returns at the ports is given in the interface specification, section
+6.
+
 7 Memories and MBIST
 ====================
 
@@ -460,9 +480,12 @@ top chain k contains chain k mod 4 of partition k div 4 plus one sixteenth of
 the top's flops, so the chains stay within 5% of each other in length. Chains
 are stitched in placement order after the first global placement. As built,
 each partition has 3,133 scan flops in chains of 783, 783, 783 and 784 flops
-(run R03), and the top has 3,642 scan flops and keeps its 126 TAP registers
-plain. The 16 top chains hold 1,010 to 1,012 flops each, a spread of 0.20%
-(run R15). The production test note lists them.
+(run R03). In release 1.0 the top has 3,642 scan flops and keeps its 126 TAP
+registers plain, and the 16 top chains hold 1,010 to 1,012 flops each, a
+spread of 0.20% (run R15). Release 1.1 adds the 32 counter flops, which the
+ECO stitches into chains 7, 8, 10, 11 and 12 (section 16.4), and its chains
+hold 1,010 to 1,019 flops, a spread of 0.89% (run R17). The production test note lists
+the chains of release 1.1.
 
 A lockup latch (``sg13g2_dllrq_1``, ``GATE_N`` on the clock of the preceding
 flop) is placed wherever a chain changes clock and wherever it crosses a
@@ -546,7 +569,7 @@ asynchronous reset pins.
 
 * ``rst_n`` alone clears the datapath, the pages, busy flags and event numbers,
   the spill path, the packet path, the MBIST controller and its results, and
-  the error and event counters. Work in flight is lost. A run in progress
+  the error, event and spill counters. Work in flight is lost. A run in progress
   stops at once. The rule on ``MEN`` around ``BIST_EN`` is not kept then, which
   is harmless because after a reset no slot is delivered before it has been
   written.
@@ -890,3 +913,225 @@ and the top 19,700, counted without fill and decap cells, so the block holds
 98,336, 14.3% over the 86,000 of the requirement. The count includes the
 clock trees, timing, hold and port buffers, antenna diodes and tie cells.
 Nothing was padded or cut to reach a count.
+
+16 Changes as ECOs
+==================
+
+A change to a signed-off release is made as a functional ECO on that
+release's routed top. The partition, the floorplan, the pins, the power grid
+and the clock tree then stay as they were signed off, and only the top's
+changed logic is placed and routed again. Release 1.1 was made this way on
+release 1.0, and the next change follows the same steps with its name in
+place of ``spill_count``. Sections 12 to 15 give release 1.0's layout, which
+release 1.1 keeps apart from the cells of the ECO.
+
+16.1 Locked sources
+-------------------
+
+The released RTL, testbench, design file, limits files and scripts stay as
+they are. Make still rebuilds release 1.0's routed database
+(``build/hitorg/9_finish.odb``), and both of its sign-off configurations still
+pass. ``signoff lock`` checks that the locked files are byte-identical.
+
+A value that only the new release needs is set in a file that only the top
+reads. ``hitorg_pkg`` is also RTL of the partition, and a change to it would
+give the top a partition RTL other than the one that was signed off, which
+fails the top's levels check. Release 1.1 therefore sets its ID in
+``apb_registers`` and its IDCODE in ``tap_controller``, and ``hitorg_pkg``
+keeps the values of release 1.0.
+
+16.2 Patch and synthesis
+------------------------
+
+The change is one patch of the RTL, the reference model, the testbench and
+the design file (``eco/spill_count/spill_count.patch``). ``make eco-src``
+applies it to a copy in ``build/eco_spill_count/src/``, and the files that
+the patch leaves alone are read from the checkout. The patched top is
+synthesized with the release's synthesis script and the same partition views,
+so only the top's netlist is made again. The gate-level benches take the
+expected ID and IDCODE of the netlist that they run on, so one bench serves
+both releases.
+
+16.3 Cone comparison
+--------------------
+
+``flow/eco/cones.py`` compares the release's synthesized netlist with the
+patched one, endpoint by endpoint. The endpoints are the input pins of the
+registers, latches, clock gates and macros, and the output ports. The
+comparison takes three steps.
+
+1. Structural hashing, with buffers taken as wires and inverter pairs
+   cancelled, matches the cones that are built alike.
+2. Random simulation of 16,384 patterns parts the cones that differ.
+3. A proof (ABC's ``cec``) shows that all other endpoints are equal. An
+   endpoint at which the proof fails is counted as changed, and the proof is
+   repeated without it.
+
+Structure alone is not enough, because synthesis rebuilds logic that the
+change does not touch (buffer trees, inverter pairs, cell choices) when one
+module changes. For release 1.1 a structural comparison flagged 1,818
+endpoints (the design review, DR-45).
+
+The script writes the edit list. It holds the changed endpoints, the new
+registers, the logic cones to copy from the new netlist, and the old nets
+that the copied cones read (register outputs by name, input ports behind
+their port buffers, and ties). In the first run for release 1.1 the D inputs
+below changed, 80 in all, the 32 flops ``u_spill_arbiter.spill_count_q`` were
+new, and 578 logic cells were to be copied.
+
+==========================================  ====
+Register                                    Bits
+==========================================  ====
+``u_apb_registers.prdata_q``                32
+``u_apb_registers.read_data_q``             32
+``u_apb_registers.req_word_q``              5
+``u_apb_registers.req_wdata_q``             3
+``u_apb_registers.apb_state_q``             2
+``u_apb_registers.req_write_q``             1
+``u_apb_registers.req_q``                   1
+``u_apb_registers.pready_q``                1
+``u_apb_registers.pslverr_q``               1
+``u_tap_controller.dr_q``, bits 28 and 29   2
+==========================================  ====
+
+16.4 ECO script
+---------------
+
+``eco/spill_count/eco.tcl`` is one script on the release's routed database
+(``9_finish.odb``). It starts an incremental global route and then runs the
+steps below, saving a database after each.
+
+=================  ===============================================================
+Database           Step
+=================  ===============================================================
+``eco_1_edit``     new flops created as scan flops, copied cells created, changed
+                   endpoints reconnected, old gates that nothing reads removed
+``eco_2_place``    new cells placed and legalized
+``eco_3_connect``  clock, reset and scan enable of the new flops joined, new
+                   flops stitched into the chains
+``eco_4_repair``   new cells sized, new and changed nets buffered
+``eco_5_route``    touched nets routed again, antennas repaired, route checked
+``final``          rows filled, DEF, netlist, SPEF, GDS and block LEF written
+=================  ===============================================================
+
+Each new cell is first put at the middle of the placed pins that it connects
+to, in rounds, so that a cell between new cells follows its neighbours. Where
+the middle falls on a macro or a partition, which hold no rows, the cell
+takes the position of the nearest connected cell instead. It then moves to
+the nearest free room in the rows, which the fillers mark in row pieces of
+5 um. The fillers there are removed, and the new cells are legalized with
+every start cell locked.
+
+The clock, reset and scan enable pins of each new flop join the nearest leaf
+of the existing tree that has room under the fanout limit of 8. Where no leaf
+within 200 um has room, a new leaf buffer is added. Each new flop is stitched
+into the nearest top chain between two flops on the ungated ``clk``, so no
+lockup latch is needed, and no chain takes more than a quarter of the new
+flops, which keeps the lengths within 5% of each other. The script writes the
+chain report and the stitch order, which the gate-level scan runs and the
+chain table of the production test note read.
+
+Repair holds the start cells and the unchanged nets (dont-touch). Only new
+cells are sized, only new and changed nets are buffered, and no cell is
+moved. The nets whose pins changed lose their wires and are routed again by
+an incremental global route and a detailed route. A second repair then runs
+on the extracted wires, with only the nets that new cells drive free: it holds
+them to 0.6 ns edges and the new paths to 1.2 ns of slack, because the
+sign-off's extraction reads up to twice the flow's capacitance on long wires
+(the design review, DR-47). The changed nets are routed again, antennas are
+checked and repaired, and the route is checked.
+
+In the first trial, without the second repair, the script removed 445 cells
+and added 686 (610 of the new cones and flops, 73 repair buffers and 3 leaf
+buffers), moved no start cell and routed 1,937 nets again, and the sign-off
+put the top's worst setup slack at 0.549 ns on the new decode. With the
+second repair it adds 819 cells (561 copied gates, 32 flops, 224 repair
+buffers and two leaf buffers) and routes 2,085 nets again, and the top keeps
+release 1.0's 0.738 ns (run R17).
+
+16.5 Sign-off configuration
+---------------------------
+
+``signoff/hitorg_spill_count.toml`` includes the same locked limits as the top
+(``hitorg.limits.toml``). It names the patched design file and the ECO's
+netlists, DEF and GDS, and keeps the top's macros, crossings and modes. Its
+``[frozen]`` table compares the ECO's layout with release 1.0's routed top and
+keeps the ports, pins, pin order, outline, placement and clock tree. The
+exceptions are listed below with their reasons.
+
+======================================  ==========================================================
+Exception                               Reason
+======================================  ==========================================================
+gates of the replaced cones             removed by the ECO, which lists them in
+                                        ``reports/eco_removed.txt``, repair buffers among them
+``u_spill_arbiter.spill_count_q*``      new sinks of the ``clk`` tree
+``eco_clock_leaf_*``                    new leaf buffer for sinks that found no leaf with room
+                                        under the fanout limit of 8
+======================================  ==========================================================
+
+The configuration has the goals below, set from the trials.
+
+===============  =======  ===========================================================
+Goal             Bound    Basis
+===============  =======  ===========================================================
+cells_added      850      686 in the first trial, 819 with the second repair
+cells_moved      0        start cells are locked in placement and held in repair
+nets_rerouted    2,200    1,937 in the first trial, 2,085 with the second repair
+===============  =======  ===========================================================
+
+The plan's budget of 300 to 600 cells counted the new logic only. A copy by
+cones brings the whole cone of each changed register, such as the 32-bit read
+multiplexer behind ``read_data_q`` with all its sources, so the bound on the
+added cells follows the trials (the design review, DR-46 and DR-47).
+
+16.6 Checks, hand-off and record
+--------------------------------
+
+The ECO's sign-off proves its final netlist equal to the patched synthesis
+(check ``equiv``) and to the patched RTL (check ``rtl``), and its ``levels``
+check holds it to release 1.0's partition run. ``make signoff`` runs the
+project's checks on both tops: the gate-level runs, flat timing,
+clock-tree slew, TopMetal2 spacing, IR drop with the levels added and the
+cell count. The gate-level runs expect the IDs of the netlist that they run
+on, and the scan runs of release 1.1 read the ECO's chain report. The make
+targets are as follows.
+
+============================  ================================================================
+Target                        Builds or checks
+============================  ================================================================
+``make eco-src``              patched copy of the sources
+``make eco-spill_count``      the ECO from release 1.0's routed database to GDS
+``make spill-wrap``           the patched testbench across the counter's wrap at 2^32, with a
+                              top that presets the counter (DR-48)
+``make signoff``              partition, release 1.0's top and the ECO, each with the sign-off
+                              command, and the project's checks on both tops
+``make handoff``              release 1.1's views from the ECO's database and its sign-off
+                              extraction, with their checks
+``make handoff-release-1.0``  release 1.0's views, with their checks
+============================  ================================================================
+
+Each ECO run that decides something gets a row in the run table and a record
+in runs/, with the counts of the edit list, the figures of the goals, the
+sign-off's lines and whatever failed or went unchecked.
+
+16.7 Release 1.1 figures
+------------------------
+
+The first trial and the final run of release 1.1 (both in run R17) gave the
+figures below. Only the first trial's layout and slack figures are given.
+
+======================================  ===========  ======================================================
+Quantity                                First trial  Final run
+======================================  ===========  ======================================================
+endpoints changed                       80           80
+cells copied                            578          578
+cells removed                           445          445
+cells added                             686          819
+nets routed again                       1,937        2,085
+placed instances of the top             \-           20,074 (19,700 in release 1.0)
+worst setup slack, slow corner          +0.549 ns    +0.738 ns (sign-off and flat)
+worst hold slack                        \-           +0.067 ns (sign-off and flat)
+worst clock-tree slew                   \-           143 ps at the slow corner
+full-load power                         \-           200.2 mW (199.9 mW in release 1.0)
+worst IR drop, levels added             \-           1.25% (VDD, 353.2 mW)
+======================================  ===========  ======================================================

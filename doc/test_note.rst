@@ -36,8 +36,11 @@ Top chains   Partition chains            Partition
 
 Each partition has 3,133 scan flops in four chains, and the top's own scan
 flops are divided so that the 16 top chains are within 5% of their mean
-length. The table below is generated from the stitched chains of the final
-layout.
+length. Release 1.1 adds the 32 flops of SPILL_COUNT, which its ECO stitches
+into the top chains, at most eight to a chain, each between two flops on
+``clk``. The table below belongs to release 1.1 and is generated from the
+chain report of the ECO. Its chains hold 1,010 to 1,019 flops, a spread of
+0.89% (run R17), against 1,010 to 1,012 in release 1.0 (run R15).
 
 .. include:: generated/scan_chains.rst
 
@@ -53,7 +56,8 @@ Each partition chain ends in a latch before its ``scan_out`` port, and the top
 places a latch before each partition ``scan_in`` port. The ``pclk`` flops
 stand together at the start of chain 10, which has one more latch where it
 changes to ``clk``, so the block holds 33 lockup latches (16 in the
-partitions and 17 at the top). The latch's ``GATE_N``
+partitions and 17 at the top). Release 1.1 adds none, because each new flop
+sits between two flops of the same clock. The latch's ``GATE_N``
 is driven by the clock of the flop before it, so it is transparent while that
 clock is low and holds the shifted bit for the next half cycle. Its
 ``RESET_B`` is tied high.
@@ -87,7 +91,7 @@ used in test are listed below, and all other codes select BYPASS.
 ======  ==============  ======  ==================================================
 Code    Instruction     Length  Use
 ======  ==============  ======  ==================================================
-0001    IDCODE          32      reset instruction, returns 0x1048_4001
+0001    IDCODE          32      reset instruction, returns the IDCODE below
 1000    MBIST_CTRL      1       Update-DR with 1 starts MBIST
 1001    MBIST_STATUS    64      MBIST state and fail flags
 1010    SCAN_MODE       1       ``test_mode`` high while current
@@ -97,6 +101,15 @@ Code    Instruction     Length  Use
 Data registers shift least significant bit first. ``tap_tdo`` changes on the
 falling edge of ``tck``, and ``tap_tdo_en`` is high only in Shift-IR and
 Shift-DR.
+
+The IDCODE and the APB ID mark the release, as follows.
+
+=======  ===========  ===========
+Release  IDCODE       APB ID
+=======  ===========  ===========
+1.0      0x1048_4001  0x4849_0001
+1.1      0x2048_4001  0x4849_0002
+=======  ===========  ===========
 
 6 Scan test sequence
 ====================
@@ -130,7 +143,7 @@ after a reset. A run from APB takes the following steps.
 
 1. With all clocks running, hold ``rst_n`` and ``presetn`` low for at least
    400 ns, release them and wait 8 ``pclk`` cycles.
-2. Read ID (0x000). It returns 0x4849_0001.
+2. Read ID (0x000). It returns the APB ID of the release (section 5).
 3. Read STATUS (0x008). It returns 0x0000_0000.
 4. Write 0x0000_0001 to CONTROL (0x004). The cycle count starts.
 5. Read STATUS back to back. It returns 0x0000_0001 (busy) until the run ends.
@@ -161,7 +174,8 @@ A run from the TAP takes the following steps.
 
 1. Hold ``trst_n`` low for at least 1,600 ns and release it, or hold
    ``tap_tms`` high for five ``tck`` cycles. The instruction is ``IDCODE``.
-2. Scan the 32-bit data register. It returns 0x1048_4001.
+2. Scan the 32-bit data register. It returns the IDCODE of the release
+   (section 5).
 3. Shift 1000 (``MBIST_CTRL``) into the instruction register. The bits shifted
    out are the captured 0101.
 4. Scan one data bit of 1 and pass Update-DR. The cycle count starts.
@@ -189,9 +203,15 @@ about 40 cycles on APB and up to about 810 cycles (one 69-cycle scan of
 
 The testbench measured the counts on the RTL, 7,233 ``clk`` cycles from APB
 (run ``mbist_apb``) and 7,698 through the TAP (run ``mbist_tap``). The
-gate-level run on the final netlists of run R15 (``make mbist-gates``)
-measured 7,224 from APB and 7,462 through the TAP, which also returned
-IDCODE 0x1048_4001. All are within the 12,000.
+gate-level runs are made on both top netlists, release 1.0's (``make gates``)
+and release 1.1's (``make gates-eco``), and take the expected ID and IDCODE
+of the netlist that they run on. Their bad inputs include each netlist given
+the other's IDs, which must fail. On release 1.0's final netlists of run R15
+the gate-level MBIST run (``make mbist-gates``) measured 7,224 cycles from APB
+and 7,462 through the TAP, which returned IDCODE 0x1048_4001. On release
+1.1's netlist it measured the same 7,224 and 7,462 cycles, and the TAP
+returned IDCODE 0x2048_4001 (run R17). All are within the 12,000. The figures of
+sections 10 and 11 come from release 1.0's netlists.
 
 10 Scan capture simulation
 ==========================
