@@ -1010,7 +1010,8 @@ Database           Step
 ``eco_3_connect``  clock, reset and scan enable of the new flops joined, new
                    flops stitched into the chains
 ``eco_4_repair``   new cells sized, new and changed nets buffered
-``eco_5_route``    touched nets routed again, antennas repaired, route checked
+``eco_5_route``    touched nets routed again, second repair on extracted wires,
+                   changed nets routed again, antennas repaired, route checked
 ``final``          rows filled, DEF, netlist, SPEF, GDS and block LEF written
 =================  ===============================================================
 

@@ -1,6 +1,6 @@
-=================================
+==================================
 R17 Spill counter ECO, release 1.1
-=================================
+==================================
 
 Release 1.1 adds SPILL_COUNT and the new IDs to release 1.0 as an ECO on its
 routed top (the specification, section 16). The trials and the record run
