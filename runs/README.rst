@@ -9,8 +9,8 @@ Each row is one run that decided something. Slacks are in ns at the slow
 corner for setup and at the fast corner for hold, in function mode, from the
 flow's own timing of that stage unless the row names the sign-off command.
 Area is standard-cell area without fill. A row of both levels gives the
-worse level's figure, and an ECO row is release 1.1's top
-(``hitorg_spill_count``). A dash means the figure does not exist at that
+worse level's figure, an ECO row is release 1.1's top
+(``hitorg_spill_count``), and a row of all levels covers both tops. A dash means the figure does not exist at that
 stage or is not summed over levels.
 
 =====  ==========  =======  ==================  ======  =====  ======  ========  =====  ==========
@@ -33,6 +33,7 @@ R14    both        2cf8739  closing, PASS       \+0.39  0      \+0.04  0        
 R15    both        aca7abf  closing, PASS       \+0.39  0      \+0.04  0         0      \-
 R16    both        c469cf3  release PASS        \+0.39  0      \+0.04  0         0      \-
 R17    ECO         0283589  sign-off PASS       \+0.74  0      \+0.07  0         0      388,380 um2
+R18    all         409bcd9  release PASS        \+0.39  0      \+0.04  0         0      \-
 =====  ==========  =======  ==================  ======  =====  ======  ========  =====  ==========
 
 The sign-off results of the last runs of each level are in the records
@@ -57,3 +58,4 @@ below and in the README's target table.
 - Closing run at the final RTL (R15)
 - Release run 1.0 (R16)
 - Spill counter ECO, release 1.1 (R17)
+- Exit run, release 1.1 (R18)

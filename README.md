@@ -18,81 +18,112 @@ that made the figures below are recorded in runs/.
 
 ## Status
 
-**Release 1.0, at commit c469cf3.** `make signoff` from a clean checkout of
-commit aca7abf built both levels to GDS, gave SIGNOFF PASS at
-`layer_pair` and `hitorg`, with the outline goals, and every own check and
-every bad input of the own checks passed (run R15). The sign-off command then
-passed both levels with its release bars (`signoff run --release`, run R16)
-on those layouts at the release commit, whose only change to the build's
-inputs is the run's record in runs/signoff.csv, and `make handoff` built
-and checked the hand-off views. Nothing is pending (there is no tb/pending
-or signoff/pending). Later commits change documents and run records only. The table below takes
-every figure from these runs.
+**Release 1.1, at commit 409bcd9.** Release 1.1 adds one read-only register,
+SPILL_COUNT at APB offset 0x068 (spill words written into the spill store
+since `rst_n`), and marks the revision (APB ID 0x4849_0002, TAP IDCODE
+0x2048_4001). It is made as a functional ECO on release 1.0's routed top
+(the specification, section 16): the change is one patch, eco/spill_count/,
+that make applies to a copy of the RTL, model, testbench and design file;
+flow/eco/cones.py finds the 80 changed endpoints by a proof; and
+eco/spill_count/eco.tcl copies their cones and 32 new scan flops into the
+routed database with every start cell locked. The partition is release
+1.0's. `make signoff` from a clean checkout of commit 409bcd9 built every level,
+ran the ECO and gave SIGNOFF PASS with the release bars at `layer_pair`,
+`hitorg` (release 1.0's top) and `hitorg_spill_count` (release 1.1's top),
+the record checks against runs/signoff.csv included, and every own check
+and bad input passed on both tops: 26 steps in 74 minutes (run R18). The
+first two levels' lock check had no locked copy beside that clone and was
+not applicable; it passed there on its own afterwards, and CI runs it at
+every landing. `make handoff` then built and checked release 1.1's views.
+Nothing is pending (there is no tb/pending or signoff/pending). Later
+commits change documents and run records only.
+
+**Release 1.0, at commit c469cf3,** is still built and checked by the same
+`make signoff`: its RTL, testbench, design file and scripts are unchanged
+and locked, `hitorg.toml` signs off its top, and `make handoff-release-1.0`
+writes its views to `build/handoff_1.0/`.
 
 Closed: the specification, interface and review documents (findings DR-1 to
-DR-36, none open); the page protocol models in Murphi; the RTL at NSS = 168
+DR-48, none open); the page protocol models in Murphi; the RTL at NSS = 168
 and its self-checking testbench (twelve runs, 99.7% of lines and 99.3% of
-branches covered at the top, 100% in the partition, 96.7% (partition) and 100% (top) of mutants
-caught); both levels through scan, clock tree, routing, GDS and abstract
-views; the sign-off command at both levels; the gate-level scan flush,
-scan capture with the BIST pins watched, reset and MBIST checks; the
-capture test of the functional pins of all 17 macros with a stuck-at count;
-flat timing, clock-tree slew at every pin, TopMetal2 spacing and IR drop with
-the levels added; the hand-off views and their checks.
+branches covered at the top in both releases, 100% in the partition, 96.7%
+(partition) and 100% (top) of mutants caught); both levels through scan,
+clock tree, routing, GDS and abstract views; the ECO and its frozen table
+against release 1.0 (819 cells added, none moved); the sign-off command at
+all three configurations; the gate-level scan flush, scan capture with the
+BIST pins watched, reset and MBIST checks on both tops, with the expected
+IDs of each; the capture test of the functional pins of all 17 macros with
+a stuck-at count; flat timing, clock-tree slew at every pin, TopMetal2
+spacing and IR drop with the levels added, on both tops; the hand-off views
+and their checks.
 
 Open, with the reason:
 
 - No fault simulator is installed, so the scan patterns' coverage is not
   known. The stuck-at faults on the macros' functional input pins stand in:
   208 of 212 in the partition and 137 of 170 at the spill store are seen at
-  `scan_out`, and every miss is a pin that a tie cell holds at the stuck
-  value (test note, section 11).
+  `scan_out` on both tops, and every miss is a pin that a tie cell holds at
+  the stuck value (test note, section 11).
 - Not run: the kit's density rules (the block has no metal fill, which the
-  chip adds), the kit's extra DRC rules at either level (the sign-off leaves
+  chip adds), the kit's extra DRC rules at any level (the sign-off leaves
   them out at a release of over 10,000 cells), and a fault simulation of the
   logic behind the macro pins.
+- SPILL_COUNT's bits above 16 and its wrap at 2^32 are checked only by the
+  wrap run (`make spill-wrap`, in CI and `make signoff`), which presets the
+  counter from a top around the testbench. The sign-off command's testbench
+  may not reach inside the design, so its bench and mutants do not cover
+  them, and no mutant of its draw falls in the counter (the design review,
+  DR-48).
+- The ECO adds 819 cells, over the plan's 300 to 600, because it copies each
+  changed register's whole cone (the 32-bit read multiplexer among them)
+  and repairs the new decode on the sign-off's extraction to keep release
+  1.0's slack (DR-46, DR-47). The goals are set from the trials.
 - The spill store's capture test needs the tester to hold `spill_ready`
   high through the capture pulses (test note, section 11.4).
 - The SRAM model samples its inputs at the falling edge before each rising
   edge, since a zero-delay netlist simulation can update a register ahead
   of the macro's own clock branch (run R13). This holds because every macro
   input comes from a rising-edge register of the same clock.
-- The block holds 98,336 placed instances, 14.3% over the
-  86,000 of the requirement; nothing was padded or cut to reach a count.
+- The block holds 98,710 placed instances in release 1.1 (98,336 in 1.0),
+  14.8% over the 86,000 of the requirement; nothing was padded or cut to
+  reach a count.
 - Duplicated code: the four partition instances in rtl/hitorg.sv, the
   harness code shared by the gate-level benches, and the two GDS scripts.
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure
-measured, with the run that made it (runs/README.rst). Sign-off figures come
-from R15 and were the same in R16.
+measured for release 1.1, with the run that made it (runs/README.rst).
+Release 1.1's sign-off figures come from R17 and were the same in R18;
+release 1.0's, where they differ, are from R15.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner, 5% OCV, 250 ps uncertainty | 117.6 MHz (8.503 ns) | +0.385 ns partition, +0.738 ns top, +0.738 ns flat | R15 |
-| Hold at fast corner, 50 ps uncertainty | >= 0 | +0.041 ns partition, +0.063 ns top, +0.063 ns flat | R15 |
-| pclk, tck, scan shift | 50 MHz, 10 MHz, 25 MHz | met in all four modes | R15 |
-| Clock slew at every tree pin, each corner and mode | <= 150 ps | 143 ps top, 89 ps partition (slow corner, sign-off extraction); clock pins 51 ps at typical | R15 |
-| Packet throughput | >= 64.9 Gb/s | 64.918 Gb/s | testbench run `workload`, R15 |
-| Road to packet, no backpressure | <= 9 cycles | 6 cycles | testbench run `workload`, R15 |
-| MBIST, all 17 macros, start to done | <= 12,000 cycles | 7,233 (APB), 7,698 (TAP) on RTL; 7,224 (APB) and 7,462 (TAP) on the final netlist | R15 |
-| IDCODE through the TAP, final netlist | returned | 0x10484001 | R15 |
-| Static IR drop per rail, levels added | <= 2% at 1.25 x max(full load, MBIST) | 1.25% worst sum (VDD, full load scaled to 353 mW: partition 0.06% + top 1.19%); 0.63% VSS at MBIST load | R15 |
-| Size | about 86,000 placed + 17 macros | 98,336 placed (4 x 19,659 + 19,700, no fill or decap), 17 macros | R15 |
+| Core clock, setup at slow corner, 5% OCV, 250 ps uncertainty | 117.6 MHz (8.503 ns) | +0.385 ns partition, +0.738 ns top, +0.738 ns flat (1.0: the same) | R17 |
+| Hold at fast corner, 50 ps uncertainty | >= 0 | +0.041 ns partition, +0.067 ns top, +0.067 ns flat (1.0: +0.063 ns top and flat) | R17 |
+| pclk, tck, scan shift | 50 MHz, 10 MHz, 25 MHz | met in all four modes | R17 |
+| Clock slew at every tree pin, each corner and mode | <= 150 ps | 143 ps top, 89 ps partition (slow corner, sign-off extraction) | R17 |
+| Packet throughput | >= 64.9 Gb/s | 64.918 Gb/s | testbench run `workload`, R17 |
+| Road to packet, no backpressure | <= 9 cycles | 6 cycles | testbench run `workload`, R17 |
+| MBIST, all 17 macros, start to done | <= 12,000 cycles | 7,233 (APB), 7,698 (TAP) on RTL; 7,224 (APB) and 7,462 (TAP) on both final netlists | R17 |
+| IDCODE through the TAP, final netlist | returned | 0x20484001 (1.1), 0x10484001 (1.0) | R17, R15 |
+| SPILL_COUNT at 0x068 | exact at idle, within the port bounds, cleared by `rst_n` only, wraps at 2^32 | as specified, in the testbench runs `spill`, `resets`, `mbist_apb`, `apb`, `reset_all` and the wrap run | R17 |
+| Static IR drop per rail, levels added | <= 2% at 1.25 x max(full load, MBIST) | 1.25% worst sum (VDD, full load scaled to 353 mW: partition 0.06% + top 1.19%); 0.64% VSS at MBIST load | R17 |
+| Size | about 86,000 placed + 17 macros | 98,710 placed (4 x 19,659 + 20,074, no fill or decap), 17 macros | R17 |
 | Partition utilization | 53% | 53.0% (53.04% sign-off) | R15 |
 | Channels between partitions | <= 40 um | 39.84 um | R15 |
-| Scan chains | 16, within 5% | 16 of 1,010 to 1,012 flops (0.20%), 33 lockup latches | R15 |
-| TopMetal2 spacing (TM2.bR) | >= 5 um | 20 um narrowest beside a wide line | R15 |
+| Scan chains | 16, within 5% | 16 of 1,010 to 1,019 flops (0.89%), 33 lockup latches (1.0: 1,010 to 1,012) | R17 |
+| TopMetal2 spacing (TM2.bR) | >= 5 um | 20 um narrowest beside a wide line | R17 |
 | Superstrips per layer | 128 to 256 | 168 | R01 |
 | Partition die | 1,811,000 um2 at most | 1,491.84 x 1,213.38 um (1,810,169 um2) | R15 |
-| Block die, 2:1 with the north-east quarter notched | 18,790,000 um2 at most (bounding box) | 6,128.64 x 3,064.32 um (18,780,114 um2) | R15 |
+| Block die, 2:1 with the north-east quarter notched | 18,790,000 um2 at most (bounding box) | 6,128.64 x 3,064.32 um (18,780,114 um2), unchanged by the ECO | R17 |
+| ECO against release 1.0 | no start cell moved | 819 cells added, 445 removed, 0 resized, 0 moved, 2,085 nets rerouted | R17 |
 
 The size counts every standard-cell instance of the routed layouts except
 fill and decap cells, as the sign-off command counts placed cells: logic,
 flops, clock trees, timing and hold buffers, port buffers, antenna diodes,
 tie cells and lockup latches. `make cell-count` gives the split by kind
-(runs/r15_closing_run.rst).
+(runs/r15_closing_run.rst), and `make cell-count-eco` that of release 1.1.
 
 ## Building and testing
 
@@ -106,18 +137,22 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutants
-checks on the RTL, takes the partition through placement and proves the
-placed netlist equal to the RTL, holds the placed partition to the
-floorplan and scan targets, and runs the sign-off command's early checks of
-both levels' constraints. It took 10 minutes on a fresh clone.
+checks on the RTL, and its lock, design and bench checks on release 1.1's
+patched copy, with the counter's wrap run and its bad input; takes the
+partition through placement and proves the placed netlist equal to the
+RTL, holds the placed partition to the floorplan and scan targets, and runs
+the sign-off command's early checks of both levels' constraints. It took
+14 minutes on a fresh clone of eeb85b9.
 
 | Command | What it builds |
 |---|---|
 | `make layer_pair` | the partition to GDS, its LEF and a Liberty view per corner |
 | `make hitorg` | the top level to GDS on the partition's views |
-| `make signoff` | both levels from the checkout, the sign-off command on each (with the release bars while nothing is pending), and the own checks with their bad inputs; a summary in `build/signoff/summary.txt` |
-| `make handoff` | after `make signoff`: the hand-off views in `build/handoff/` and their checks |
-| `make gates` | gate-level scan flush, scan capture, reset, MBIST and macro pin simulations of the final netlists |
+| `make eco-spill_count` | release 1.1: the patched copy, its synthesis, and the ECO on release 1.0's routed top to GDS |
+| `make signoff` | every level from the checkout and the ECO, the sign-off command on `layer_pair`, `hitorg` and `hitorg_spill_count` (with the release bars while nothing is pending), and the own checks on both tops with their bad inputs; a summary in `build/signoff/summary.txt` |
+| `make handoff` | after `make signoff`: release 1.1's hand-off views in `build/handoff/` and their checks (`make handoff-release-1.0` for release 1.0's) |
+| `make gates`, `make gates-eco` | gate-level scan flush, scan capture, reset, MBIST and macro pin simulations of release 1.0's and release 1.1's final netlists |
+| `make spill-wrap` | release 1.1's testbench across the counter's wrap at 2^32 |
 | `make tables` | the floorplan, pin and chain tables under doc/generated/ |
 | `make model` | the page-protocol models (Murphi, outside CI) |
 | `make pictures` | the layout pictures under runs/ |
