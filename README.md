@@ -142,7 +142,7 @@ patched copy, with the counter's wrap run and its bad input; takes the
 partition through placement and proves the placed netlist equal to the
 RTL, holds the placed partition to the floorplan and scan targets, and runs
 the sign-off command's early checks of both levels' constraints. It took
-14 minutes on a fresh clone of eeb85b9.
+11 minutes on a fresh clone of commit 5b5b95a.
 
 | Command | What it builds |
 |---|---|
