@@ -39,9 +39,11 @@ Nothing is pending (there is no tb/pending or signoff/pending). Later
 commits change documents and run records only.
 
 **Release 1.0, at commit c469cf3,** is still built and checked by the same
-`make signoff`: its RTL, testbench, design file and scripts are unchanged
-and locked, `hitorg.toml` signs off its top, and `make handoff-release-1.0`
-writes its views to `build/handoff_1.0/`.
+`make signoff`: its RTL, testbench and design file are locked and
+unchanged, its layout scripts are unchanged (the own checks and hand-off
+only take the top's folder as a variable now), `hitorg.toml` signs off its
+top, and `make handoff-release-1.0` writes its views to
+`build/handoff_1.0/`.
 
 Closed: the specification, interface and review documents (findings DR-1 to
 DR-48, none open); the page protocol models in Murphi; the RTL at NSS = 168
