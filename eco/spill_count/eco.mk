@@ -100,11 +100,12 @@ $(EC)/hitorg.lef: $(EC)/final.odb flow/hitorg/lef_outline.py
 # ------------------------------------------------------------------------------
 
 # The views come from the ECO's database and its sign-off's extraction; the
-# partition's are release 1.0's.
-ECO_HANDOFF := HANDOFF_TOP=$(EC) HANDOFF_TOP_DB=final.odb HANDOFF_TOP_RUN=hitorg_spill_count
+# partition's are release 1.0's. make handoff gives the current release's.
+ECO_HANDOFF := HANDOFF_TOP=$(EC) HANDOFF_TOP_DB=final.odb HANDOFF_TOP_RUN=hitorg_spill_count \
+               HANDOFF_OUT=$(BUILD)/handoff_1.1 HANDOFF_CHECKS=$(BUILD)/checks/handoff_1.1
 
-.PHONY: handoff
-handoff: $(EC)/hitorg.lef $(EC)/final.gds $(EC)/final.v $(EC)/final.spef $(LAYER_PAIR_VIEWS) $(LP)/layer_pair.gds
+.PHONY: handoff-release-1.1
+handoff-release-1.1: $(EC)/hitorg.lef $(EC)/final.gds $(EC)/final.v $(EC)/final.spef $(LAYER_PAIR_VIEWS) $(LP)/layer_pair.gds
 	$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF)
 	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF)
 

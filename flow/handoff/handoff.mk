@@ -6,12 +6,16 @@
 # These targets read the final files of both levels and never rebuild them. A
 # missing input fails the target. The views go to $(HANDOFF_OUT), the check
 # reports to $(HANDOFF_CHECKS). HANDOFF_TOP, HANDOFF_TOP_DB and HANDOFF_TOP_RUN
-# name the top's layout folder, database and sign-off run.
+# name the top's layout folder, database and sign-off run, HANDOFF_PARTITION
+# and HANDOFF_PARTITION_RUN the partition's, and HANDOFF_EXTRA lists other
+# files that go with the views, such as the spare tables.
 
 HANDOFF_TOP       ?= $(BUILD)/hitorg
 HANDOFF_TOP_DB    ?= 9_finish.odb
 HANDOFF_TOP_RUN   ?= hitorg
 HANDOFF_PARTITION ?= $(BUILD)/layer_pair
+HANDOFF_PARTITION_RUN ?= layer_pair
+HANDOFF_EXTRA     ?=
 HANDOFF_SIGNOFF   ?= $(BUILD)/signoff
 HANDOFF_OUT       ?= $(BUILD)/handoff
 HANDOFF_CHECKS    ?= $(BUILD)/checks/handoff
@@ -48,7 +52,7 @@ HANDOFF_ENV = HANDOFF_DEF=$(HANDOFF_TOP)/final.def HANDOFF_NETLIST=$(HANDOFF_TOP
 
 HANDOFF_TIMING_NEEDS = $(HANDOFF_TOP)/final.def $(HANDOFF_TOP)/final.v \
     $(HANDOFF_PARTITION)/layer_pair.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARTITION)/layer_pair_$(corner).lib \
-        $(call handoff_spef,$(HANDOFF_TOP_RUN),$(corner)) $(call handoff_spef,layer_pair,$(corner)))
+        $(call handoff_spef,$(HANDOFF_TOP_RUN),$(corner)) $(call handoff_spef,$(HANDOFF_PARTITION_RUN),$(corner)))
 
 .PHONY: handoff-views handoff-check handoff-sdc handoff-sdc-check handoff-sdc-check-bad \
         handoff-lef-check handoff-lef-check-bad handoff-arc-check handoff-arc-check-bad handoff-timing-views
@@ -162,12 +166,12 @@ handoff-lef-check-bad:
 # The top's slow timing view against flat timing of the same paths, with the
 # partition's own netlist and SPEF in place of its view
 HANDOFF_ARC_NEEDS = $(HANDOFF_OUT)/hitorg_slow.lib $(HANDOFF_TOP)/final.v $(call handoff_spef,$(HANDOFF_TOP_RUN),slow) \
-    $(HANDOFF_PARTITION)/layer_pair.v $(call handoff_spef,layer_pair,slow)
+    $(HANDOFF_PARTITION)/layer_pair.v $(call handoff_spef,$(HANDOFF_PARTITION_RUN),slow)
 
 HANDOFF_ARC_ENV = ARC_PLAN=$(HANDOFF_CHECKS)/arc_plan.tsv ARC_OUT=$(HANDOFF_CHECKS)/arc_flat.tsv \
     ARC_TOP_NETLIST=$(HANDOFF_TOP)/final.v ARC_PARTITION_NETLIST=$(HANDOFF_PARTITION)/layer_pair.v \
     ARC_TOP_SPEF=$(call handoff_spef,$(HANDOFF_TOP_RUN),slow,$(HANDOFF_TOP)/final.spef) \
-    ARC_PARTITION_SPEF=$(call handoff_spef,layer_pair,slow,$(HANDOFF_PARTITION)/layer_pair.spef)
+    ARC_PARTITION_SPEF=$(call handoff_spef,$(HANDOFF_PARTITION_RUN),slow,$(HANDOFF_PARTITION)/layer_pair.spef)
 
 handoff-arc-check:
 	$(call handoff_need,$(HANDOFF_ARC_NEEDS))
@@ -212,7 +216,7 @@ handoff-timing-views:
 	$(call handoff_need,$(HANDOFF_TIMING_NEEDS))
 	@mkdir -p $(HANDOFF_OUT)
 	@for corner in $(HANDOFF_CORNERS); do \
-	    spef=$$(ls $(HANDOFF_SIGNOFF)/layer_pair/parasitics/$${corner}_*.spef); \
+	    spef=$$(ls $(HANDOFF_SIGNOFF)/$(HANDOFF_PARTITION_RUN)/parasitics/$${corner}_*.spef); \
 	    FLOW_BUILD=$(HANDOFF_PARTITION) VIEW_LEVEL=layer_pair VIEW_CORNER=$$corner VIEW_SPEF=$$spef \
 	        VIEW_OUT=$(HANDOFF_OUT) $(PNR_RUN) flow/handoff/timing_view.tcl \
 	        > $(HANDOFF_OUT)/layer_pair_$$corner.log 2>&1 \
@@ -229,18 +233,18 @@ handoff-timing-views:
 # Every view that chip integration takes, with the SPEF of each corner and
 # the SDC of each mode, and their checksums
 handoff-views: handoff-sdc handoff-timing-views
-	$(call handoff_need,$(HANDOFF_TOP_VIEWS) $(HANDOFF_PARTITION_VIEWS))
+	$(call handoff_need,$(HANDOFF_TOP_VIEWS) $(HANDOFF_PARTITION_VIEWS) $(HANDOFF_EXTRA))
 	@echo "[handoff] views in $(HANDOFF_OUT)"
 	@rm -f $(HANDOFF_OUT)/hitorg.sdc $(HANDOFF_OUT)/hitorg_modes.sdc $(HANDOFF_OUT)/hitorg.spef $(HANDOFF_OUT)/layer_pair.spef
 	@cp $(HANDOFF_TOP)/final.gds $(HANDOFF_OUT)/hitorg.gds
 	@cp $(HANDOFF_TOP)/final.v $(HANDOFF_OUT)/hitorg.v
 	@cp $(HANDOFF_TOP)/hitorg.lef $(HANDOFF_OUT)/
 	@cp $(HANDOFF_PARTITION)/layer_pair.gds $(HANDOFF_PARTITION)/layer_pair.lef $(HANDOFF_PARTITION)/layer_pair.v \
-	    $(HANDOFF_OUT)/
+	    $(HANDOFF_EXTRA) $(HANDOFF_OUT)/
 	@rm -f $(HANDOFF_OUT)/*.log
 	@$(foreach corner,$(HANDOFF_CORNERS),\
 	    cp $(call handoff_spef,$(HANDOFF_TOP_RUN),$(corner),$(HANDOFF_TOP)/final.spef) $(HANDOFF_OUT)/hitorg_$(corner).spef; \
-	    cp $(call handoff_spef,layer_pair,$(corner),$(HANDOFF_PARTITION)/layer_pair.spef) $(HANDOFF_OUT)/layer_pair_$(corner).spef;)
+	    cp $(call handoff_spef,$(HANDOFF_PARTITION_RUN),$(corner),$(HANDOFF_PARTITION)/layer_pair.spef) $(HANDOFF_OUT)/layer_pair_$(corner).spef;)
 	@cd $(HANDOFF_OUT) && rm -f SHA256SUMS && sha256sum * > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 	@ls $(HANDOFF_OUT)
 
