@@ -193,6 +193,9 @@ help:
 
 -include flow/hitorg/hitorg.mk
 -include eco/spill_count/eco.mk
+-include eco/spares/spares.mk
+-include eco/spares/checks.mk
+-include flow/checks/spares_checks.mk
 -include model/model.mk
 include tools/equiv.mk
 include tools/gates.mk
@@ -209,12 +212,12 @@ include flow/checks/checks.mk
 # The sign-off command judges what the stages built; each run gets a folder
 # of its own, since a run empties its folder first.
 SIGNOFF      := signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 6
 CI           := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-flow ci-early early-layer_pair early-hitorg signoff-layer_pair signoff-hitorg
 
-ci: ci-function ci-flow ci-early ci-wrap
+ci: ci-function ci-flow ci-early ci-wrap ci-spares
 
 # Testbench, design files and mutants on the RTL, and the testbench of
 # release 1.1 on its patched copy
@@ -222,10 +225,17 @@ ci-function: eco-src
 	$(SIGNOFF) run signoff/hitorg.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/hitorg_function
 	$(SIGNOFF) run signoff/layer_pair.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI)/layer_pair_function
 	$(SIGNOFF) run signoff/hitorg_spill_count.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/hitorg_spill_count_function
+	$(SIGNOFF) run signoff/layer_pair_spares.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI)/layer_pair_spares_function
+	$(SIGNOFF) run signoff/hitorg_spares.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI)/hitorg_spares_function
 
 # Release 1.1's counter across 2^32, which its testbench cannot reach
 .PHONY: ci-wrap
 ci-wrap: spill-wrap spill-wrap-bad
+
+# Release 1.2's spare check on a small generated layout and its two bad
+# copies, since CI builds no routed layout
+.PHONY: ci-spares
+ci-spares: spare-check-fixture
 
 # The partition through placement, its proof against the RTL, and its floorplan
 ci-flow: place-layer_pair timing-layer_pair equiv-layer_pair check-floorplan-layer_pair
@@ -278,8 +288,12 @@ OWN_CHECKS := check-floorplan-layer_pair-final check-floorplan-layer_pair-bad \
 OWN_CHECKS_ECO := spill-wrap spill-wrap-bad flat-timing-eco flat-timing-eco-bad tm2-spacing-eco \
                   ir-load-eco ir-load-eco-bad clock-slew-eco cell-count-eco
 
+# The same checks on release 1.2's layouts, the spare groups, and the spare
+# check on both levels
+SPARE_CHECKS := spare-check-layer_pair spare-check-layer_pair-bad spare-check-hitorg spare-check-hitorg-bad
+
 # The gate-level runs read only the netlists and chain files, so they run
-# beside the sign-off runs, on both tops.
+# beside the sign-off runs, on all three tops.
 GATE_CHECKS := gates gates-bad gates-eco gates-eco-bad
 
 # $(call signoff_steps,STEPS,SUMMARY): runs each step even when one before it
@@ -291,19 +305,32 @@ for step in $(1); do \
 	done
 endef
 
-signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef
+# Releases 1.0 and 1.1 in one stream and release 1.2 in another, side by
+# side, each with its gate-level runs in the background; the summary lists
+# every step.
+SIGNOFF_STEPS_1_1 := signoff-layer_pair signoff-hitorg signoff-hitorg_spill_count $(OWN_CHECKS) $(OWN_CHECKS_ECO)
+SIGNOFF_STEPS_1_2 := signoff-layer_pair_spares signoff-hitorg_spares $(SPARE_CHECKS) $(OWN_CHECKS_SPARES)
+SIGNOFF_ALL_STEPS := $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_1_2) $(GATE_CHECKS) $(GATE_CHECKS_SPARES)
+
+signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares
 	@start=$$(date +%s); mkdir -p $(BUILD)/signoff; \
-	: > $(BUILD)/signoff/summary.txt; : > $(BUILD)/signoff/gates_summary.txt; \
+	for part in summary_1_1 summary_1_2 gates_summary gates_spares_summary; do : > $(BUILD)/signoff/$$part.txt; done; \
 	( $(call signoff_steps,$(GATE_CHECKS),$(BUILD)/signoff/gates_summary.txt) ) > $(BUILD)/signoff/gates.log 2>&1 & \
 	gates=$$!; \
-	$(call signoff_steps,signoff-layer_pair signoff-hitorg signoff-hitorg_spill_count $(OWN_CHECKS) $(OWN_CHECKS_ECO),$(BUILD)/signoff/summary.txt); \
-	wait $$gates; \
-	cat $(BUILD)/signoff/gates_summary.txt | tee -a $(BUILD)/signoff/summary.txt; \
+	( $(call signoff_steps,$(GATE_CHECKS_SPARES),$(BUILD)/signoff/gates_spares_summary.txt) ) \
+	    > $(BUILD)/signoff/gates_spares.log 2>&1 & \
+	gates_spares=$$!; \
+	( $(call signoff_steps,$(SIGNOFF_STEPS_1_2),$(BUILD)/signoff/summary_1_2.txt) ) > $(BUILD)/signoff/release_1_2.log 2>&1 & \
+	release_1_2=$$!; \
+	$(call signoff_steps,$(SIGNOFF_STEPS_1_1),$(BUILD)/signoff/summary_1_1.txt); \
+	wait $$release_1_2 $$gates $$gates_spares; \
+	cat $(BUILD)/signoff/summary_1_1.txt $(BUILD)/signoff/summary_1_2.txt $(BUILD)/signoff/gates_summary.txt \
+	    $(BUILD)/signoff/gates_spares_summary.txt > $(BUILD)/signoff/summary.txt; \
+	cat $(BUILD)/signoff/summary_1_2.txt $(BUILD)/signoff/gates_summary.txt $(BUILD)/signoff/gates_spares_summary.txt; \
 	echo "[signoff] $$(grep -c ' passed$$' $(BUILD)/signoff/summary.txt) steps passed," \
 	    "$$(grep -c ' FAILED$$' $(BUILD)/signoff/summary.txt) failed, in $$(( $$(date +%s) - start )) s" \
 	    | tee -a $(BUILD)/signoff/summary.txt; \
-	[ $$(grep -c ' passed$$' $(BUILD)/signoff/summary.txt) = \
-	  $$(echo signoff-layer_pair signoff-hitorg signoff-hitorg_spill_count $(OWN_CHECKS) $(OWN_CHECKS_ECO) $(GATE_CHECKS) | wc -w) ]
+	[ $$(grep -c ' passed$$' $(BUILD)/signoff/summary.txt) = $$(echo $(SIGNOFF_ALL_STEPS) | wc -w) ]
 
 # Whole sign-off of each level, outside CI. With nothing pending the release
 # bars apply. SIGNOFF_FLAGS=--record writes the run's figures to
