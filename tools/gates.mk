@@ -30,6 +30,10 @@ GATES_IDCODE            = $(HITORG_IDCODE)
 GATES_OTHER_ID          = $(ECO_SPILL_COUNT_ID)
 GATES_OTHER_IDCODE      = $(ECO_SPILL_COUNT_IDCODE)
 
+# With GATES_SPARES set, the reset run also reads every spare flop of the
+# netlists, which must hold 0.
+GATES_SPARES    ?=
+
 GATES_KIT       := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 GATES_CELLS     := $(GATES_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                    $(GATES_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -101,7 +105,8 @@ endef
 
 .PHONY: gates gates-bad scan-flush reset-x mbist-gates scan-flush-bad reset-x-bad mbist-gates-bad \
         mbist-ids-bad scan-capture scan-capture-bad macro-pins macro-pins-bad spill-pins spill-pin-faults \
-        spill-pins-bad scan-flush-chains-bad gates-eco gates-eco-bad
+        spill-pins-bad scan-flush-chains-bad gates-eco gates-eco-bad reset-x-spare-bad gates-spares \
+        gates-spares-bad
 
 gates: scan-flush scan-capture reset-x mbist-gates macro-pins spill-pins spill-pin-faults
 
@@ -179,8 +184,20 @@ scan-capture-bad:
 # Control outputs after reset
 # ------------------------------------------------------------------------------
 
+# $(call spare_flops,RUN,TOP NETLIST,PARTITION NETLIST): the spare flops'
+# Q pins and the options that give them to the reset bench
+define spare_flops
+	@mkdir -p $(GATES)/$(1)
+	python3 $(GATES_BENCH)/spare_flops.py taps $(2) $(3) $(GATES)/$(1)/spare_flops.svh
+	@printf '%s\n' +define+SPARE_FLOPS +incdir+$(abspath $(GATES)/$(1)) > $(GATES)/$(1)/spare_flops.f
+endef
+
+# $(call spare_options,RUN): the options file, with GATES_SPARES set
+spare_options = $(if $(GATES_SPARES),$(GATES)/$(1)/spare_flops.f)
+
 reset-x:
-	$(call gates_sim,reset_x,reset_x_tb,$(GATES_BENCH)/reset_x_tb.sv,$(GATES_TOP),$(GATES_PAIR),$(GATES_SRAM_CORE))
+	$(if $(GATES_SPARES),$(call spare_flops,reset_x,$(GATES_TOP),$(GATES_PAIR)))
+	$(call gates_sim,reset_x,reset_x_tb,$(GATES_BENCH)/reset_x_tb.sv,$(GATES_TOP),$(GATES_PAIR),$(GATES_SRAM_CORE),$(call spare_options,reset_x))
 	$(call gates_pass,reset_x,RESET X PASS)
 
 # The ready register of local layer 0 takes its reset from a net that nothing
@@ -189,8 +206,18 @@ reset-x-bad:
 	@mkdir -p $(GATES)/reset_x_bad
 	python3 $(GATES_BENCH)/rewire.py $(GATES_PAIR) $(GATES)/reset_x_bad/layer_pair.v \
 	    --instance 'g_layer[0].u_hit_writer.hit_ready_q$$_DFF_PN0_' --pin RESET_B --free
-	$(call gates_sim,reset_x_bad,reset_x_tb,$(GATES_BENCH)/reset_x_tb.sv,$(GATES_TOP),$(GATES)/reset_x_bad/layer_pair.v,$(GATES_SRAM_CORE))
+	$(if $(GATES_SPARES),$(call spare_flops,reset_x_bad,$(GATES_TOP),$(GATES)/reset_x_bad/layer_pair.v))
+	$(call gates_sim,reset_x_bad,reset_x_tb,$(GATES_BENCH)/reset_x_tb.sv,$(GATES_TOP),$(GATES)/reset_x_bad/layer_pair.v,$(GATES_SRAM_CORE),$(call spare_options,reset_x_bad))
 	$(call gates_fail,reset_x_bad,hit_ready\[0\] is unknown)
+
+# The first flop of the top's spare group 1 takes its reset from the group's
+# tiehi, so it is never reset and, with its clock tied low, stays unknown.
+reset-x-spare-bad:
+	@mkdir -p $(GATES)/reset_x_spare_bad
+	python3 $(GATES_BENCH)/spare_flops.py tie-high $(GATES_TOP) $(GATES)/reset_x_spare_bad/final.v --group 1
+	$(call spare_flops,reset_x_spare_bad,$(GATES)/reset_x_spare_bad/final.v,$(GATES_PAIR))
+	$(call gates_sim,reset_x_spare_bad,reset_x_tb,$(GATES_BENCH)/reset_x_tb.sv,$(GATES)/reset_x_spare_bad/final.v,$(GATES_PAIR),$(GATES_SRAM_CORE),$(GATES)/reset_x_spare_bad/spare_flops.f)
+	$(call gates_fail,reset_x_spare_bad,spare flop spare_g1_dff0 Q is x in,spare flops [0-9]+$(comma) 1 not 0)
 
 # ------------------------------------------------------------------------------
 # MBIST
@@ -412,3 +439,40 @@ gates-eco:
 gates-eco-bad:
 	$(call eco_gates_inputs)
 	$(MAKE) --no-print-directory gates-bad scan-flush-chains-bad $(ECO_GATES_SET)
+
+# ------------------------------------------------------------------------------
+# Release 1.2 levels
+# ------------------------------------------------------------------------------
+
+# Every run above on both levels with their spare cells, the top's chain
+# files and IDs being release 1.1's. The spare stage keeps the partition's
+# stitch order, so release 1.0's is read beside the 1.2 chain report.
+SPARES_GATES_TOP         = $(BUILD)/spares/hitorg/final.v
+SPARES_GATES_PAIR        = $(BUILD)/spares/layer_pair/layer_pair.v
+SPARES_GATES_TOP_CHAINS  = $(BUILD)/spares/hitorg/reports/eco_chains.txt $(BUILD)/spares/hitorg/scan_chains.txt
+SPARES_GATES_PAIR_CHAINS = $(BUILD)/spares/layer_pair/reports/9_fill_chains.txt $(BUILD)/layer_pair/scan_chains.txt
+SPARES_GATES             = $(BUILD)/gates_spares
+
+SPARES_GATES_SET = GATES_TOP=$(SPARES_GATES_TOP) GATES_PAIR=$(SPARES_GATES_PAIR) \
+                   GATES_TOP_CHAINS="$(SPARES_GATES_TOP_CHAINS)" GATES_PAIR_CHAINS="$(SPARES_GATES_PAIR_CHAINS)" \
+                   GATES=$(SPARES_GATES) GATES_SPARES=1 \
+                   GATES_ID=$(ECO_SPILL_COUNT_ID) GATES_IDCODE=$(ECO_SPILL_COUNT_IDCODE) \
+                   GATES_OTHER_ID=$(HITORG_ID) GATES_OTHER_IDCODE=$(HITORG_IDCODE) \
+                   GATES_OTHER_TOP_CHAINS="$(BUILD)/hitorg/reports/9_finish_chains.txt $(BUILD)/hitorg/scan_chains.txt"
+
+# $(call spares_gates_inputs): both levels' netlists and chain files must exist
+define spares_gates_inputs
+	@for file in $(SPARES_GATES_TOP) $(SPARES_GATES_PAIR) $(SPARES_GATES_TOP_CHAINS) $(SPARES_GATES_PAIR_CHAINS); do \
+	    test -f $$file || { echo "[gates] $$file is missing, so release 1.2 cannot be run"; exit 1; }; \
+	done
+endef
+
+gates-spares:
+	$(call spares_gates_inputs)
+	$(MAKE) --no-print-directory gates $(SPARES_GATES_SET)
+
+# Release 1.0's chain files differ from the 1.2 top's as from release 1.1's,
+# and a spare flop whose reset is not tied low must fail the reset run.
+gates-spares-bad:
+	$(call spares_gates_inputs)
+	$(MAKE) --no-print-directory gates-bad scan-flush-chains-bad reset-x-spare-bad $(SPARES_GATES_SET)
