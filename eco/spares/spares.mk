@@ -163,8 +163,10 @@ handoff: spares $(SP)/spares.txt
 # Sign-off
 # ------------------------------------------------------------------------------
 
+# These read what make spares built and rebuild nothing, so that a layout
+# never changes under a run; the top's run needs the partition's.
 .PHONY: signoff-layer_pair_spares signoff-hitorg_spares
-signoff-layer_pair_spares: spares-layer_pair
+signoff-layer_pair_spares:
 	$(SIGNOFF) run signoff/layer_pair_spares.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/layer_pair_spares
-signoff-hitorg_spares: spares-hitorg
+signoff-hitorg_spares:
 	$(SIGNOFF) run signoff/hitorg_spares.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hitorg_spares

@@ -13,6 +13,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("defs", nargs="+", metavar="LEVEL=DEF")
 parser.add_argument("--copies", action="append", default=[], metavar="LEVEL=N",
                     help="instances of a level in the block")
+parser.add_argument("--spares", action="store_true", help="fail on a level without spare cells")
 args = parser.parse_args()
 
 # Kinds in the order of the table. The first rule that matches wins.
@@ -33,9 +34,14 @@ KINDS = [
 ]
 NOT_PLACED = {"fill and decap", "SRAM macros", "partitions"}
 
+# Spare cells are counted apart from every kind above, and their groups by
+# the number in the name.
+SPARE = re.compile(r"spare_g(\d+)_")
+
 
 def count(path):
     kinds = Counter()
+    groups = set()
     inside = False
     with open(path) as source:
         for line in source:
@@ -49,12 +55,20 @@ def count(path):
                 continue
             name = match.group(1).replace("\\", "")
             master = match.group(2)
+            spare = SPARE.match(name)
+            if spare:
+                kinds["spare cells"] += 1
+                groups.add(int(spare.group(1)))
+                continue
             for kind, rule in KINDS:
                 if rule(name, master):
                     kinds[kind] += 1
                     break
     if not kinds:
         sys.exit(f"cell_count: no components in {path}")
+    if args.spares and not groups:
+        sys.exit(f"cell_count: no spare cells in {path}")
+    kinds["spare groups"] = len(groups)
     return kinds
 
 
@@ -84,4 +98,8 @@ for kind, _ in KINDS:
 print("-" * len(header))
 block = sum(totals[name] * copies[name] for name in names)
 print(f"{'placed, no fill':<20}" + "".join(f"{totals[name]:>12,}" for name in names) + f"{block:>12,}")
+if any(levels[name]["spare cells"] for name in names):
+    for kind in ("spare cells", "spare groups"):
+        block = sum(levels[name][kind] * copies[name] for name in names)
+        print(f"{kind:<20}" + "".join(f"{levels[name][kind]:>12,}" for name in names) + f"{block:>12,}")
 print("copies: " + ", ".join(f"{name} x {copies[name]}" for name in names))

@@ -56,12 +56,17 @@ check-floorplan-layer_pair-bad: $(LP)/4_place.odb
 # Instances by kind
 # ------------------------------------------------------------------------------
 
-# The routed levels' instances counted by kind, the block with four partitions
+# The routed levels' instances counted by kind, the block with four partitions.
+# CELL_COUNT_FLAGS=--spares makes a level without spare cells fail. With
+# CELL_COUNT_BUILD empty the DEFs are read as they stand and never rebuilt.
 .PHONY: cell-count
-CELL_COUNT_TOP ?= $(HO)
-CELL_COUNT_OUT ?= $(CHECKS)/cell_count.txt
+CELL_COUNT_PART  ?= $(LP)
+CELL_COUNT_TOP   ?= $(HO)
+CELL_COUNT_OUT   ?= $(CHECKS)/cell_count.txt
+CELL_COUNT_FLAGS ?=
+CELL_COUNT_BUILD ?= $(CELL_COUNT_PART)/layer_pair.def $(CELL_COUNT_TOP)/final.def
 
-cell-count: $(LP)/layer_pair.def $(CELL_COUNT_TOP)/final.def
+cell-count: $(CELL_COUNT_BUILD)
 	@mkdir -p $(dir $(CELL_COUNT_OUT))
-	python3 flow/checks/cell_count.py layer_pair=$(LP)/layer_pair.def hitorg=$(CELL_COUNT_TOP)/final.def \
-	    --copies layer_pair=4 | tee $(CELL_COUNT_OUT)
+	python3 flow/checks/cell_count.py layer_pair=$(CELL_COUNT_PART)/layer_pair.def hitorg=$(CELL_COUNT_TOP)/final.def \
+	    --copies layer_pair=4 $(CELL_COUNT_FLAGS) | tee $(CELL_COUNT_OUT)

@@ -6,16 +6,18 @@
 # These targets read the final files of both levels and never rebuild them, so
 # they can run beside a sign-off run that reads the same files. A missing input
 # fails the target. Outputs go to $(BUILD)/checks. CHECKS_TOP and CHECKS_TOP_RUN
-# name another top's layout folder and sign-off run, such as an ECO's, with
-# CHECKS_OUT a folder of its own.
+# name another top's layout folder and sign-off run, such as an ECO's, and
+# CHECKS_PART and CHECKS_PART_RUN another partition's, with CHECKS_OUT a
+# folder of its own.
 
-CHECKS_OUT     ?= $(BUILD)/checks
-CHECKS_TOP     ?= $(BUILD)/hitorg
-CHECKS_TOP_RUN ?= hitorg
-CHECKS_TAPS    ?= $(BUILD)/hitorg/reports/3_pdn_taps.txt
-CHECKS_PART    := $(BUILD)/layer_pair
-CHECKS_SIGNOFF := $(BUILD)/signoff
-CHECKS_THREADS := 3
+CHECKS_OUT      ?= $(BUILD)/checks
+CHECKS_TOP      ?= $(BUILD)/hitorg
+CHECKS_TOP_RUN  ?= hitorg
+CHECKS_TAPS     ?= $(BUILD)/hitorg/reports/3_pdn_taps.txt
+CHECKS_PART     ?= $(BUILD)/layer_pair
+CHECKS_PART_RUN ?= layer_pair
+CHECKS_SIGNOFF  := $(BUILD)/signoff
+CHECKS_THREADS  := 3
 
 STA_RUN        := sta -no_init -no_splash -exit
 OPENROAD_RUN   := openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
@@ -52,7 +54,7 @@ FLAT_MODES   := func scan_shift scan_capture mbist
 FLAT_CORNERS := slow fast
 FLAT_OUT     := $(CHECKS_OUT)/flat_timing
 FLAT_RUNS    := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
-FLAT_SPEFS   := $(foreach level,$(CHECKS_TOP_RUN) layer_pair,$(foreach corner,$(CHECKS_SLOW) $(CHECKS_FAST), \
+FLAT_SPEFS   := $(foreach level,$(CHECKS_TOP_RUN) $(CHECKS_PART_RUN),$(foreach corner,$(CHECKS_SLOW) $(CHECKS_FAST), \
                     $(call signoff_spef,$(level),$(corner))))
 FLAT_NEEDS   := $(CHECKS_TOP)/final.v $(CHECKS_PART)/layer_pair.v $(FLAT_SPEFS)
 
@@ -60,8 +62,8 @@ FLAT_ENV = FLAT_OUT=$(FLAT_OUT) FLAT_TOP_NETLIST=$(CHECKS_TOP)/final.v \
     FLAT_PARTITION_NETLIST=$(CHECKS_PART)/layer_pair.v \
     FLAT_TOP_SPEF_SLOW=$(call signoff_spef,$(CHECKS_TOP_RUN),$(CHECKS_SLOW)) \
     FLAT_TOP_SPEF_FAST=$(call signoff_spef,$(CHECKS_TOP_RUN),$(CHECKS_FAST)) \
-    FLAT_PARTITION_SPEF_SLOW=$(call signoff_spef,layer_pair,$(CHECKS_SLOW)) \
-    FLAT_PARTITION_SPEF_FAST=$(call signoff_spef,layer_pair,$(CHECKS_FAST))
+    FLAT_PARTITION_SPEF_SLOW=$(call signoff_spef,$(CHECKS_PART_RUN),$(CHECKS_SLOW)) \
+    FLAT_PARTITION_SPEF_FAST=$(call signoff_spef,$(CHECKS_PART_RUN),$(CHECKS_FAST))
 
 flat-timing:
 	$(call need_files,$(FLAT_NEEDS))
@@ -146,12 +148,12 @@ tm2-spacing:
 IR_OUT   := $(CHECKS_OUT)/ir_load
 IR_NEEDS := $(CHECKS_PART)/layer_pair.def $(CHECKS_PART)/layer_pair.lef $(CHECKS_PART)/layer_pair_typ.lib \
             $(CHECKS_TOP)/final.def $(CHECKS_TAPS) \
-            $(CHECKS_SIGNOFF)/layer_pair/power/instances.tsv $(CHECKS_SIGNOFF)/$(CHECKS_TOP_RUN)/power/instances.tsv \
-            $(call signoff_spef,layer_pair,$(CHECKS_TYP)) $(call signoff_spef,$(CHECKS_TOP_RUN),$(CHECKS_TYP))
+            $(CHECKS_SIGNOFF)/$(CHECKS_PART_RUN)/power/instances.tsv $(CHECKS_SIGNOFF)/$(CHECKS_TOP_RUN)/power/instances.tsv \
+            $(call signoff_spef,$(CHECKS_PART_RUN),$(CHECKS_TYP)) $(call signoff_spef,$(CHECKS_TOP_RUN),$(CHECKS_TYP))
 
 IR_PARTITION_ENV = IR_LEVEL=layer_pair IR_OUT=$(IR_OUT) IR_DEF=$(CHECKS_PART)/layer_pair.def \
-    IR_SPEF=$(call signoff_spef,layer_pair,$(CHECKS_TYP)) \
-    IR_WORKLOAD=$(CHECKS_SIGNOFF)/layer_pair/power/instances.tsv IR_FEED=$(IR_OUT)/feed_points.tsv
+    IR_SPEF=$(call signoff_spef,$(CHECKS_PART_RUN),$(CHECKS_TYP)) \
+    IR_WORKLOAD=$(CHECKS_SIGNOFF)/$(CHECKS_PART_RUN)/power/instances.tsv IR_FEED=$(IR_OUT)/feed_points.tsv
 
 IR_FEED_ENV = IR_OUT=$(IR_OUT) IR_TOP_DEF=$(CHECKS_TOP)/final.def IR_PARTITION_LEF=$(CHECKS_PART)/layer_pair.lef
 

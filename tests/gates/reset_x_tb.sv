@@ -148,6 +148,47 @@ module reset_x_tb;
     end
   end
 
+`ifdef SPARE_FLOPS
+  // ----------------------------------------------------------------------------
+  // Spare flops
+  // ----------------------------------------------------------------------------
+
+  `include "spare_flops.svh"
+
+  // A spare flop's clock, data and reset are all on its group's tie-low net,
+  // which no reset port drives, so it is held in reset from time 0 and never
+  // clocked. It must read 0 from the first clk edge on, through the resets
+  // and after them. A reset pin that is not low leaves it unknown for good.
+  int spare_samples = 0;
+  int spare_wrong [SPARE_COUNT];
+
+  always @(negedge clk) begin
+    for (int index = 0; index < SPARE_COUNT; index++) begin
+      if (spare_q[index] !== 1'b0) spare_wrong[index]++;
+    end
+    spare_samples++;
+  end
+
+  task automatic report_spares();
+    int wrong = 0;
+    for (int index = 0; index < SPARE_COUNT; index++) begin
+      if (spare_wrong[index] != 0) begin
+        if (wrong < REPORT_LIMIT) begin
+          $error("spare flop %s Q is %b in %0d of %0d samples", spare_names[index], spare_q[index],
+                 spare_wrong[index], spare_samples);
+        end
+        wrong++;
+      end
+    end
+    $display("spare flops %0d, %0d not 0, %0d samples from the first clk edge", SPARE_COUNT, wrong, spare_samples);
+    if (SPARE_COUNT == 0 || spare_samples == 0) begin
+      $error("no spare flop sampled");
+      failures++;
+    end
+    failures += wrong;
+  endtask
+
+`endif
   // ----------------------------------------------------------------------------
   // Result
   // ----------------------------------------------------------------------------
@@ -170,6 +211,9 @@ module reset_x_tb;
       $error("no samples taken");
       failures++;
     end
+`ifdef SPARE_FLOPS
+    report_spares();
+`endif
     if (failures == 0) begin
       $display("RESET X PASS");
     end else begin
