@@ -17,6 +17,24 @@ hitorg,setup_slack_ns,0.738123
 hitorg,synth_cells,11125
 hitorg,timed_endpoints,49570
 hitorg,wire_length_um,4.15881e+06
+hitorg_spares,bench_cycles,8006
+hitorg_spares,bench_mbist_cycles,7233
+hitorg_spares,bench_mbist_tap_cycles,7698
+hitorg_spares,bench_packet_gbps,64.918
+hitorg_spares,bench_road_latency_cycles,6
+hitorg_spares,cell_area_um2,402350
+hitorg_spares,core_area_um2,1.8509e+07
+hitorg_spares,die_area_um2,1.87801e+07
+hitorg_spares,excepted_endpoints,18083
+hitorg_spares,exceptions,28
+hitorg_spares,hold_slack_ns,0.067451
+hitorg_spares,max_delays_ns,168.503
+hitorg_spares,period_ns,8.503
+hitorg_spares,power_mw,200.249
+hitorg_spares,setup_slack_ns,0.738045
+hitorg_spares,synth_cells,11307
+hitorg_spares,timed_endpoints,49954
+hitorg_spares,wire_length_um,4.27744e+06
 hitorg_spill_count,bench_cycles,8006
 hitorg_spill_count,bench_mbist_cycles,7233
 hitorg_spill_count,bench_mbist_tap_cycles,7698
@@ -52,3 +70,20 @@ layer_pair,setup_slack_ns,0.385198
 layer_pair,synth_cells,15846
 layer_pair,timed_endpoints,40252
 layer_pair,wire_length_um,1.279e+06
+layer_pair_spares,bench_cycles,7990
+layer_pair_spares,bench_mbist_cycles,7233
+layer_pair_spares,bench_mbist_tap_cycles,7698
+layer_pair_spares,bench_packet_gbps,64.918
+layer_pair_spares,bench_road_latency_cycles,6
+layer_pair_spares,cell_area_um2,354661
+layer_pair_spares,core_area_um2,1.78963e+06
+layer_pair_spares,die_area_um2,1.81017e+06
+layer_pair_spares,excepted_endpoints,0
+layer_pair_spares,exceptions,2
+layer_pair_spares,hold_slack_ns,0.041299
+layer_pair_spares,period_ns,8.503
+layer_pair_spares,power_mw,39.3755
+layer_pair_spares,setup_slack_ns,0.38527
+layer_pair_spares,synth_cells,15846
+layer_pair_spares,timed_endpoints,40252
+layer_pair_spares,wire_length_um,1.28541e+06

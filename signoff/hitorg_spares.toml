@@ -144,3 +144,26 @@ layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4"
           "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["spare_g*"]
 reason = "the spare groups and their tie nets are new: each spare flop is a clock-pin sink on its group's tie net, and each tie net is new wiring"
+
+# Bounds from the first trial: 50 groups of 19 cells, of which the two diodes
+# and the tiehi have no net and count as fill, so 50 x 16 cells are added;
+# the only rerouted nets are the 50 tie nets.
+[[goal]]
+figure = "cells_added"
+max = 800
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 50

@@ -170,3 +170,16 @@ signoff-layer_pair_spares:
 	$(SIGNOFF) run signoff/layer_pair_spares.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/layer_pair_spares
 signoff-hitorg_spares:
 	$(SIGNOFF) run signoff/hitorg_spares.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hitorg_spares
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# Both levels with their groups and each group's reach, for the run records
+SPARES_PICTURE_LEFS := --lef $(SPARES_CELL_LEF) --lef $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+.PHONY: pictures-spares
+pictures-spares: $(SPL)/9_fill.odb $(SPT)/final.odb $(SPL)/layer_pair.lef
+	python3 eco/spares/picture.py $(SPARES_PICTURE_LEFS) --bound 200 --width 900 $(SPL)/layer_pair.def \
+	    runs/layer_pair_spares.png
+	python3 eco/spares/picture.py $(SPARES_PICTURE_LEFS) --lef $(SPL)/layer_pair.lef --bound 300 --width 1200 \
+	    $(SPT)/final.def runs/hitorg_spares.png
