@@ -19,6 +19,9 @@ the same way, and their findings (DR-25 to DR-36) are given in section 3.
 The plan's section 11, which makes release 1.1 as an ECO, was reviewed in the
 same way against the released repository, and its findings (DR-37 to DR-44),
 with four more from the ECO work (DR-45 to DR-48), are given in section 5.
+The plan's section 12, which adds spare cells in release 1.2, was reviewed
+in the same way, and its findings (DR-49 to DR-53), with three more from the
+spare work (DR-54 to DR-56), are given in section 6.
 
 2 Findings
 ==========
@@ -568,3 +571,138 @@ the lock check unless a locked limits file of that name exists. The
 sign-off command's lock check asks for a locked limits file of the
 configuration's own name only where one is locked, and a configuration that
 includes the locked ``hitorg.limits.toml`` passes, so this is not a fault.
+
+6 Release 1.2
+=============
+
+Release 1.2 adds groups of spare cells to release 1.0's routed partition
+and release 1.1's routed top, as the specification gives in section 17. The
+plan was reviewed against the released layouts, the flow scripts, the ECO
+of release 1.1 and the sign-off command's help. Its findings are listed
+below in the same form. The sign-off configurations of release 1.2 are
+``layer_pair_spares`` and ``hitorg_spares``, named here with the check or
+item that covers a finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 34 15
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-49
+     - The top's logic lies in the strip above the partitions (6,090 um
+       long), a wedge of 2.6 mm2 in the west and the port buffers at the
+       channel mouths. A square grid of 300 um needs 56 to 60 groups there,
+       4.2 to 4.5% of the top's cells, while the plan capped the amount at
+       3% and its 40 groups were that cap itself.
+     - serious
+     - The groups stand on a staggered lattice, rows 300 um apart at the top
+       (200 um in the partition) with groups twice that apart along a row
+       and alternate rows offset by half, which halves the groups for the
+       same bound. They are counted on the placed cells of the start before
+       the first run, and the amount is bounded at 6% of the top's placed
+       cells and 3.5% of the partition's.
+     - ``make spare-check-layer_pair`` and ``spare-check-hitorg`` (items
+       distance and share), and their bad inputs
+       ``spare-check-*-bad``, in which one group removed fails the distance
+       item, and the figures of the specification, section 17.7
+       (29 and 50 groups)
+   * - DR-50
+     - The ``[frozen]`` tables as planned fail at both levels. The
+       clock_tree item counts every cell with a clock pin, so each spare
+       flop, clocked from its tie net, is an added sink. Fill has no signal
+       pins and is never a change to the command, so an exception for fill
+       matches nothing and fails as unused.
+     - serious
+     - ``spare_g*`` is the only exception, with its reason, and fill is not
+       listed.
+     - frozen check of the sign-off runs of ``layer_pair_spares`` and
+       ``hitorg_spares``, passing with that one exception
+   * - DR-51
+     - A spare flop cannot be put into service by metal alone. Its RESET_B
+       needs the reset tree, its SCE scan enable and its CLK the clock tree,
+       and every leaf of those trees already drives 8 loads, the fanout
+       limit of the kit's Liberty. A metal-only fix cannot add a leaf
+       buffer.
+     - serious
+     - Each group holds two ``buf_2``, reserved to split a full leaf. The
+       integration notes give the split and its cost in hold and setup on a
+       clock leaf, and which leaves a flop needs on and off the chains.
+     - integration notes, section 10 (sections 10.3 and 10.4), and
+       ``spare-check-layer_pair`` and ``spare-check-hitorg`` (item groups,
+       which counts the buffers)
+   * - DR-52
+     - The group holds no antenna diode, and a metal-only fix cannot insert
+       one. A wire from a partition output to a spare gate 300 um away at
+       the top needs one, as the diodes that the top's flow puts at every
+       gate that a partition drives show.
+     - serious
+     - Each group holds two unconnected ``antennanp``.
+     - ``spare-check-layer_pair`` and ``spare-check-hitorg`` (item groups,
+       which counts them, and item tie-off, which holds them free), and the
+       integration notes, section 10.5
+   * - DR-53
+     - Routing the tie nets on the whole database moves start wires. The
+       router moves neighbouring wires and clock trunks even around fixed
+       wires, nothing in the plan would show it, and the stage has no
+       timing repair, while the partition's hold slack is +0.041 ns.
+     - serious
+     - Only the tie nets are routed, in a scratch session whose wiring is
+       spliced into the layout. The ``[frozen]`` tables keep the wires and
+       vias of every routing layer, the spare nets excepted, and the goals
+       are 0 cells moved, 0 cells resized and no more nets rerouted than the
+       tie nets.
+     - frozen layers items and goals of ``layer_pair_spares`` and
+       ``hitorg_spares``, and the before-and-after table of sign-off timing
+       in run R19
+   * - DR-54
+     - Found in the spare work. Three buffers of the partition cannot have a
+       complete group within 200 um. Two stand in the east side channel
+       beside the macro rows, 16.2 um wide, at the height of the macros'
+       middle, so a spare flop (16.8 um) fits nowhere within their bound.
+       The third stands in the gap between two macros, where no window has
+       open pins for a group.
+     - serious
+     - None in release 1.2: the buffers are release 1.0's placement, which
+       must not move. The miss is listed with its figures (262, 265 and
+       210 um) in the specification, section 17.7, and the README, and the
+       partition's spare check fails its distance item at these cells.
+     - ``spare-check-layer_pair`` (item distance, failing at three cells)
+       and the plan's report of cells over the bound
+   * - DR-55
+     - Found in the spare work. A tie net must enter every spare input
+       through a Metal2 track that no start wire uses, because no start
+       wire may move. Groups planned on free sites alone left 106 of 1,050
+       pins with no way in, and the scratch route stopped.
+     - serious
+     - The plan places a cell only where each of its inputs, and the
+       ``tielo``'s output, has such a track (the specification, section
+       17.4), and the scratch route enters the pins from Metal2.
+     - the scratch route, which stops on any violation, and the frozen
+       layers items of both configurations
+   * - DR-56
+     - Found in the spare work. A layout step that runs again beside a
+       sign-off run writes a new GDS with a new date in it, so the top's
+       levels check no longer finds the partition's run on that GDS and
+       fails.
+     - moderate
+     - The sign-off and check targets of release 1.2 rebuild nothing, and
+       ``make signoff`` builds every layout before its runs start.
+     - ``make signoff`` (run R20), whose top run passes its levels check
+
+The review also recomputed the following and found no fault: the group's
+area from the kit's cells, the tie-off of clock and other pins at sign-off
+(a constant net is exempt from the fanout limit, and a tied clock pin is
+not flagged as unclocked), equivalence and structure with spare registers
+that nothing reads, the gate-level benches (which follow the stitch orders
+and so ignore spare flops off the chains), a spare flop held in reset
+reading 0 in the four-state simulation, the partition's amount (about 25 to
+34 groups, within its cap; its spread is DR-54), the partition's utilization of
+about 53.5%, inside the floorplan check's window, the partition's abstract,
+which the spares leave unchanged at the top, the short tie nets for the
+antenna, DRC and LVS checks, and about an hour more for ``make signoff``.
+The tie-off of every spare input is held by the spare check's item tie-off,
+whose bad input, one floating input, must fail it.

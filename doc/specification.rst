@@ -35,8 +35,8 @@ Ports, bit layouts, registers and TAP instructions are given in the interface
 specification. This document gives the function, the architecture
 and the physical plan.
 
-The block has had the two releases below. Ports, clocks, modes, the outline
-and the partition are the same in both.
+The block has had the releases below. Ports, clocks, modes, the outline and
+the partition's function are the same in all of them.
 
 =======  ===================================  =====================================================
 Release  Made from                            Content
@@ -44,6 +44,9 @@ Release  Made from                            Content
 1.0      commit c469cf3                       first release, signed off at both levels
 1.1      ECO on release 1.0's routed top      SPILL_COUNT register at APB 0x068, APB ID 0x4849_0002,
                                               TAP IDCODE 0x2048_4001 (section 16)
+1.2      spare stage on release 1.0's         groups of spare cells in both levels for later
+         routed partition and release 1.1's   metal-only fixes, function and IDs of release 1.1
+         routed top                           (section 17)
 =======  ===================================  =====================================================
 
 2 Function
@@ -1136,3 +1139,282 @@ worst clock-tree slew                   \-           143 ps at the slow corner
 full-load power                         \-           200.2 mW (199.9 mW in release 1.0)
 worst IR drop, levels added             \-           1.25% (VDD, 353.2 mW)
 ======================================  ===========  ======================================================
+
+17 Spare cells
+==============
+
+Releases 1.0 and 1.1 hold no spare cells, so a fix found after the masks are
+made would need every mask again. Release 1.2 places groups of spare cells
+in the free rows of release 1.0's routed partition and release 1.1's routed
+top, so that a later fix can be made in the metal and via layers alone. No
+start cell is moved, resized or removed, and no start wire or via changes.
+Only the spare cells, their tie nets and the fill around them are new. The
+function, ports, pins, outline, clock trees and scan chains are those of
+release 1.1. The integration notes, section 10, say how a fix uses a group.
+
+17.1 Group
+----------
+
+A group holds the 19 cells below. Each is named ``spare_g<G>_<cell>``, with
+G the group's number and the cell's name from the first column, so that the
+spare table, the sign-off exceptions and a later fix find every spare by
+query.
+
+================  =====================  =====  ==========================================================
+Cell              Kit cell               Count  Use
+================  =====================  =====  ==========================================================
+dff0, dff1        ``sg13g2_sdfrbpq_1``   2      scan flop with asynchronous reset
+nand0, nand1      ``sg13g2_nand2_1``     2      logic
+nor0, nor1        ``sg13g2_nor2_1``      2      logic
+inv0, inv1        ``sg13g2_inv_2``       2      logic, inversion
+mux               ``sg13g2_mux2_1``      1      select
+xor               ``sg13g2_xor2_1``      1      compare, parity
+a21oi             ``sg13g2_a21oi_1``     1      and-or-invert
+o21ai             ``sg13g2_o21ai_1``     1      or-and-invert
+buf4              ``sg13g2_buf_4``       1      driver of a long or heavily loaded net
+buf2_0, buf2_1    ``sg13g2_buf_2``       2      reserved to split a full clock, reset or scan-enable leaf
+diode0, diode1    ``sg13g2_antennanp``   2      antenna diode for a long new wire, unconnected
+tielo             ``sg13g2_tielo``       1      driver of the group's tie net
+tiehi             ``sg13g2_tiehi``       1      constant 1 for a fix that needs one, output unconnected
+================  =====================  =====  ==========================================================
+
+The two ``buf_2`` are there because a spare flop in service needs a leaf of
+the clock, reset and scan-enable trees, and every leaf of those trees
+already drives 8 loads, the fanout limit of the kit's Liberty. A metal-only
+fix cannot add a leaf buffer, so it splits a full leaf with a ``buf_2`` of
+the group instead. The diodes are there because a metal-only fix cannot
+insert one either.
+
+A group takes 73.92 um of row width and 279.4 um2 (the kit's LEF). It lies
+within a square of 30 um, which holds seven whole rows of 3.78 um, or
+210 um of row length, so a window of which about 35% is free can take a
+group.
+
+17.2 Tie-off
+------------
+
+Every input of a group except the diodes' is on the group's tie net
+``spare_g<G>_lo``, driven by its ``tielo``. The flops thus have D, SCD, SCE,
+CLK and RESET_B low, so each is held in reset and reads 0, in the four-state
+simulation too. No spare input floats and no spare pin switches, so the
+spares add leakage only. A tie net has 34 loads, which is allowed because a
+constant net is exempt from the fanout limit at sign-off. The outputs are
+unconnected, and the diodes' pins and the ``tiehi`` output are on no net.
+No spare is on a clock, reset or scan-enable tree or on a scan chain.
+
+17.3 Lattice and bound
+----------------------
+
+Every placed logic cell must have a complete group within 200 um in the
+partition and 300 um at the top, measured as the Manhattan distance from the
+cell's centre to the group's centre, the middle of the box around the
+group's cells. Buffers and repeaters count as logic cells. The groups are
+set on a staggered lattice whose rows stand p apart, with points 2p apart
+along a row and alternate rows offset by p. The diamonds of Manhattan radius
+p around its points tile the plane, so every place lies within p of a point,
+with one point per 2p^2 of area. A square grid needs a pitch of p, and
+twice the points, for the same bound. Each level takes p equal to its bound.
+
+The spare cells may be at most 3.5% of the partition's placed cells and 6%
+of the top's, counted against the placed standard cells of the start
+layout, fill aside. The lattices and the largest number of groups within
+each share are given below.
+
+======================================  ====================  ====================
+Quantity                                layer_pair            hitorg
+======================================  ====================  ====================
+row pitch p                             200 um                300 um
+point pitch along a row                 400 um                600 um
+offset of alternate rows                200 um                300 um
+bound, Manhattan, cell to group centre  200 um                300 um
+largest share of spare cells            3.5%                  6%
+placed cells of the start               19,659 (run R15)      20,074 (run R17)
+most groups within the share            36 (684 cells)        63 (1,197 cells)
+======================================  ====================  ====================
+
+A lattice point gets a group only where it is the nearest point of some
+logic cell. A group stands on the free sites nearest its point, so groups
+are added where the lattice leaves a logic cell out of reach. The bound is
+checked at every logic cell of the final layout.
+
+17.4 Keep-outs
+--------------
+
+A group stands only on row sites that hold fill in the start layout. The
+following sites are not used:
+
+* sites under a macro or partition, its halo or a hard placement blockage,
+  which includes the 12 um strip on the pin side of each macro row
+* sites within 1 um of a TopMetal1 supply strap, whose via stacks reach
+  down to the rails
+* sites within 0.4 um of a signal wire or via on Metal1, so that no spare
+  pin touches a start wire
+
+The channels between partitions hold no rows, so no group stands there. The
+soft blockages over the partition's 80 um gaps and side channels and over
+the top's strip keep global placement out but hold buffers, and groups may
+stand there to reach those buffers.
+
+Every input of a spare cell, and the output of the ``tielo``, must also have
+a Metal2 track over it that no start wire or via comes within 0.31 um of,
+over a stretch of 0.6 um along the pin. The tie net enters each pin through
+such a track, since no start wire may move to make room. This rule, more
+than the free sites, decides where a group can stand in the denser parts of
+the layout.
+
+17.5 Spare stage
+----------------
+
+One script, ``eco/spares/spares.tcl``, runs on a routed database of either
+level (``make spares``). The partition's stage runs on release 1.0's routed
+partition, and the top's on release 1.1's routed top, the ECO's database,
+with the views of the 1.2 partition. Releases 1.0 and 1.1 are not changed,
+and make still builds both. The stage takes the steps below and writes a
+database or DEF after each.
+
+=======  =========================================================================
+Step     Work
+=======  =========================================================================
+survey   rows, cells, macros and halos, blockages, signal Metal1 and Metal2, and
+         the TopMetal1 straps of the start layout written out
+plan     group sites chosen in the free room of the rows (``eco/spares/plan.py``),
+         with the share, the worst distance and any cell over the bound reported
+place    fill removed under each planned cell, the cells placed on their sites
+         with no placement step run, every input tied to its group's tie net,
+         the rows filled again
+route    tie nets routed in a scratch session in which every other net is held
+         as fixed wiring
+splice   the tie nets' wiring copied into the placed DEF (``eco/spares/splice.py``)
+final    router check and wiring check of the whole layout, DEF, netlist, SPEF,
+         GDS, LEF and the spare table written
+=======  =========================================================================
+
+The plan tries the lattice at 16 phases, in steps of a quarter pitch in
+each direction. It keeps the phase with the fewest logic cells over the
+bound, then the fewest groups, then the least worst distance. A group's
+cells are packed first fit into the free sites of a 30 um window, widest
+cells first and rows nearest the window's middle first. Windows are tried
+in steps of 6 sites and one row in the partition, and 12 sites and two rows
+at the top. The window is sought within a third of the bound from the
+lattice point, and failing that within half the bound from the middle of
+the cells that the point serves. Where a logic cell is still out of reach, a
+group is added among such cells, and then a group that no cell needs is
+dropped. Groups are numbered from the south-west, row by row.
+
+The router moves neighbouring wires and clock trunks when it routes on the
+whole database, even around fixed wires, and the stage has no timing repair
+to answer a moved wire (the partition's worst hold slack is +0.041 ns). The
+tie nets are therefore routed in a scratch session read from the placed DEF,
+in which every other net is made special and its wires and vias become
+special wiring that the router must keep clear of. The tie nets leave their
+pins on Metal2 at once, since Metal1 lies under the cells' own shapes. Only
+the tie nets' entries of the scratch DEF are copied into the placed DEF,
+after a check that they join the same pins, so no start wire or via moves.
+A tie net stays within its group's 30 um square, which keeps it short for
+the antenna rule.
+
+The stage writes one SPEF, since the kit's extraction rules hold one model.
+The hand-off carries the sign-off's SPEF of each corner, as for the earlier
+releases. The spare table gives the group, instance, cell, x, y and level of
+every spare cell. The stage writes it for each level, the hand-off carries
+both in one file, and the generated tables of the documents list the
+groups.
+
+17.6 Sign-off and checks
+------------------------
+
+Release 1.2 has two sign-off configurations of its own, each including its
+level's locked limits. Each has a ``[frozen]`` table against its start that
+keeps the ports, pins, pin order, outline, placement and clock tree, and the
+wires and vias of the layers below.
+
+=====================  ==================================  ============================================
+Configuration          Start of ``[frozen]``               Layers kept, with their vias
+=====================  ==================================  ============================================
+``layer_pair_spares``  release 1.0's routed partition      Metal1 to Metal5, TopMetal1
+``hitorg_spares``      release 1.1's routed top (the ECO)  Metal1 to Metal5, TopMetal1, TopMetal2
+=====================  ==================================  ============================================
+
+The only exception is ``spare_g*``. The command counts every cell with a
+clock pin in the clock tree, so each spare flop, clocked from its tie net,
+is a new sink, and the tie nets are new wires on the kept layers. Fill is
+not listed, because it has no signal pins and the command never counts it
+as a change, so an exception for it would match nothing and fail as unused
+(the design review, DR-50). ``hitorg_spares`` signs off on the views and the
+run of ``layer_pair_spares``.
+
+The goals below were set from the first trial (runs R19). The command
+counts a cell without a net like fill, so the two diodes and the ``tiehi``
+of each group are not among the added cells.
+
+=============  =====================  =================  ==========================================
+Goal           ``layer_pair_spares``  ``hitorg_spares``  Basis
+=============  =====================  =================  ==========================================
+cells_added    at most 464            at most 800        16 cells with a net in each group
+cells_moved    0                      0                  no placement step runs
+cells_resized  0                      0                  the stage sizes no cell
+cells_removed  0                      0                  only fill is removed
+nets_rerouted  at most 29             at most 50         the new tie nets, one a group
+=============  =====================  =================  ==========================================
+
+The project's own check of the spares is ``make spare-check-layer_pair``
+and ``make spare-check-hitorg``. It reads the level's DEF of the spare stage,
+not the spare table, fails if it cannot read it, and judges the items
+below.
+
+========  =========================================================================
+Item      Checks
+========  =========================================================================
+groups    every group complete, with its cells by type, and within a 30 um square
+tie-off   every spare input on its own group's tie net, driven by its ``tielo``
+          alone and joining nothing else, and the outputs and diodes free, so that
+          no spare is on a clock, reset or scan-enable tree or a scan chain
+distance  a complete group within the bound of every placed logic cell
+share     spare cells within the level's share of the start's placed cells
+========  =========================================================================
+
+Its bad inputs, ``make spare-check-layer_pair-bad`` and
+``spare-check-hitorg-bad``, are two copies of the level's layout, each of
+which must be read and fail one item. In one, the group whose loss leaves a
+cell farthest out is removed with its tie net, which fails the distance
+item. In the other, the SCE input of one spare flop is taken off its tie
+net and left floating, which fails the tie-off item. CI runs the same check
+and bad inputs on a small generated layout (``make spare-check-fixture``).
+
+``make signoff`` runs the spare stage, both configurations and the spare
+checks, and also the gate-level scan flush, scan capture, reset and MBIST
+runs, flat timing, clock-tree slew, TopMetal2 spacing and IR drop on the
+netlists and layouts of release 1.2. The scan runs read release 1.1's chain
+files, because no spare flop is on a chain.
+
+17.7 Release 1.2 figures
+------------------------
+
+The plan, counted on the start layouts before the first run, and the spare
+check of the final layouts gave the figures below (runs R19). Timing, clock
+trees, chains and IR drop before and after the stage are compared in the
+run record of R19.
+
+=================================  ======================  ======================
+Quantity                           layer_pair              hitorg
+=================================  ======================  ======================
+placed cells of the start          19,659                  20,074
+groups                             29 (12 on the lattice)  50 (40 on the lattice)
+spare cells                        551                     950
+share of the start's placed cells  2.80%                   4.73%
+worst distance to a group          265.2 um                298.3 um
+logic cells over the bound         3                       0
+=================================  ======================  ======================
+
+The partition misses its bound of 200 um at three buffers. Two of them,
+``load_slew6035`` and ``load_slew6060`` at 262 and 265 um, stand in the east
+side channel between the macro rows and the core's edge, at the height of
+the macros' middle. That channel is 16.2 um wide, narrower than a spare
+flop (16.8 um), and every row that can hold a complete group lies more than
+200 um away, so no group can be placed within their bound. The third,
+``clkbuf_4_1_0__00257_`` at 209.7 um, stands in the 80 um gap between two
+macros, whose Metal2 tracks carry the wires between the bands, so no window
+there has open pins for a group. The partition's spare check therefore
+fails its distance item at these three cells, and the miss is listed in the
+README. Moving the buffers would break release 1.0's placement, which the
+release must keep.
