@@ -40,7 +40,11 @@ length. Release 1.1 adds the 32 flops of SPILL_COUNT, which its ECO stitches
 into the top chains, at most eight to a chain, each between two flops on
 ``clk``. The table below belongs to release 1.1 and is generated from the
 chain report of the ECO. Its chains hold 1,010 to 1,019 flops, a spread of
-0.89% (run R17), against 1,010 to 1,012 in release 1.0 (run R15).
+0.89% (run R17), against 1,010 to 1,012 in release 1.0 (run R15). Release
+1.2 keeps release 1.1's chains. Its spare flops (two in each spare group,
+332 in the block) are on no chain and are held in reset by their tie nets,
+so they read 0 and are neither shifted nor tested until a metal-only fix
+puts them into service (the integration notes, section 10).
 
 .. include:: generated/scan_chains.rst
 
@@ -109,7 +113,10 @@ Release  IDCODE       APB ID
 =======  ===========  ===========
 1.0      0x1048_4001  0x4849_0001
 1.1      0x2048_4001  0x4849_0002
+1.2      0x2048_4001  0x4849_0002
 =======  ===========  ===========
+
+Release 1.2 adds spare cells and no function, so it keeps release 1.1's IDs.
 
 6 Scan test sequence
 ====================
@@ -210,7 +217,8 @@ the other's IDs, which must fail. On release 1.0's final netlists of run R15
 the gate-level MBIST run (``make mbist-gates``) measured 7,224 cycles from APB
 and 7,462 through the TAP, which returned IDCODE 0x1048_4001. On release
 1.1's netlist it measured the same 7,224 and 7,462 cycles, and the TAP
-returned IDCODE 0x2048_4001 (run R17). All are within the 12,000. The figures of
+returned IDCODE 0x2048_4001 (run R17), and on release 1.2's netlists
+(``make gates-spares``) the same (run R19). All are within the 12,000. The figures of
 sections 10 and 11 come from release 1.0's netlists.
 
 10 Scan capture simulation
