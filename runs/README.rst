@@ -10,8 +10,9 @@ corner for setup and at the fast corner for hold, in function mode, from the
 flow's own timing of that stage unless the row names the sign-off command.
 Area is standard-cell area without fill. A row of both levels gives the
 worse level's figure, an ECO row is release 1.1's top
-(``hitorg_spill_count``), and a row of all levels covers both tops. A dash means the figure does not exist at that
-stage or is not summed over levels.
+(``hitorg_spill_count``), a spares row is release 1.2's two levels with the
+top's area, and a row of all levels covers every top. A dash means the
+figure does not exist at that stage or is not summed over levels.
 
 =====  ==========  =======  ==================  ======  =====  ======  ========  =====  ==========
 Run    Level       Commit   Stage reached       WNS     TNS    Hold    Overflow  DRC    Cell area
@@ -34,6 +35,8 @@ R15    both        aca7abf  closing, PASS       \+0.39  0      \+0.04  0        
 R16    both        c469cf3  release PASS        \+0.39  0      \+0.04  0         0      \-
 R17    ECO         0283589  sign-off PASS       \+0.74  0      \+0.07  0         0      388,380 um2
 R18    all         409bcd9  release PASS        \+0.39  0      \+0.04  0         0      \-
+R19    spares      f8db3b1  sign-off PASS       \+0.39  0      \+0.04  0         0      402,350 um2
+R20    all         6871377  release PASS        \+0.39  0      \+0.04  0         0      \-
 =====  ==========  =======  ==================  ======  =====  ======  ========  =====  ==========
 
 The sign-off results of the last runs of each level are in the records
@@ -59,3 +62,5 @@ below and in the README's target table.
 - Release run 1.0 (R16)
 - Spill counter ECO, release 1.1 (R17)
 - Exit run, release 1.1 (R18)
+- Spare cells, release 1.2 (R19)
+- Exit run, release 1.2 (R20)

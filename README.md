@@ -18,46 +18,62 @@ that made the figures below are recorded in runs/.
 
 ## Status
 
-**Release 1.1, at commit 409bcd9.** Release 1.1 adds one read-only register,
-SPILL_COUNT at APB offset 0x068 (spill words written into the spill store
-since `rst_n`), and marks the revision (APB ID 0x4849_0002, TAP IDCODE
-0x2048_4001). It is made as a functional ECO on release 1.0's routed top
-(the specification, section 16): the change is one patch, eco/spill_count/,
-that make applies to a copy of the RTL, model, testbench and design file;
-flow/eco/cones.py finds the 80 changed endpoints by a proof; and
-eco/spill_count/eco.tcl copies their cones and 32 new scan flops into the
-routed database with every start cell locked. The partition is release
-1.0's. `make signoff` from a clean checkout of commit 409bcd9 built every level,
-ran the ECO and gave SIGNOFF PASS with the release bars at `layer_pair`,
-`hitorg` (release 1.0's top) and `hitorg_spill_count` (release 1.1's top),
-the record checks against runs/signoff.csv included, and every own check
-and bad input passed on both tops: 26 steps in 74 minutes (run R18). The
-first two levels' lock check had no locked copy beside that clone and was
-not applicable; it passed there on its own afterwards, and CI runs it at
-every landing. `make handoff` then built and checked release 1.1's views.
-Nothing is pending (there is no tb/pending or signoff/pending). Later
-commits change documents and run records only.
+**Release 1.2, at commit 6871377.** Release 1.2 adds groups of spare
+cells to both signed-off layouts, so that a fix found after the masks are
+made can be made in metal and via layers alone (the specification, section
+17; the integration notes, section 10, say how a fix uses a group). A group
+is 19 cells within a 30 um square: two scan flops, ten gates, three buffers,
+two antenna diodes and a tie cell of each polarity, every input on the
+group's tie net. One scripted stage, eco/spares/, places 29 groups (551
+cells) in the free rows of release 1.0's routed partition and 50 groups
+(950 cells) in release 1.1's routed top, with no start cell moved, resized
+or removed, and routes the tie nets in a scratch session whose wiring is
+spliced in, so that no start wire or via changes. Function, ports, pins,
+outline, clock trees, chains and timing are release 1.1's.
 
-**Release 1.0, at commit c469cf3,** is still built and checked by the same
-`make signoff`: its RTL, testbench and design file are locked and
-unchanged, its layout scripts are unchanged (the own checks and hand-off
-only take the top's folder as a variable now), `hitorg.toml` signs off its
-top, and `make handoff-release-1.0` writes its views to
-`build/handoff_1.0/`.
+![Release 1.2's top: spare groups (red) with their 300 um reach, partitions in grey](runs/hitorg_spares.png)
+
+`make signoff` from a clean checkout of commit 6871377 built every
+level and both releases' changes and gave SIGNOFF PASS with the release bars
+at `layer_pair`, `hitorg`, `hitorg_spill_count`, `layer_pair_spares` and
+`hitorg_spares`, the record checks against runs/signoff.csv included, in
+91 minutes with the builds (run R20). The frozen checks of both new configurations
+kept the ports, pins, pin order, outline, placement, clock tree and every
+routing layer's wires and vias, with only `spare_g*` excepted. Every own
+check and bad input passed on the 1.1 and 1.2 tops but one: the spare
+check of the partition fails its distance item, because three buffers of
+release 1.0's partition have no group within 200 um (listed below). `make
+handoff` then built and checked release 1.2's views with the spare table.
+Nothing of the sign-off command is pending (there is no tb/pending or
+signoff/pending). Later commits change documents and run records only.
+
+**Release 1.1, at commit 409bcd9,** adds SPILL_COUNT at APB offset 0x068
+and the new IDs (APB ID 0x4849_0002, TAP IDCODE 0x2048_4001) as a
+functional ECO on release 1.0's routed top (the specification, section 16;
+eco/spill_count/). **Release 1.0, at commit c469cf3,** is the first
+release. Both are still built and checked by the same `make signoff`:
+`hitorg.toml` and `hitorg_spill_count.toml` sign off their tops, their own
+checks run on both tops, and `make handoff-release-1.0` and `make
+handoff-release-1.1` write their views to `build/handoff_1.0/` and
+`build/handoff_1.1/`. Release 1.2 changes none of the files that their
+layouts are built from.
 
 Closed: the specification, interface and review documents (findings DR-1 to
-DR-48, none open); the page protocol models in Murphi; the RTL at NSS = 168
-and its self-checking testbench (twelve runs, 99.7% of lines and 99.3% of
-branches covered at the top in both releases, 100% in the partition, 96.7%
-(partition) and 100% (top) of mutants caught); both levels through scan,
-clock tree, routing, GDS and abstract views; the ECO and its frozen table
-against release 1.0 (819 cells added, none moved); the sign-off command at
-all three configurations; the gate-level scan flush, scan capture with the
-BIST pins watched, reset and MBIST checks on both tops, with the expected
-IDs of each; the capture test of the functional pins of all 17 macros with
-a stuck-at count; flat timing, clock-tree slew at every pin, TopMetal2
-spacing and IR drop with the levels added, on both tops; the hand-off views
-and their checks.
+DR-56, of which DR-54 is the distance miss below); the page protocol models
+in Murphi; the RTL at NSS = 168 and its self-checking testbench (twelve
+runs, 99.7% of lines and 99.3% of branches covered at the top, 100% in the
+partition, 96.7% (partition) and 100% (top) of mutants caught); both levels
+through scan, clock tree, routing, GDS and abstract views; the spill counter
+ECO (819 cells added, none moved); the spare stage and its frozen tables
+(464 and 800 cells added, 29 and 50 nets rerouted, none moved, resized or
+removed); the sign-off command at all five configurations; the spare check
+with its bad inputs (one group removed, one input floating), also in CI on
+a small generated layout; the gate-level scan flush, scan capture with the
+BIST pins watched, reset (the 332 spare flops held at 0) and MBIST checks
+on all three tops, with the expected IDs of each; the capture test of the
+functional pins of all 17 macros with a stuck-at count; flat timing,
+clock-tree slew at every pin, TopMetal2 spacing and IR drop with the levels
+added, on all three tops; the hand-off views and their checks.
 
 Open, with the reason:
 
@@ -86,46 +102,68 @@ Open, with the reason:
   edge, since a zero-delay netlist simulation can update a register ahead
   of the macro's own clock branch (run R13). This holds because every macro
   input comes from a rising-edge register of the same clock.
-- The block holds 98,710 placed instances in release 1.1 (98,336 in 1.0),
-  14.8% over the 86,000 of the requirement; nothing was padded or cut to
-  reach a count.
+- The partition misses the spare groups' 200 um bound at three buffers of
+  release 1.0's placement: `load_slew6060` and `load_slew6035` (265 and
+  262 um) in the east side channel beside the macro rows, which is 16.2 um
+  wide and so narrower than a spare flop, and `clkbuf_4_1_0__00257_`
+  (210 um) in the gap between two macros, whose Metal2 tracks are taken by
+  the wires between the bands. No group can stand within their bound
+  without moving them, which the release must not do. The partition's
+  spare check (`make spare-check-layer_pair`) fails its distance item on
+  them and stays in `make signoff` as a failing step (the design review,
+  DR-54; the specification, section 17.7). The top meets its 300 um bound
+  (worst 298.3 um).
+- A spare flop on a scan chain needs a clock, a reset and a scan-enable
+  leaf, and a group holds two `buf_2` for splitting full leaves, so the
+  third split takes the group's `buf_4` or another group's `buf_2`
+  (integration notes, section 10.4). A spare flop put into service off the
+  chains is not scanned.
+- The block holds 98,710 placed instances and 3,154 spare cells in release
+  1.2 (98,710 in 1.1 and 98,336 in 1.0), 14.8% over the 86,000 of the
+  requirement before the spares; nothing was padded or cut to reach a
+  count.
 - Duplicated code: the four partition instances in rtl/hitorg.sv, the
   harness code shared by the gate-level benches, and the two GDS scripts.
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure
-measured for release 1.1, with the run that made it (runs/README.rst).
-Release 1.1's sign-off figures come from R17 and were the same in R18;
-release 1.0's, where they differ, are from R15.
+measured for release 1.2, with the run that made it (runs/README.rst).
+Release 1.2's sign-off figures come from R19 and were the same in R20;
+release 1.1's come from R17 and release 1.0's from R15, where they differ.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner, 5% OCV, 250 ps uncertainty | 117.6 MHz (8.503 ns) | +0.385 ns partition, +0.738 ns top, +0.738 ns flat (1.0: the same) | R17 |
-| Hold at fast corner, 50 ps uncertainty | >= 0 | +0.041 ns partition, +0.067 ns top, +0.067 ns flat (1.0: +0.063 ns top and flat) | R17 |
-| pclk, tck, scan shift | 50 MHz, 10 MHz, 25 MHz | met in all four modes | R17 |
-| Clock slew at every tree pin, each corner and mode | <= 150 ps | 143 ps top, 89 ps partition (slow corner, sign-off extraction) | R17 |
-| Packet throughput | >= 64.9 Gb/s | 64.918 Gb/s | testbench run `workload`, R17 |
-| Road to packet, no backpressure | <= 9 cycles | 6 cycles | testbench run `workload`, R17 |
-| MBIST, all 17 macros, start to done | <= 12,000 cycles | 7,233 (APB), 7,698 (TAP) on RTL; 7,224 (APB) and 7,462 (TAP) on both final netlists | R17 |
-| IDCODE through the TAP, final netlist | returned | 0x20484001 (1.1), 0x10484001 (1.0) | R17, R15 |
+| Core clock, setup at slow corner, 5% OCV, 250 ps uncertainty | 117.6 MHz (8.503 ns) | +0.385 ns partition, +0.738 ns top, +0.738 ns flat (1.0 and 1.1: the same) | R19 |
+| Hold at fast corner, 50 ps uncertainty | >= 0 | +0.041 ns partition, +0.067 ns top, +0.067 ns flat (1.1: the same; 1.0: +0.063 ns top and flat) | R19 |
+| pclk, tck, scan shift | 50 MHz, 10 MHz, 25 MHz | met in all four modes | R19 |
+| Clock slew at every tree pin, each corner and mode | <= 150 ps | 143 ps top, 89 ps partition (slow corner, sign-off extraction), in all three releases | R19 |
+| Packet throughput | >= 64.9 Gb/s | 64.918 Gb/s | testbench run `workload`, R19 |
+| Road to packet, no backpressure | <= 9 cycles | 6 cycles | testbench run `workload`, R19 |
+| MBIST, all 17 macros, start to done | <= 12,000 cycles | 7,233 (APB), 7,698 (TAP) on RTL; 7,224 (APB) and 7,462 (TAP) on all three final netlists | R19 |
+| IDCODE through the TAP, final netlist | returned | 0x20484001 (1.1 and 1.2), 0x10484001 (1.0) | R19, R15 |
 | SPILL_COUNT at 0x068 | exact at idle, within the port bounds, cleared by `rst_n` only, wraps at 2^32 | as specified, in the testbench runs `spill`, `resets`, `mbist_apb`, `apb`, `reset_all` and the wrap run | R17 |
-| Static IR drop per rail, levels added | <= 2% at 1.25 x max(full load, MBIST) | 1.25% worst sum (VDD, full load scaled to 353 mW: partition 0.06% + top 1.19%); 0.64% VSS at MBIST load | R17 |
-| Size | about 86,000 placed + 17 macros | 98,710 placed (4 x 19,659 + 20,074, no fill or decap), 17 macros | R17 |
-| Partition utilization | 53% | 53.0% (53.04% sign-off) | R15 |
+| Static IR drop per rail, levels added | <= 2% at 1.25 x max(full load, MBIST) | 1.24% worst sum (VDD, full load scaled to 353 mW: partition 0.06% + top 1.18%); 0.64% VSS at MBIST load (1.1: 1.25%) | R20 |
+| Size | about 86,000 placed + 17 macros | 98,710 placed (4 x 19,659 + 20,074, no fill or decap) and 3,154 spare cells (4 x 551 + 950), 17 macros | R19 |
+| Partition utilization | 53% | 53.5% with the spares (53.49% sign-off; 1.0: 53.04%) | R19 |
 | Channels between partitions | <= 40 um | 39.84 um | R15 |
-| Scan chains | 16, within 5% | 16 of 1,010 to 1,019 flops (0.89%), 33 lockup latches (1.0: 1,010 to 1,012) | R17 |
-| TopMetal2 spacing (TM2.bR) | >= 5 um | 20 um narrowest beside a wide line | R17 |
+| Scan chains | 16, within 5% | 16 of 1,010 to 1,019 flops (0.89%), 33 lockup latches, no spare flop on a chain (1.0: 1,010 to 1,012) | R19 |
+| TopMetal2 spacing (TM2.bR) | >= 5 um | 20 um narrowest beside a wide line | R19 |
 | Superstrips per layer | 128 to 256 | 168 | R01 |
 | Partition die | 1,811,000 um2 at most | 1,491.84 x 1,213.38 um (1,810,169 um2) | R15 |
-| Block die, 2:1 with the north-east quarter notched | 18,790,000 um2 at most (bounding box) | 6,128.64 x 3,064.32 um (18,780,114 um2), unchanged by the ECO | R17 |
+| Block die, 2:1 with the north-east quarter notched | 18,790,000 um2 at most (bounding box) | 6,128.64 x 3,064.32 um (18,780,114 um2), unchanged by the ECO and the spares | R19 |
 | ECO against release 1.0 | no start cell moved | 819 cells added, 445 removed, 0 resized, 0 moved, 2,085 nets rerouted | R17 |
+| Spare groups, partition | complete group within 200 um of every logic cell, at most 3.5% | 29 groups, 551 cells, 2.80%; worst 265.2 um, 3 buffers over the bound (listed above) | R19 |
+| Spare groups, top | complete group within 300 um of every logic cell, at most 6% | 50 groups, 950 cells, 4.73%; worst 298.3 um | R19 |
+| Spares against releases 1.0 and 1.1 | no start cell moved, resized or removed, no start wire changed | 464 and 800 cells added, 0 moved, 0 resized, 0 removed, 29 and 50 nets rerouted (the tie nets), every routing layer's wires and vias kept | R19 |
 
 The size counts every standard-cell instance of the routed layouts except
 fill and decap cells, as the sign-off command counts placed cells: logic,
 flops, clock trees, timing and hold buffers, port buffers, antenna diodes,
 tie cells and lockup latches. `make cell-count` gives the split by kind
-(runs/r15_closing_run.rst), and `make cell-count-eco` that of release 1.1.
+(runs/r15_closing_run.rst), `make cell-count-eco` that of release 1.1 and
+`make cell-count-spares` that of release 1.2, with the spare cells as a kind
+of their own.
 
 ## Building and testing
 
@@ -139,21 +177,26 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutants
-checks on the RTL, and its lock, design and bench checks on release 1.1's
-patched copy, with the counter's wrap run and its bad input; takes the
-partition through placement and proves the placed netlist equal to the
-RTL, holds the placed partition to the floorplan and scan targets, and runs
-the sign-off command's early checks of both levels' constraints. It took
-11 minutes on a fresh clone of commit 5b5b95a.
+checks on the RTL, its lock, design and bench checks on release 1.1's
+patched copy, with the counter's wrap run and its bad input, and its lock
+and design checks of release 1.2's two configurations; runs the spare check
+on a small generated layout and its two bad copies; takes the partition
+through placement and proves the placed netlist equal to the RTL, holds the
+placed partition to the floorplan and scan targets, and runs the sign-off
+command's early checks of both levels' constraints. It took 12
+minutes on a fresh clone of commit 0fc5430, beside the exit run.
 
 | Command | What it builds |
 |---|---|
 | `make layer_pair` | the partition to GDS, its LEF and a Liberty view per corner |
 | `make hitorg` | the top level to GDS on the partition's views |
 | `make eco-spill_count` | release 1.1: the patched copy, its synthesis, and the ECO on release 1.0's routed top to GDS |
-| `make signoff` | every level from the checkout and the ECO, the sign-off command on `layer_pair`, `hitorg` and `hitorg_spill_count` (with the release bars while nothing is pending), and the own checks on both tops with their bad inputs; a summary in `build/signoff/summary.txt` |
-| `make handoff` | after `make signoff`: release 1.1's hand-off views in `build/handoff/` and their checks (`make handoff-release-1.0` for release 1.0's) |
-| `make gates`, `make gates-eco` | gate-level scan flush, scan capture, reset, MBIST and macro pin simulations of release 1.0's and release 1.1's final netlists |
+| `make spares` | release 1.2: the spare stage on release 1.0's routed partition and release 1.1's routed top, to GDS, LEF and the partition's Liberty views |
+| `make signoff` | every level from the checkout, the ECO and the spare stage, the sign-off command on `layer_pair`, `hitorg`, `hitorg_spill_count`, `layer_pair_spares` and `hitorg_spares` (with the release bars while nothing is pending), the spare check and the own checks on all three tops with their bad inputs, releases 1.0 and 1.1 in one stream and 1.2 in another; a summary in `build/signoff/summary.txt` |
+| `make handoff` | after `make signoff`: release 1.2's hand-off views and spare table in `build/handoff/` and their checks (`make handoff-release-1.1` and `make handoff-release-1.0` for the earlier releases') |
+| `make gates`, `make gates-eco`, `make gates-spares` | gate-level scan flush, scan capture, reset, MBIST and macro pin simulations of release 1.0's, 1.1's and 1.2's final netlists |
+| `make spare-check-layer_pair`, `make spare-check-hitorg` | the spare check of release 1.2's levels (`-bad` for the bad inputs, `spare-check-fixture` on a generated layout) |
+| `make spare-tables`, `make pictures-spares` | the spare table under doc/generated/ and the pictures of both 1.2 levels under runs/ |
 | `make spill-wrap` | release 1.1's testbench across the counter's wrap at 2^32 |
 | `make tables` | the floorplan, pin and chain tables under doc/generated/ |
 | `make model` | the page-protocol models (Murphi, outside CI) |
