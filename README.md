@@ -80,7 +80,7 @@ Open, with the reason:
 - No fault simulator is installed, so the scan patterns' coverage is not
   known. The stuck-at faults on the macros' functional input pins stand in:
   208 of 212 in the partition and 137 of 170 at the spill store are seen at
-  `scan_out` on both tops, and every miss is a pin that a tie cell holds at
+  `scan_out` on all three tops, and every miss is a pin that a tie cell holds at
   the stuck value (test note, section 11).
 - Not run: the kit's density rules (the block has no metal fill, which the
   chip adds), the kit's extra DRC rules at any level (the sign-off leaves
@@ -184,7 +184,7 @@ on a small generated layout and its two bad copies; takes the partition
 through placement and proves the placed netlist equal to the RTL, holds the
 placed partition to the floorplan and scan targets, and runs the sign-off
 command's early checks of both levels' constraints. It took 12
-minutes on a fresh clone of commit 0fc5430, beside the exit run.
+minutes on a fresh clone of commit 753b10f.
 
 | Command | What it builds |
 |---|---|
