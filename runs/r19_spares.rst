@@ -8,7 +8,10 @@ record runs below ran on the build of run R18 (commit 409bcd9), whose
 release 1.0 and 1.1 layouts the spare stage reads, with the stage at
 commits 534b2cb to b6dca2e. The configurations ``layer_pair_spares`` and
 ``hitorg_spares`` then ran with ``--record``, and their rows of
-runs/signoff.csv were committed as f8db3b1.
+runs/signoff.csv were committed as f8db3b1. The pictures
+runs/hitorg_spares.png and runs/layer_pair_spares.png are drawn from these
+layouts by ``make pictures-spares`` (eco/spares/picture.py): each group is a
+red square with its reach as a diamond.
 
 1 Plan
 ======
