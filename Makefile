@@ -194,6 +194,7 @@ help:
 -include flow/hitorg/hitorg.mk
 -include eco/spill_count/eco.mk
 -include eco/spares/spares.mk
+-include eco/idle_status/idle.mk
 -include eco/spares/checks.mk
 -include flow/checks/spares_checks.mk
 -include model/model.mk
