@@ -20,6 +20,8 @@ module mbist_gates_tb;
   localparam int  POLL_LIMIT    = 2 * CYCLE_LIMIT;
   localparam int  ACCESS_LIMIT  = 64;
   localparam int  MACROS        = 17;
+  localparam int  LAYERS        = 8;
+  localparam int  TRAFFIC_LEAD  = 16;
 
   // Registers
   localparam logic [11:0] REG_ID         = 12'h000;
@@ -27,6 +29,9 @@ module mbist_gates_tb;
   localparam logic [11:0] REG_STATUS     = 12'h008;
   localparam logic [11:0] REG_MBIST_FAIL = 12'h00C;
   localparam logic [11:0] REG_MBIST_ADDR = 12'h010;
+
+  // STATUS bit 6 is idle from release 1.3 on and reads 0 before it
+  localparam logic [31:0] STATUS_IDLE    = 32'h0000_0040;
 
   // TAP instructions
   localparam logic [3:0] IR_IDCODE       = 4'b0001;
@@ -158,12 +163,13 @@ module mbist_gates_tb;
     apb_pwrite  = 1'b0;
   endtask
 
-  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
-    logic [31:0] data;
-    logic        error;
-    longint      unused;
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string name,
+                            output logic [31:0] data);
+    logic   error;
+    longint unused;
     apb_access(1'b0, address, '0, data, error, unused);
     apb_idle();
+    $display("%s (0x%03h) 0x%08h", name, address, data);
     if (error !== 1'b0 || data !== expected) begin
       $error("%s (0x%03h) read 0x%08h, error %b, expected 0x%08h", name, address, data, error, expected);
       failures++;
@@ -171,22 +177,33 @@ module mbist_gates_tb;
   endtask
 
   // ----------------------------------------------------------------------------
-  // Expected identification
+  // Expected identification and STATUS
   // ----------------------------------------------------------------------------
 
-  // Each release's top has its own ID and IDCODE, so the make include passes
-  // the pair of the netlist under test.
+  // Each release's top has its own ID, IDCODE and STATUS at rest and after a
+  // passing run, so the make include passes the values of the netlist under
+  // test.
   logic [31:0] expected_id;
   logic [31:0] expected_idcode;
+  logic [31:0] expected_rest;
+  logic [31:0] expected_passed;
 
-  task automatic read_expected_ids();
+  task automatic read_expected_values();
     if (!$value$plusargs("block_id=%h", expected_id) || !$value$plusargs("idcode=%h", expected_idcode)) begin
       $fatal(1, "no expected ID and IDCODE given (+block_id=, +idcode=)");
+    end
+    if (!$value$plusargs("status_rest=%h", expected_rest)
+        || !$value$plusargs("status_passed=%h", expected_passed)) begin
+      $fatal(1, "no expected STATUS given (+status_rest=, +status_passed=)");
     end
     if ($isunknown(expected_id) || $isunknown(expected_idcode)) begin
       $fatal(1, "expected ID 0x%08h or IDCODE 0x%08h unreadable", expected_id, expected_idcode);
     end
+    if ($isunknown(expected_rest) || $isunknown(expected_passed)) begin
+      $fatal(1, "expected STATUS 0x%08h or 0x%08h unreadable", expected_rest, expected_passed);
+    end
     $display("expected ID 0x%08h, IDCODE 0x%08h", expected_id, expected_idcode);
+    $display("expected STATUS 0x%08h at rest, 0x%08h after a passing run", expected_rest, expected_passed);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -196,6 +213,11 @@ module mbist_gates_tb;
   longint apb_cycles = -1;
   longint tap_cycles = -1;
   logic [31:0] idcode_read;
+  logic [31:0] id_read;
+  logic [31:0] rest_read;
+  logic [31:0] apb_read;
+  logic [31:0] tap_read;
+  logic [31:0] traffic_read;
 
   task automatic read_idcode();
     logic [3:0]  captured_ir;
@@ -245,8 +267,8 @@ module mbist_gates_tb;
     longint      end_count;
     int          polls = 0;
 
-    apb_expect(REG_ID, expected_id, "ID");
-    apb_expect(REG_STATUS, 32'h0, "STATUS before the run");
+    apb_expect(REG_ID, expected_id, "ID", id_read);
+    apb_expect(REG_STATUS, expected_rest, "STATUS at rest", rest_read);
 
     apb_access(1'b1, REG_CONTROL, 32'h1, status, error, start_count);
     if (error !== 1'b0) begin
@@ -271,9 +293,10 @@ module mbist_gates_tb;
     end
     apb_idle();
     apb_cycles = end_count - start_count;
+    apb_read   = status;
     $display("APB run: STATUS 0x%08h after %0d clk cycles, %0d reads", status, apb_cycles, polls);
-    if (status !== 32'h6) begin
-      $error("APB run: STATUS 0x%08h, expected 0x00000006", status);
+    if (status !== expected_passed) begin
+      $error("APB run: STATUS 0x%08h, expected 0x%08h", status, expected_passed);
       failures++;
     end
     if (apb_cycles > CYCLE_LIMIT) begin
@@ -327,8 +350,54 @@ module mbist_gates_tb;
       $error("TAP run: %0d clk cycles, limit %0d", tap_cycles, CYCLE_LIMIT);
       failures++;
     end
-    apb_expect(REG_STATUS, 32'h6, "STATUS after the TAP run");
+    apb_expect(REG_STATUS, expected_passed, "STATUS after the TAP run", tap_read);
     results_by_apb("TAP run");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // STATUS under traffic
+  // ----------------------------------------------------------------------------
+
+  // Every layer takes a hit in each cycle that it is ready, each to its own
+  // superstrip and with no end of event, so the event stays open.
+  bit traffic = 1'b0;
+  int beats [LAYERS] = '{default: 0};
+  int accepted = 0;
+
+  always @(posedge clk) begin
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (hit_valid[layer] === 1'b1 && hit_ready[layer] === 1'b1) begin
+        beats[layer]++;
+        accepted++;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      hit_valid[layer]          = traffic;
+      hit_data[25*layer +: 25] = {1'b0, 8'(beats[layer] % 128), 16'(beats[layer])};
+    end
+  end
+
+  // STATUS reads as after the TAP run with idle 0. The read comes after both
+  // runs, since a start during the open event would be rejected.
+  task automatic read_under_traffic();
+    int hits_before;
+    int hits_during;
+    traffic = 1'b1;
+    repeat (TRAFFIC_LEAD) @(posedge clk);
+    hits_before = accepted;
+    apb_expect(REG_STATUS, expected_passed & ~STATUS_IDLE, "STATUS under traffic", traffic_read);
+    hits_during = accepted - hits_before;
+    traffic = 1'b0;
+    @(negedge clk);
+    $display("traffic: %0d hits before the STATUS read, %0d during it", hits_before, hits_during);
+    if (hits_before == 0 || hits_during == 0) begin
+      $error("traffic: %0d hits before the STATUS read and %0d during it, expected some in both",
+             hits_before, hits_during);
+      failures++;
+    end
   endtask
 
   // ----------------------------------------------------------------------------
@@ -336,7 +405,7 @@ module mbist_gates_tb;
   // ----------------------------------------------------------------------------
 
   initial begin
-    read_expected_ids();
+    read_expected_values();
     #(RESET_LENGTH);
     rst_n   = 1'b1;
     presetn = 1'b1;
@@ -347,9 +416,12 @@ module mbist_gates_tb;
     read_idcode();
     run_from_apb();
     run_from_tap();
+    read_under_traffic();
 
     $display("IDCODE 0x%08h, APB run %0d clk cycles, TAP run %0d clk cycles, limit %0d",
              idcode_read, apb_cycles, tap_cycles, CYCLE_LIMIT);
+    $display("ID 0x%08h, STATUS 0x%08h at rest, 0x%08h after the APB run, 0x%08h after the TAP run, %s",
+             id_read, rest_read, apb_read, tap_read, $sformatf("0x%08h under traffic", traffic_read));
     if (failures == 0) begin
       $display("MBIST GATES PASS");
     end else begin
