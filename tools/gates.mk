@@ -18,17 +18,29 @@ GATES_PAIR_CHAINS  = $(BUILD)/layer_pair/reports/9_fill_chains.txt $(BUILD)/laye
 GATES_TOP_ORDER    = $(lastword $(GATES_TOP_CHAINS))
 GATES_PAIR_ORDER   = $(lastword $(GATES_PAIR_CHAINS))
 
-# APB ID and TAP IDCODE of each release's top, as 8 lower-case hex digits.
-# The MBIST run expects the pair of the top under test, and its -bad run is
-# given the other release's pair.
-HITORG_ID              := 48490001
-HITORG_IDCODE          := 10484001
-ECO_SPILL_COUNT_ID     := 48490002
-ECO_SPILL_COUNT_IDCODE := 20484001
-GATES_ID                = $(HITORG_ID)
-GATES_IDCODE            = $(HITORG_IDCODE)
-GATES_OTHER_ID          = $(ECO_SPILL_COUNT_ID)
-GATES_OTHER_IDCODE      = $(ECO_SPILL_COUNT_IDCODE)
+# APB ID, TAP IDCODE and STATUS at rest and after a passing run of each
+# release's top, as 8 lower-case hex digits. The MBIST run expects the values
+# of the top under test, and its -bad runs are given the other release's.
+# Releases 1.0 to 1.2 share their STATUS values, so a STATUS -bad run on
+# them is given release 1.3's.
+HITORG_ID                 := 48490001
+HITORG_IDCODE             := 10484001
+ECO_SPILL_COUNT_ID        := 48490002
+ECO_SPILL_COUNT_IDCODE    := 20484001
+IDLE_STATUS_ID            := 48490003
+IDLE_STATUS_IDCODE        := 30484001
+HITORG_STATUS_REST        := 00000000
+HITORG_STATUS_PASSED      := 00000006
+IDLE_STATUS_REST          := 00000040
+IDLE_STATUS_PASSED        := 00000046
+GATES_ID                   = $(HITORG_ID)
+GATES_IDCODE               = $(HITORG_IDCODE)
+GATES_STATUS_REST          = $(HITORG_STATUS_REST)
+GATES_STATUS_PASSED        = $(HITORG_STATUS_PASSED)
+GATES_OTHER_ID             = $(ECO_SPILL_COUNT_ID)
+GATES_OTHER_IDCODE         = $(ECO_SPILL_COUNT_IDCODE)
+GATES_OTHER_STATUS_REST    = $(IDLE_STATUS_REST)
+GATES_OTHER_STATUS_PASSED  = $(IDLE_STATUS_PASSED)
 
 # With GATES_SPARES set, the reset run also reads every spare flop of the
 # netlists, which must hold 0.
@@ -94,19 +106,20 @@ define gates_fail
 	@echo "[gates] $(1): the bad input fails as expected" | tee -a $(GATES)/$(1)/result.txt
 endef
 
-# $(call gates_ids,RUN,ID,IDCODE): plusargs file of the expected IDs
+# $(call gates_ids,RUN,ID,IDCODE,STATUS AT REST,STATUS PASSED): plusargs file
+# of the expected IDs and STATUS values
 define gates_ids
 	@mkdir -p $(GATES)/$(1)
-	@for value in '$(2)' '$(3)'; do \
-	    [[ $$value =~ ^[0-9a-f]{8}$$ ]] || { echo "[gates] $(1): ID '$$value' is not 8 lower-case hex digits"; exit 1; }; \
+	@for value in '$(2)' '$(3)' '$(4)' '$(5)'; do \
+	    [[ $$value =~ ^[0-9a-f]{8}$$ ]] || { echo "[gates] $(1): value '$$value' is not 8 lower-case hex digits"; exit 1; }; \
 	done
-	@printf '+block_id=%s\n+idcode=%s\n' $(2) $(3) > $(GATES)/$(1)/ids.f
+	@printf '+block_id=%s\n+idcode=%s\n+status_rest=%s\n+status_passed=%s\n' $(2) $(3) $(4) $(5) > $(GATES)/$(1)/ids.f
 endef
 
 .PHONY: gates gates-bad scan-flush reset-x mbist-gates scan-flush-bad reset-x-bad mbist-gates-bad \
         mbist-ids-bad scan-capture scan-capture-bad macro-pins macro-pins-bad spill-pins spill-pin-faults \
         spill-pins-bad scan-flush-chains-bad gates-eco gates-eco-bad reset-x-spare-bad gates-spares \
-        gates-spares-bad
+        gates-spares-bad mbist-status-bad mbist-idle-bad gates-idle gates-idle-bad
 
 gates: scan-flush scan-capture reset-x mbist-gates macro-pins spill-pins spill-pin-faults
 
@@ -226,7 +239,7 @@ reset-x-spare-bad:
 MBIST_GATES_FILES := $(GATES_BENCH)/gate_tap.sv $(GATES_BENCH)/mbist_gates_tb.sv
 
 mbist-gates:
-	$(call gates_ids,mbist,$(GATES_ID),$(GATES_IDCODE))
+	$(call gates_ids,mbist,$(GATES_ID),$(GATES_IDCODE),$(GATES_STATUS_REST),$(GATES_STATUS_PASSED))
 	$(call gates_sim,mbist,mbist_gates_tb,$(MBIST_GATES_FILES),$(GATES_TOP),$(GATES_PAIR),$(GATES_SRAM_CORE),$(GATES)/mbist/ids.f)
 	$(call gates_pass,mbist,MBIST GATES PASS)
 
@@ -235,15 +248,34 @@ mbist-gates-bad:
 	@mkdir -p $(GATES)/mbist_bad
 	python3 $(GATES_BENCH)/stuck_sram.py $(GATES_SRAM_CORE) $(GATES)/mbist_bad/sram_core.v \
 	    --instance u_pair2.u_sram_l1_0 --address 165 --bit 5 --value 0
-	$(call gates_ids,mbist_bad,$(GATES_ID),$(GATES_IDCODE))
+	$(call gates_ids,mbist_bad,$(GATES_ID),$(GATES_IDCODE),$(GATES_STATUS_REST),$(GATES_STATUS_PASSED))
 	$(call gates_sim,mbist_bad,mbist_gates_tb,$(MBIST_GATES_FILES),$(GATES_TOP),$(GATES_PAIR),$(GATES)/mbist_bad/sram_core.v,$(GATES)/mbist_bad/ids.f)
 	$(call gates_fail,mbist_bad,MBIST_FAIL 0x00000400)
 
 # The other release's ID and IDCODE: both reads must be found wrong.
 mbist-ids-bad:
-	$(call gates_ids,mbist_ids_bad,$(GATES_OTHER_ID),$(GATES_OTHER_IDCODE))
+	$(call gates_ids,mbist_ids_bad,$(GATES_OTHER_ID),$(GATES_OTHER_IDCODE),$(GATES_STATUS_REST),$(GATES_STATUS_PASSED))
 	$(call gates_sim,mbist_ids_bad,mbist_gates_tb,$(MBIST_GATES_FILES),$(GATES_TOP),$(GATES_PAIR),$(GATES_SRAM_CORE),$(GATES)/mbist_ids_bad/ids.f)
 	$(call gates_fail,mbist_ids_bad,IDCODE read 0x$(GATES_IDCODE)$(comma) expected 0x$(GATES_OTHER_IDCODE),ID \(0x000\) read 0x$(GATES_ID)$(comma) error 0$(comma) expected 0x$(GATES_OTHER_ID))
+
+# The other release's STATUS values: the reads at rest and after the APB run
+# must be found wrong.
+mbist-status-bad:
+	$(call gates_ids,mbist_status_bad,$(GATES_ID),$(GATES_IDCODE),$(GATES_OTHER_STATUS_REST),$(GATES_OTHER_STATUS_PASSED))
+	$(call gates_sim,mbist_status_bad,mbist_gates_tb,$(MBIST_GATES_FILES),$(GATES_TOP),$(GATES_PAIR),$(GATES_SRAM_CORE),$(GATES)/mbist_status_bad/ids.f)
+	$(call gates_fail,mbist_status_bad,STATUS at rest \(0x008\) read 0x$(GATES_STATUS_REST)$(comma) error 0$(comma) expected 0x$(GATES_OTHER_STATUS_REST),APB run: STATUS 0x$(GATES_STATUS_PASSED)$(comma) expected 0x$(GATES_OTHER_STATUS_PASSED))
+
+# The event sequencer's idle register takes a constant 1, so STATUS.idle
+# reads 1 under traffic. Only a top with STATUS.idle can show it.
+GATES_IDLE_FLOP := u_event_sequencer.idle_q$$_DFF_PP0_
+
+mbist-idle-bad:
+	@mkdir -p $(GATES)/mbist_idle_bad
+	python3 $(GATES_BENCH)/rewire.py $(GATES_TOP) $(GATES)/mbist_idle_bad/final.v \
+	    --instance '$(GATES_IDLE_FLOP)' --pin D --net "1'b1"
+	$(call gates_ids,mbist_idle_bad,$(GATES_ID),$(GATES_IDCODE),$(GATES_STATUS_REST),$(GATES_STATUS_PASSED))
+	$(call gates_sim,mbist_idle_bad,mbist_gates_tb,$(MBIST_GATES_FILES),$(GATES)/mbist_idle_bad/final.v,$(GATES_PAIR),$(GATES_SRAM_CORE),$(GATES)/mbist_idle_bad/ids.f)
+	$(call gates_fail,mbist_idle_bad,STATUS under traffic \(0x008\) read 0x$(GATES_STATUS_PASSED)$(comma) error 0$(comma) expected 0x[0-9a-f]{8})
 
 # ------------------------------------------------------------------------------
 # Macro functional pins
@@ -476,3 +508,44 @@ gates-spares:
 gates-spares-bad:
 	$(call spares_gates_inputs)
 	$(MAKE) --no-print-directory gates-bad scan-flush-chains-bad reset-x-spare-bad $(SPARES_GATES_SET)
+
+# ------------------------------------------------------------------------------
+# Release 1.3 top
+# ------------------------------------------------------------------------------
+
+# Every run above on the metal-only fix of the 1.2 top, with release 1.2's
+# partition, chain files and spare flops. The fix adds no flop, so the chains
+# are the 1.2 top's. The other release is 1.2, whose IDs are release 1.1's.
+IDLE_GATES_TOP = $(BUILD)/idle_status/final.v
+IDLE_GATES     = $(BUILD)/gates_idle
+
+IDLE_GATES_SET = GATES_TOP=$(IDLE_GATES_TOP) GATES_PAIR=$(SPARES_GATES_PAIR) \
+                 GATES_TOP_CHAINS="$(SPARES_GATES_TOP_CHAINS)" GATES_PAIR_CHAINS="$(SPARES_GATES_PAIR_CHAINS)" \
+                 GATES=$(IDLE_GATES) GATES_SPARES=1 \
+                 GATES_ID=$(IDLE_STATUS_ID) GATES_IDCODE=$(IDLE_STATUS_IDCODE) \
+                 GATES_STATUS_REST=$(IDLE_STATUS_REST) GATES_STATUS_PASSED=$(IDLE_STATUS_PASSED) \
+                 GATES_OTHER_ID=$(ECO_SPILL_COUNT_ID) GATES_OTHER_IDCODE=$(ECO_SPILL_COUNT_IDCODE) \
+                 GATES_OTHER_STATUS_REST=$(HITORG_STATUS_REST) GATES_OTHER_STATUS_PASSED=$(HITORG_STATUS_PASSED) \
+                 GATES_OTHER_TOP_CHAINS="$(BUILD)/hitorg/reports/9_finish_chains.txt $(BUILD)/hitorg/scan_chains.txt"
+
+# $(call idle_gates_inputs): the 1.3 netlist, the 1.2 partition and the chain
+# files must exist
+define idle_gates_inputs
+	@for file in $(IDLE_GATES_TOP) $(SPARES_GATES_PAIR) $(SPARES_GATES_TOP_CHAINS) $(SPARES_GATES_PAIR_CHAINS); do \
+	    test -f $$file || { echo "[gates] $$file is missing, so release 1.3 cannot be run"; exit 1; }; \
+	done
+endef
+
+# The pin fault campaigns are left out: they test the partition's macros and
+# the spill store, whose logic the fix leaves alone, and they run on release
+# 1.2's netlists.
+gates-idle:
+	$(call idle_gates_inputs)
+	$(MAKE) --no-print-directory scan-flush scan-capture reset-x mbist-gates $(IDLE_GATES_SET)
+
+# Beside release 1.2's bad inputs of these runs, release 1.2's STATUS values
+# and an idle register held at 1 must fail the MBIST run.
+gates-idle-bad:
+	$(call idle_gates_inputs)
+	$(MAKE) --no-print-directory scan-flush-bad scan-capture-bad reset-x-bad mbist-gates-bad mbist-ids-bad \
+	    scan-flush-chains-bad reset-x-spare-bad mbist-status-bad mbist-idle-bad $(IDLE_GATES_SET)
