@@ -195,6 +195,8 @@ help:
 -include eco/spill_count/eco.mk
 -include eco/spares/spares.mk
 -include eco/idle_status/idle.mk
+-include eco/idle_status/checks.mk
+-include flow/checks/idle_checks.mk
 -include eco/spares/checks.mk
 -include flow/checks/spares_checks.mk
 -include model/model.mk
@@ -222,12 +224,13 @@ ci: ci-function ci-flow ci-early ci-wrap ci-spares
 
 # Testbench, design files and mutants on the RTL, and the testbench of
 # release 1.1 on its patched copy
-ci-function: eco-src
+ci-function: eco-src idle-src
 	$(SIGNOFF) run signoff/hitorg.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/hitorg_function
 	$(SIGNOFF) run signoff/layer_pair.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI)/layer_pair_function
 	$(SIGNOFF) run signoff/hitorg_spill_count.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/hitorg_spill_count_function
 	$(SIGNOFF) run signoff/layer_pair_spares.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI)/layer_pair_spares_function
 	$(SIGNOFF) run signoff/hitorg_spares.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI)/hitorg_spares_function
+	$(SIGNOFF) run signoff/hitorg_idle_status.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/hitorg_idle_status_function
 
 # Release 1.1's counter across 2^32, which its testbench cannot reach
 .PHONY: ci-wrap
@@ -306,19 +309,21 @@ for step in $(1); do \
 	done
 endef
 
-# Releases 1.0 and 1.1 in one stream and release 1.2 in another, side by
-# side, each with its gate-level runs in the background; the summary lists
-# every step.
+# Releases 1.0 and 1.1 in one stream and releases 1.2 and 1.3 in another,
+# side by side, each with its gate-level runs in the background; the summary
+# lists every step. Release 1.3's top reads the 1.2 partition's run.
 SIGNOFF_STEPS_1_1 := signoff-layer_pair signoff-hitorg signoff-hitorg_spill_count $(OWN_CHECKS) $(OWN_CHECKS_ECO)
-SIGNOFF_STEPS_1_2 := signoff-layer_pair_spares signoff-hitorg_spares $(SPARE_CHECKS) $(OWN_CHECKS_SPARES)
-SIGNOFF_ALL_STEPS := $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_1_2) $(GATE_CHECKS) $(GATE_CHECKS_SPARES)
+SIGNOFF_STEPS_1_2 := signoff-layer_pair_spares signoff-hitorg_spares $(SPARE_CHECKS) $(OWN_CHECKS_SPARES) \
+                     signoff-hitorg_idle_status $(OWN_CHECKS_IDLE) $(SPARE_CHECKS_IDLE)
+SIGNOFF_ALL_STEPS := $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_1_2) $(GATE_CHECKS) $(GATE_CHECKS_SPARES) \
+                     $(GATE_CHECKS_IDLE)
 
-signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares
+signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status
 	@start=$$(date +%s); mkdir -p $(BUILD)/signoff; \
 	for part in summary_1_1 summary_1_2 gates_summary gates_spares_summary; do : > $(BUILD)/signoff/$$part.txt; done; \
 	( $(call signoff_steps,$(GATE_CHECKS),$(BUILD)/signoff/gates_summary.txt) ) > $(BUILD)/signoff/gates.log 2>&1 & \
 	gates=$$!; \
-	( $(call signoff_steps,$(GATE_CHECKS_SPARES),$(BUILD)/signoff/gates_spares_summary.txt) ) \
+	( $(call signoff_steps,$(GATE_CHECKS_SPARES) $(GATE_CHECKS_IDLE),$(BUILD)/signoff/gates_spares_summary.txt) ) \
 	    > $(BUILD)/signoff/gates_spares.log 2>&1 & \
 	gates_spares=$$!; \
 	( $(call signoff_steps,$(SIGNOFF_STEPS_1_2),$(BUILD)/signoff/summary_1_2.txt) ) > $(BUILD)/signoff/release_1_2.log 2>&1 & \

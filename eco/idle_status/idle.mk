@@ -171,7 +171,7 @@ idle-status: $(IS)/final.gds $(IS)/hitorg.lef $(IS)/scan_chains.txt $(IS)/report
 IDLE_LAYOUT_LIBS := $(firstword $(ECO_LIBS)) $(word 2,$(ECO_LIBS)) $(SPL)/layer_pair_slow.lib
 
 .PHONY: idle-layout-cones idle-layout-cones-bad
-idle-layout-cones: $(IS)/final.odb
+idle-layout-cones:
 	@mkdir -p $(IS)/reports/layout_cones
 	python3 flow/eco/cones.py --patterns 16384 --prefix idle_ $(foreach lib,$(IDLE_LAYOUT_LIBS),--lib $(lib)) \
 	    $(SPT)/final.v $(IS)/final.v $(IS)/reports/layout_cones/edits.tcl $(IS)/reports/layout_cones.txt
@@ -213,3 +213,29 @@ idle-timing:
 	    echo "== $$corner: before"; sed -n '/^endpoint/,/^$$/p' $(IS)/reports/endpoints_before_$$corner.txt; \
 	    echo "== $$corner: after"; sed -n '/^endpoint/,/^$$/p' $(IS)/reports/endpoints_after_$$corner.txt; \
 	done | tee $(IS)/reports/endpoint_timing.txt
+
+# ------------------------------------------------------------------------------
+# Hand-off of release 1.3
+# ------------------------------------------------------------------------------
+
+# The top's views come from the edit and its sign-off run, with the spare
+# table and the mask list; the partition's are release 1.2's.
+IDLE_HANDOFF := HANDOFF_TOP=$(IS) HANDOFF_TOP_DB=final.odb HANDOFF_TOP_RUN=hitorg_idle_status \
+                HANDOFF_PARTITION=$(SPL) HANDOFF_PARTITION_RUN=layer_pair_spares \
+                HANDOFF_EXTRA="$(IS)/spares.txt $(BUILD)/checks_idle/mask_list.txt"
+
+.PHONY: handoff
+handoff: idle-status mask-list
+	$(MAKE) --no-print-directory handoff-views $(IDLE_HANDOFF)
+	$(MAKE) --no-print-directory handoff-check $(IDLE_HANDOFF)
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+# The top with its spare groups, those in service marked with lines to the
+# flops that they feed, for the run record
+.PHONY: pictures-idle
+pictures-idle: $(IS)/final.odb $(SPL)/layer_pair.lef
+	python3 eco/idle_status/picture.py $(SPARES_PICTURE_LEFS) --lef $(SPL)/layer_pair.lef \
+	    --in-service $(IS)/in_service.txt --width 1200 $(IS)/final.def runs/hitorg_idle_status.png

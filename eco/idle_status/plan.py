@@ -145,15 +145,20 @@ class Edited:
 
 
 def biased_leaves(width, seed):
-    """Random leaf values in blocks of 1,024 patterns, each block of a leaf
-    mostly 0, mostly 1 or even, so that wide decodes are met too."""
+    """Random leaf values in blocks of 1,024 patterns. In half the blocks
+    nearly every leaf is mostly 0, so that wide decodes such as an address
+    of 0 are met; in the rest each leaf is mostly 0, mostly 1 or even."""
     generator = random.Random(seed)
+    sparse = [generator.random() < 0.5 for _ in range(width // 1024)]
 
     class Leaves(dict):
         def __missing__(self, key):
             value = 0
             for block in range(width // 1024):
-                kind = generator.choice((0, 1, 2))
+                if sparse[block]:
+                    kind = 0 if generator.random() < 0.875 else 1
+                else:
+                    kind = generator.choice((0, 1, 2))
                 word = generator.getrandbits(1024)
                 if kind != 2:
                     for _ in range(4):

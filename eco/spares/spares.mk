@@ -149,13 +149,15 @@ spare-tables: $(SPL)/9_fill.odb $(SPT)/final.odb
 # Hand-off of release 1.2
 # ------------------------------------------------------------------------------
 
-# Both levels' views come from the spare stage and its sign-off runs.
+# Both levels' views come from the spare stage and its sign-off runs. make
+# handoff gives the current release's.
 SPARES_HANDOFF := HANDOFF_TOP=$(SPT) HANDOFF_TOP_DB=final.odb HANDOFF_TOP_RUN=hitorg_spares \
                   HANDOFF_PARTITION=$(SPL) HANDOFF_PARTITION_RUN=layer_pair_spares \
-                  HANDOFF_EXTRA=$(SP)/spares.txt
+                  HANDOFF_EXTRA=$(SP)/spares.txt HANDOFF_OUT=$(BUILD)/handoff_1.2 \
+                  HANDOFF_CHECKS=$(BUILD)/checks/handoff_1.2
 
-.PHONY: handoff
-handoff: spares $(SP)/spares.txt
+.PHONY: handoff-release-1.2
+handoff-release-1.2: spares $(SP)/spares.txt
 	$(MAKE) --no-print-directory handoff-views $(SPARES_HANDOFF)
 	$(MAKE) --no-print-directory handoff-check $(SPARES_HANDOFF)
 

@@ -43,6 +43,7 @@ TIE_PIN       = "L_LO"
 DIODE         = "sg13g2_antennanp"
 
 SPARE_NAME = re.compile(r"spare_g([1-9][0-9]*)_(\w+)$")
+RELEASE    = re.compile(r"[0-9]+(\.[0-9]+)+$")
 TIE_NET    = re.compile(r"spare_g([1-9][0-9]*)_lo$")
 FILLER     = re.compile(r"sg13g2_(fill|decap)_")
 SUPPLY     = {"POWER", "GROUND"}
@@ -337,6 +338,29 @@ def read_def(path):
 
 
 # ------------------------------------------------------------------------------
+# Cells in service
+# ------------------------------------------------------------------------------
+
+# One cell a line: instance and release, then any note (such as the endpoint
+# that the cell serves) up to the end of the line or a "#".
+def read_in_service(path):
+    service = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) < 2 or not RELEASE.match(words[1]):
+                raise DefError(f"{path} line {number}: not an instance and a release: {line.strip()[:100]}")
+            if words[0] in service:
+                raise DefError(f"{path} line {number}: {words[0]} listed twice")
+            service[words[0]] = words[1]
+    if not service:
+        raise DefError(f"{path} lists no cell in service")
+    return service
+
+
+# ------------------------------------------------------------------------------
 # Geometry
 # ------------------------------------------------------------------------------
 
@@ -517,7 +541,59 @@ def check_groups(report, layout, cells, groups, strays):
                   f"{sum(found.values()):>10,}")
 
 
-def check_tie_off(report, layout, cells, groups):
+# A cell in service drives a net, or for a diode or tie cell reaches one,
+# other than its group's tie net; its unused inputs may stay tied.
+def check_service(report, layout, cells, groups, service):
+    members = {component.name: group for group in groups.values() for component in group.cells.values()}
+    pin_nets = defaultdict(lambda: defaultdict(list))
+    for net, connections in layout.nets.items():
+        for instance, pin in connections:
+            if instance in service:
+                pin_nets[instance][pin].append(net)
+
+    faults = []
+    taken = defaultdict(list)
+    for instance, release in service.items():
+        component = layout.components.get(instance)
+        if component is None:
+            faults.append(f"{instance} is listed in service and is not in the layout")
+            continue
+        group = members.get(instance)
+        if group is None:
+            faults.append(f"{instance} ({component.master}) is listed in service and is not a spare cell of a group")
+            continue
+        taken[group.number].append((instance, release))
+        if component.master not in cells:
+            continue
+        tie_net = f"spare_g{group.number}_lo"
+        on_nets = pin_nets.get(instance, {})
+        signal = {pin: info for pin, info in cells[component.master]["pins"].items() if info["use"] not in SUPPLY}
+        used = [pin for pin in signal if any(net != tie_net for net in on_nets.get(pin, []))]
+        free = [pin for pin, info in signal.items() if info["direction"] == "OUTPUT" and not on_nets.get(pin)]
+        if not used:
+            faults.append(f"{instance} is listed in service, and none of its pins is on a net but {tie_net}")
+        elif free:
+            faults.append(f"{instance} is listed in service, and its output {' '.join(free)} is free")
+
+    whole = [number for number, group in groups.items() if group.complete and number not in taken]
+    releases = ", ".join(sorted(set(service.values())))
+    report.item(not faults, "service",
+                f"{plural(len(service), 'cell')} listed in service (release {releases}), "
+                f"{sum(len(listed) for listed in taken.values())} of them in {plural(len(taken), 'group')}, "
+                f"{len(whole)} of {len(groups)} groups whole")
+    report.faults(faults)
+    for number in sorted(taken):
+        report.detail(f"g{number}: " + ", ".join(f"{instance} {release}" for instance, release in sorted(taken[number])))
+    return {instance for listed in taken.values() for instance, _ in listed}
+
+
+def taken_groups(groups, service):
+    return {group.number for group in groups.values()
+            if any(component.name in service for component in group.cells.values())}
+
+
+# Cells in service are left out here, since the service item checks them.
+def check_tie_off(report, layout, cells, groups, service=frozenset()):
     faults = []
     pin_nets = defaultdict(lambda: defaultdict(list))
     spares = {component.name for group in groups.values() for component in group.cells.values()}
@@ -528,6 +604,7 @@ def check_tie_off(report, layout, cells, groups):
 
     tied = total = foreign = 0
     inputs_per_group = None
+    taken = taken_groups(groups, service)
     for group in sorted(groups.values(), key=lambda group: group.number):
         tie_net = f"spare_g{group.number}_lo"
         members = {component.name: component for component in group.cells.values()}
@@ -559,7 +636,7 @@ def check_tie_off(report, layout, cells, groups):
         # Pins of the group's cells
         inputs = 0
         for suffix, component in group.cells.items():
-            if component.master not in cells:
+            if component.master not in cells or component.name in service:
                 continue
             pins = cells[component.master]["pins"]
             on_nets = pin_nets.get(component.name, {})
@@ -588,7 +665,7 @@ def check_tie_off(report, layout, cells, groups):
                     faults.append(f"{info['direction'].lower()} {component.name} {pin} is on {' '.join(nets)}")
             for pin in sorted(set(on_nets) - set(pins)):
                 faults.append(f"{component.name} {pin} is on a net, and {component.master} has no such pin")
-        if group.complete:
+        if group.complete and group.number not in taken:
             inputs_per_group = inputs
 
     # Tie nets left by a removed group
@@ -602,6 +679,8 @@ def check_tie_off(report, layout, cells, groups):
     text = f"{tied:,} of {total:,} spare inputs on their own tie net"
     if inputs_per_group is not None:
         text += f" ({inputs_per_group} per complete group)"
+    if service:
+        text += f", {plural(len(service), 'cell')} in service left out"
     if faults:
         text += f", {plural(len(faults), 'fault')}"
     else:
@@ -611,16 +690,20 @@ def check_tie_off(report, layout, cells, groups):
     if foreign:
         report.detail(f"{plural(foreign, 'spare pin')} on nets other than their tie nets, so a spare may be on")
         report.detail("a clock, reset or scan-enable tree or on a scan chain")
+    elif service:
+        report.detail("no pin of a spare out of service is on a net other than its own tie net, so no such")
+        report.detail("spare is on a clock, reset or scan-enable tree or on a scan chain")
     else:
         report.detail("no spare pin is on a net other than its own tie net, so no spare is on a")
         report.detail("clock, reset or scan-enable tree or on a scan chain")
 
 
-def logic_cells(layout, cells):
+# Spares in service count as logic.
+def logic_cells(layout, cells, service=frozenset()):
     found, unplaced = [], 0
     for component in layout.components.values():
-        if component.master not in cells or component.name.startswith("spare_") \
-                or FILLER.match(component.master):
+        if component.master not in cells or FILLER.match(component.master) \
+                or (component.name.startswith("spare_") and component.name not in service):
             continue
         if component.status not in PLACED:
             unplaced += 1
@@ -629,10 +712,11 @@ def logic_cells(layout, cells):
     return found, unplaced
 
 
-def nearest_groups(layout, cells, groups):
-    """Each logic cell with its nearest and second-nearest complete group."""
-    centres = [(group.centre, group) for group in groups.values() if group.complete]
-    found, unplaced = logic_cells(layout, cells)
+def nearest_groups(layout, cells, groups, service=frozenset()):
+    """Each logic cell with its nearest and second-nearest whole group."""
+    taken = taken_groups(groups, service)
+    centres = [(group.centre, group) for group in groups.values() if group.complete and group.number not in taken]
+    found, unplaced = logic_cells(layout, cells, service)
     result = []
     for component in found:
         x0, y0, x1, y1 = cell_box(component, cells, layout.units)
@@ -648,25 +732,50 @@ def nearest_groups(layout, cells, groups):
     return result, unplaced
 
 
-def check_distance(report, layout, cells, groups, bound):
-    complete = sum(group.complete for group in groups.values())
-    cells_near, unplaced = nearest_groups(layout, cells, groups)
+# With cells in service, only whole groups (complete, none of their cells in
+# service) count.
+def check_distance(report, layout, cells, groups, bound, service=frozenset()):
+    kind = "whole" if service else "complete"
+    taken = taken_groups(groups, service)
+    complete = sum(group.complete and group.number not in taken for group in groups.values())
+    cells_near, unplaced = nearest_groups(layout, cells, groups, service)
     beyond = sorted((entry for entry in cells_near if entry[2][0] > bound), key=lambda entry: -entry[2][0])
     faults = []
     if not complete:
-        faults.append("no complete group")
+        faults.append(f"no {kind} group")
     if not cells_near:
         faults.append("no placed logic cell")
 
-    text = f"{len(cells_near):,} logic cells, {len(beyond):,} beyond {bound:g} um of a complete group"
+    text = f"{len(cells_near):,} logic cells, {len(beyond):,} beyond {bound:g} um of a {kind} group"
     worst = max(cells_near, key=lambda entry: entry[2][0], default=None)
     if worst and complete:
         component, (x, y), (distance, group), _ = worst
         text += f", worst {um(distance)} at {component.name} ({component.master} at {x:.1f}, {y:.1f}) to {group.label}"
-    report.item(not faults and not beyond, "distance", text)
+    # Once cells are in service the bound, which holds at the groups'
+    # insertion, is no longer met near the groups used; the distance to whole
+    # groups and to a free cell of each kind is then reported, not bounded.
+    report.item(not faults and (service or not beyond), "distance", text)
     report.faults(faults)
     if unplaced:
         report.detail(f"{unplaced:,} standard cells not placed and not measured")
+    if service:
+        before, _ = nearest_groups(layout, cells, groups)
+        worst_before = max((entry[2][0] for entry in before), default=0.0)
+        report.detail(f"{plural(len(service), 'spare cell')} in service among them; with the groups in service still")
+        report.detail(f"counted, {sum(entry[2][0] > bound for entry in before):,} beyond and worst {um(worst_before)}")
+        report.detail(f"reported, not bounded: {len(beyond):,} logic cells beyond {bound:g} um of a whole group")
+        report.detail("worst distance to a free cell of each kind:")
+        places = [((x0 + x1) / 2, (y0 + y1) / 2) for x0, y0, x1, y1 in
+                  (cell_box(entry[0], cells, layout.units) for entry in cells_near)]
+        for master in sorted(set(GROUP_MASTER.values())):
+            centres = [group.centre for group in groups.values() if group.complete and any(
+                component.master == master and component.name not in service for component in group.cells.values())]
+            if not centres or not places:
+                report.detail(f"  {master:20s} no free cell")
+                continue
+            distances = [min(abs(x - cx) + abs(y - cy) for cx, cy in centres) for x, y in places]
+            report.detail(f"  {master:20s} worst {um(max(distances))}, "
+                          f"{sum(distance > bound for distance in distances):,} beyond {bound:g} um")
     if beyond and complete:
         report.detail("farthest cells:")
         report.faults([f"{component.name} ({component.master}) at ({x:.1f}, {y:.1f}) um: "
@@ -701,18 +810,25 @@ def main():
     parser.add_argument("--lef", required=True, help="standard-cell LEF")
     parser.add_argument("--bound", type=float, required=True, help="distance bound in um")
     parser.add_argument("--share-max", type=float, required=True, help="largest share of spares in percent")
+    parser.add_argument("--in-service", metavar="FILE", help="spare cells in service, one 'instance release' a line")
     args = parser.parse_args()
 
     report = Report()
     report.line(f"spare check of {args.def_file}")
     report.line(f"cell LEF {args.lef}, distance bound {args.bound:g} um, share at most {args.share_max:g}%")
+    items = ITEMS
+    if args.in_service:
+        report.line(f"cells in service from {args.in_service}")
+        items = ("groups", "service") + ITEMS[1:]
     layout = None
     try:
         cells = read_lef(args.lef)
         layout = read_def(args.def_file)
+        listed = read_in_service(args.in_service) if args.in_service else None
     except (OSError, DefError, ValueError) as error:
+        layout = None
         report.item(False, "reading", str(error))
-        for item in ITEMS:
+        for item in items:
             report.item(False, item, "not checked, the inputs could not be read")
     if layout is not None:
         die = layout.die
@@ -727,8 +843,9 @@ def main():
                           + ", ".join(f"{master} x {count}" for master, count in sorted(others.items())))
         groups, strays = collect_groups(layout, cells)
         check_groups(report, layout, cells, groups, strays)
-        check_tie_off(report, layout, cells, groups)
-        check_distance(report, layout, cells, groups, args.bound)
+        service = check_service(report, layout, cells, groups, listed) if listed else frozenset()
+        check_tie_off(report, layout, cells, groups, service)
+        check_distance(report, layout, cells, groups, args.bound, service)
         check_share(report, layout, cells, args.share_max)
 
     report.line(f"spare check: {plural(report.failures, 'item') + ' failed' if report.failures else 'passed'}")
