@@ -180,7 +180,7 @@ diff --git a/tb/hitorg_model.sv b/tb/hitorg_model.sv
 +    // present stretch of the ports: busy or at rest, since which clk cycle, and
 +    // whether a rest began at rst_n; resets counts the clk resets
 +    bit     busy_now;
-+    longint busy_since;
++    longint stretch_since;
 +    bit     rest_from_reset;
 +    int     resets;
 +
@@ -193,7 +193,7 @@ diff --git a/tb/hitorg_model.sv b/tb/hitorg_model.sv
        foreach (layer_event[l]) layer_event[l] = 0;
 +      foreach (layer_open[l]) layer_open[l] = 0;
 +      busy_now        = 0;
-+      busy_since      = 0;
++      stretch_since   = 0;
 +      rest_from_reset = 1;
 +      resets++;
        foreach (busy_page_beats[l]) busy_page_beats[l] = 0;
@@ -220,7 +220,7 @@ diff --git a/tb/hitorg_model.sv b/tb/hitorg_model.sv
 +    function void tick(longint cycle);
 +      if (busy_now == idle()) begin
 +        busy_now        = !busy_now;
-+        busy_since      = cycle;
++        stretch_since   = cycle;
 +        rest_from_reset = 0;
 +      end
 +    endfunction
@@ -228,7 +228,7 @@ diff --git a/tb/hitorg_model.sv b/tb/hitorg_model.sv
 +    function idle_view_t view(longint cycle);
 +      idle_view_t seen;
 +      seen.busy       = busy_now;
-+      seen.since      = busy_since;
++      seen.since      = stretch_since;
 +      seen.from_reset = rest_from_reset;
 +      seen.resets     = resets;
 +      seen.cycle      = cycle;
@@ -259,7 +259,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
      end
    end
  
-@@ -877,6 +878,44 @@
+@@ -877,6 +878,46 @@
        fail($sformatf("APB %s of clk-side %h took %0d wait states", write ? "write" : "read", addr, u_apb.waits));
    endfunction
  
@@ -275,12 +275,14 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
 +
 +  // every STATUS read that ends without pslverr
 +  function automatic void check_idle(logic [31:0] status);
++    string state;
 +    idle_last = model.idle_expected(idle_at_setup, idle_at_ready);
 +    if (idle_last < 0) return;
 +    idle_reads[idle_last]++;
++    state = (idle_last == 1) ? "at rest" : "busy";
 +    if (status[STATUS_IDLE] !== 1'(idle_last))
 +      fail($sformatf("STATUS %h: idle should read %0d, the ports being %s from %0d cycles before the setup phase to apb_pready",
-+                     status, idle_last, idle_last == 1 ? "at rest" : "busy", idle_at_setup.cycle - idle_at_setup.since));
++                     status, idle_last, state, idle_at_setup.cycle - idle_at_setup.since));
 +  endfunction
 +
 +  // the latest STATUS read was judged, with the given idle
@@ -304,7 +306,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
    task automatic apb_read(input logic [11:0] addr, output logic [31:0] data, output bit error);
      bit timeout;
      u_apb.access(1'b0, addr, 32'h0, data, error, timeout);
-@@ -885,6 +924,10 @@
+@@ -885,6 +926,10 @@
      else check_waits(addr, 0);
      if ((addr & 12'hFFC) == REG_CONTROL && (error || data !== 32'h0))
        fail($sformatf("CONTROL read gave %h error %0b", data, error));
@@ -315,7 +317,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
    endtask
  
    task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, output bit error);
-@@ -1068,7 +1111,8 @@
+@@ -1068,7 +1113,8 @@
      end
      if (value[TAP_STATUS_FAIL +: NMACRO] !== fault_expect || value[TAP_STATUS_PASS] !== expect_pass()
          || value[TAP_STATUS_DONE] !== 1'b1 || value[TAP_STATUS_BUSY] !== 1'b0
@@ -325,7 +327,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
        fail($sformatf("%s: MBIST_STATUS %h, expected fail flags %h, pass %0b, first macro %0d at address %0d",
                       what, value, fault_expect, expect_pass(), first_macro, first_addr));
    endfunction
-@@ -1198,6 +1242,7 @@
+@@ -1198,6 +1244,7 @@
      finished = 1;
      $display("NOTE %s: %0d hits, %0d spills, %0d roads accepted; %0d packet beats, %0d spill words seen; %0d cycles",
               test_name, model.hits_total, model.spills_total, roads_accepted, packets_seen, spills_seen, cycle);
@@ -333,7 +335,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
      if (errors == 0) $display("BENCH PASS");
      else $display("BENCH FAIL (%0d errors)", errors);
      $finish;
-@@ -1660,7 +1705,7 @@
+@@ -1660,7 +1707,7 @@
          if (error || data !== REVISION_ID) fail($sformatf("presetn: ID read in the first cycle after reset gave %h error %0b", data, error));
          apb_read(REG_STATUS, data, error);
          if (error) fail("presetn: STATUS read just after pclk reset ended with pslverr");
@@ -342,7 +344,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
        end
        begin
          #(30.0);
-@@ -1706,7 +1751,7 @@
+@@ -1706,7 +1753,7 @@
          apb_read(REG_ID, data, error);
          if (error || data !== REVISION_ID) fail($sformatf("trst_n: ID read during TAP reset gave %h", data));
          read_status(data);
@@ -351,7 +353,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
        end
        begin
          #(200.0);
-@@ -1743,7 +1788,8 @@
+@@ -1743,7 +1790,8 @@
      tap_idcode(idcode);
      if (idcode !== REVISION_IDCODE) fail($sformatf("%s: IDCODE %h", what, idcode));
      expect_reg(REG_ID, REVISION_ID, '1, {what, ": ID"});
@@ -361,7 +363,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
      expect_reg(REG_EVENT_COUNT, 32'h0, 32'hFFFF, {what, ": EVENT_COUNT"});
      expect_reg(REG_SPILL_COUNT, 32'h0, '1, {what, ": SPILL_COUNT"});
      traffic_background(2);
-@@ -1844,8 +1890,9 @@
+@@ -1844,8 +1892,9 @@
      // values after reset; address bits 1:0 are ignored
      expect_reg(REG_ID, REVISION_ID, '1, "ID");
      for (int b = 1; b < 4; b++) expect_reg(REG_ID + 12'(b), REVISION_ID, '1, "ID at an unaligned address");
@@ -373,7 +375,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
      expect_reg(REG_MBIST_FAIL, 32'h0, 32'hFFFF_FFFF, "MBIST_FAIL after reset");
      for (int m = 0; m < NMACRO; m++) expect_reg(REG_MBIST_ADDR + 12'(4 * m), 32'h0, 32'h1FF, $sformatf("MBIST_ADDR[%0d] after reset", m));
      expect_reg(REG_ERROR_COUNT, 32'h0, 32'hFFFF, "ERROR_COUNT after reset");
-@@ -1868,7 +1915,12 @@
+@@ -1868,7 +1917,12 @@
      expect_reg(REG_ERROR_COUNT, 32'h0, 32'hFFFF, "ERROR_COUNT after write");
      expect_reg(REG_EVENT_COUNT, 32'h0, 32'hFFFF, "EVENT_COUNT after write");
      expect_reg(REG_SPILL_COUNT, 32'h0, '1, "SPILL_COUNT after write");
@@ -387,7 +389,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
  
      // unmapped: read zero, writes ignored, no error
      foreach (unmapped[i]) begin
-@@ -1886,6 +1938,8 @@
+@@ -1886,6 +1940,8 @@
      expect_write_ok(REG_SPILL_COUNT, 32'h0, "SPILL_COUNT write of 0");
      expect_spill_count("after a write of 0");
  
@@ -396,7 +398,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
      // start_rejected, set by a start in mid-traffic, clears only on a write of 1
      traffic_background(3);
      wait_cycles(200);
-@@ -1894,11 +1948,11 @@
+@@ -1894,11 +1950,11 @@
      if (!status[STATUS_REJECTED]) fail($sformatf("start in mid-traffic not rejected (STATUS %h)", status));
      drain(20000, "apb rejected start");
      expect_write_ok(REG_STATUS, 32'h0, "STATUS write of 0");
@@ -411,7 +413,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
  
      // start_ignored, set by a second start during a run
      mbist_start_apb(start);
-@@ -1914,9 +1968,9 @@
+@@ -1914,9 +1970,9 @@
        tap_check_result(tap_value, "apb run through the TAP");
      end
      expect_write_ok(REG_STATUS, 32'h7, "STATUS write of done and pass");
@@ -423,7 +425,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
  
      // clk domain in reset: clk-side fields answer with pslverr and do nothing
      fork
-@@ -1937,7 +1991,7 @@
+@@ -1937,7 +1993,7 @@
        end
      join
      wait_cycles(300);
@@ -432,12 +434,20 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
      expect_reg(REG_EVENT_COUNT, 32'h0, 32'hFFFF, "EVENT_COUNT after clk reset");
      expect_reg(REG_SPILL_COUNT, 32'h0, '1, "SPILL_COUNT after clk reset");
      traffic_background(2);
-@@ -1946,6 +2000,63 @@
+@@ -1946,6 +2002,96 @@
    endtask
  
    // --------------------------------------------------------------------------
 +  // apb run: STATUS.idle in traffic and at its edges
 +  // --------------------------------------------------------------------------
++  // whether only spill words (0) or only packets (1) are left in the block
++  function automatic bit queue_alone(int queue);
++    if (!drivers_empty() || model.road_wait.size() > 0) return 0;
++    foreach (hit_q[l]) if (model.layer_open[l] || model.layer_event[l] != model.road_event) return 0;
++    if (queue == 0) return model.pkt_q.size() == 0 && model.spills_pending() > 0;
++    return model.pkt_q.size() > 0 && model.spills_pending() == 0;
++  endfunction
++
 +  task automatic idle_traffic();
 +    logic [31:0] status;
 +    longint accepted;
@@ -458,6 +468,31 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
 +    drain(20000, "idle in traffic");
 +    expect_reg(REG_STATUS, STATUS_REST, '1, "STATUS after an event's traffic");
 +    expect_idle(1, "STATUS after an event's traffic");
++
++    // Each output queue alone keeps the block busy: spill words held by spill_ready,
++    // and packets held by pkt_ready.
++    for (int queue = 0; queue < 2; queue++) begin
++      string what;
++      what = (queue == 0) ? "spill words held" : "packets held";
++      if (queue == 0) begin
++        spill_ready_pct = 0;
++        gen_event(20, 1, 6, 4, 90);
++      end else begin
++        pkt_ready_pct = 0;
++        gen_event(10, 0, 0, 6, 90);
++      end
++      begin_cycle = cycle;
++      while (!queue_alone(queue) && cycle < begin_cycle + 3000) @(posedge clk);
++      wait_cycles(IDLE_SETTLE_CYCLES + 20);
++      if (!queue_alone(queue)) fail($sformatf("idle: %s is not the only work in the block", what));
++      read_status(status);
++      if (status !== 32'h0) fail($sformatf("STATUS %h with %s", status, what));
++      expect_idle(0, {"STATUS with ", what});
++      spill_ready_pct = 100;
++      pkt_ready_pct   = 100;
++      drain(5000, what);
++      expect_reg(REG_STATUS, STATUS_REST, '1, {"STATUS after ", what});
++    end
 +
 +    // One hit at rest leaves its layer open, and STATUS is read from a chosen number
 +    // of cycles after it. Reads nearer to the hit than the settling time are not
@@ -496,7 +531,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
    // mbist_apb: rejected in traffic, runs at idle, repeat starts, stale status
    // --------------------------------------------------------------------------
    task automatic test_mbist_apb();
-@@ -1971,7 +2082,7 @@
+@@ -1971,7 +2117,7 @@
      read_status(status);
      if (!status[STATUS_BUSY]) fail($sformatf("STATUS %h right after a start does not show busy", status));
      do read_status(status); while (status[STATUS_BUSY] && cycle - start < 3000);
@@ -505,7 +540,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
        fail($sformatf("start in mid-traffic: STATUS %h, expected rejected alone", status));
      drain(30000, "traffic after a rejected start");
      expect_write_ok(REG_STATUS, 32'h10, "clear start_rejected");
-@@ -1983,19 +2094,28 @@
+@@ -1983,19 +2129,28 @@
      drain(20000, "before MBIST at idle");
      check_skids_filled("MBIST at idle");
      if (spills_seen != spills_before) fail("spill words between the order probe and the run");
@@ -537,7 +572,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
        fail($sformatf("MBIST at idle: STATUS %h", status));
      mbist_check_result("MBIST at idle");
      begin
-@@ -2015,23 +2135,25 @@
+@@ -2015,23 +2170,25 @@
      gen_skid_fill();
      drain(20000, "before the second run");
      check_skids_filled("second run");
@@ -568,7 +603,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
  
      // a normal event with every layer and spills
      traffic_background(2);
-@@ -2152,7 +2274,8 @@
+@@ -2152,7 +2309,8 @@
          paired_start(offset, 2.0 * window + 0.2, 2.0 * window + 1.8, start, phase);
          wait_cycles(80);
          do read_status(status); while (status[STATUS_BUSY] && cycle - start < 2000);
@@ -578,7 +613,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
            fail($sformatf("paired starts on a busy block: STATUS %h, expected rejected", status));
          if (!status[STATUS_IGNORED]) begin
            same_offset = offset;
-@@ -2236,6 +2359,7 @@
+@@ -2236,6 +2394,7 @@
      gen_skid_fill();
      drain(20000, "before the TAP run");
      check_skids_filled("TAP run");
@@ -586,7 +621,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
      fork
        tap_start();
        measure_hold(held_single);
-@@ -2250,6 +2374,9 @@
+@@ -2250,6 +2409,9 @@
          join_none
          #(3.0 * TCK_NS);
          gen_sweep_event();
@@ -596,7 +631,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
        end
      join
      tap_wait_done(start, 200, tap_value, cycles);
-@@ -2259,7 +2386,7 @@
+@@ -2259,7 +2421,7 @@
      if (tap_value[TAP_STATUS_REJECTED] || tap_value[TAP_STATUS_IGNORED] || tap_value[TAP_STATUS_CLK_IN_RESET])
        fail($sformatf("MBIST through the TAP: status %h", tap_value));
      read_status(status);
@@ -605,7 +640,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
      mbist_check_result("TAP run");
      wait_drivers(20000);
      drain(20000, "event after the TAP run");
-@@ -2294,7 +2421,8 @@
+@@ -2294,7 +2456,8 @@
      end else begin
        mbist_start_apb(start);
        mbist_wait_done(start, 20000, status, cycles);
@@ -615,7 +650,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
        tap_status(tap_value);
      end
      tap_check_result(tap_value, what);
-@@ -2367,7 +2495,8 @@
+@@ -2367,7 +2530,8 @@
          end
        join
        do read_status(status); while (status[STATUS_BUSY] && cycle - start < 2000);
@@ -625,7 +660,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
        after_ns = capture_ns - rise_ns;
        if (after_ns < 3.0 * TCK_NS) begin
          early++;
-@@ -2425,7 +2554,7 @@
+@@ -2425,7 +2589,7 @@
        // settled: zero until a new run
        tap_status(value);
        if (value !== 64'h0) fail($sformatf("%s: MBIST_STATUS %h well after the reset", what, value));
@@ -634,7 +669,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
      end
      start_then_clk_reset();
      final_checks();
-@@ -2440,7 +2569,7 @@
+@@ -2440,7 +2604,7 @@
      wait_cycles(200);
      clk_reset(max_real(RESET_MIN_NS, RESET_MIN_CYC * period_ns));
      wait_cycles(64);
@@ -643,7 +678,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
      expect_no_mbist("start then rst_n");
    endtask
  
-@@ -2690,6 +2819,64 @@
+@@ -2690,6 +2854,64 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -708,7 +743,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
    // mbist_apb run: the count is kept through a run with hits waiting for its end
    // --------------------------------------------------------------------------
    task automatic spill_count_mbist();
-@@ -2711,7 +2898,7 @@
+@@ -2711,7 +2933,7 @@
      push_road(ssid);
      push_road_eoe();
      mbist_wait_done(start, 20000, status, cycles);
@@ -717,7 +752,7 @@ diff --git a/tb/hitorg_tb.sv b/tb/hitorg_tb.sv
        fail($sformatf("MBIST for SPILL_COUNT: STATUS %h", status));
      read_spill_count("first read after MBIST", 0, value, error);
      drain(20000, "SPILL_COUNT after MBIST");
-@@ -2856,6 +3043,7 @@
+@@ -2856,6 +3078,7 @@
          test_resets();
          test_tap_status_reset();
          spill_count_resets();
