@@ -17,6 +17,24 @@ hitorg,setup_slack_ns,0.738123
 hitorg,synth_cells,11125
 hitorg,timed_endpoints,49570
 hitorg,wire_length_um,4.15881e+06
+hitorg_idle_status,bench_cycles,8006
+hitorg_idle_status,bench_mbist_cycles,7232
+hitorg_idle_status,bench_mbist_tap_cycles,7697
+hitorg_idle_status,bench_packet_gbps,64.918
+hitorg_idle_status,bench_road_latency_cycles,6
+hitorg_idle_status,cell_area_um2,402350
+hitorg_idle_status,core_area_um2,1.8509e+07
+hitorg_idle_status,die_area_um2,1.87801e+07
+hitorg_idle_status,excepted_endpoints,18083
+hitorg_idle_status,exceptions,28
+hitorg_idle_status,hold_slack_ns,0.067451
+hitorg_idle_status,max_delays_ns,168.503
+hitorg_idle_status,period_ns,8.503
+hitorg_idle_status,power_mw,200.251
+hitorg_idle_status,setup_slack_ns,0.738044
+hitorg_idle_status,synth_cells,11323
+hitorg_idle_status,timed_endpoints,49954
+hitorg_idle_status,wire_length_um,4.27902e+06
 hitorg_spares,bench_cycles,8006
 hitorg_spares,bench_mbist_cycles,7233
 hitorg_spares,bench_mbist_tap_cycles,7698
