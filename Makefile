@@ -309,30 +309,40 @@ for step in $(1); do \
 	done
 endef
 
-# Releases 1.0 and 1.1 in one stream and releases 1.2 and 1.3 in another,
-# side by side, each with its gate-level runs in the background; the summary
-# lists every step. Release 1.3's top reads the 1.2 partition's run.
-SIGNOFF_STEPS_1_1 := signoff-layer_pair signoff-hitorg signoff-hitorg_spill_count $(OWN_CHECKS) $(OWN_CHECKS_ECO)
-SIGNOFF_STEPS_1_2 := signoff-layer_pair_spares signoff-hitorg_spares $(SPARE_CHECKS) $(OWN_CHECKS_SPARES) \
-                     signoff-hitorg_idle_status $(OWN_CHECKS_IDLE) $(SPARE_CHECKS_IDLE)
-SIGNOFF_ALL_STEPS := $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_1_2) $(GATE_CHECKS) $(GATE_CHECKS_SPARES) \
-                     $(GATE_CHECKS_IDLE)
+# Releases 1.0 and 1.1 in one stream, release 1.2 in a second and release
+# 1.3 in a third, which starts once the 1.2 partition's run has ended, since
+# the 1.3 top reads it. The gate-level runs go beside them in the background,
+# and the summary lists every step.
+SIGNOFF_STEPS_1_1      := signoff-layer_pair signoff-hitorg signoff-hitorg_spill_count $(OWN_CHECKS) $(OWN_CHECKS_ECO)
+SIGNOFF_STEPS_1_2_PART := signoff-layer_pair_spares
+SIGNOFF_STEPS_1_2      := signoff-hitorg_spares $(SPARE_CHECKS) $(OWN_CHECKS_SPARES)
+SIGNOFF_STEPS_1_3      := signoff-hitorg_idle_status $(OWN_CHECKS_IDLE) $(SPARE_CHECKS_IDLE)
+SIGNOFF_ALL_STEPS      := $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_1_2_PART) $(SIGNOFF_STEPS_1_2) $(SIGNOFF_STEPS_1_3) \
+                          $(GATE_CHECKS) $(GATE_CHECKS_SPARES) $(GATE_CHECKS_IDLE)
 
 signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status
 	@start=$$(date +%s); mkdir -p $(BUILD)/signoff; \
-	for part in summary_1_1 summary_1_2 gates_summary gates_spares_summary; do : > $(BUILD)/signoff/$$part.txt; done; \
+	for part in summary_1_1 summary_1_2 summary_1_3 gates_summary gates_spares_summary; do \
+	    : > $(BUILD)/signoff/$$part.txt; \
+	done; \
 	( $(call signoff_steps,$(GATE_CHECKS),$(BUILD)/signoff/gates_summary.txt) ) > $(BUILD)/signoff/gates.log 2>&1 & \
 	gates=$$!; \
 	( $(call signoff_steps,$(GATE_CHECKS_SPARES) $(GATE_CHECKS_IDLE),$(BUILD)/signoff/gates_spares_summary.txt) ) \
 	    > $(BUILD)/signoff/gates_spares.log 2>&1 & \
 	gates_spares=$$!; \
-	( $(call signoff_steps,$(SIGNOFF_STEPS_1_2),$(BUILD)/signoff/summary_1_2.txt) ) > $(BUILD)/signoff/release_1_2.log 2>&1 & \
+	( $(call signoff_steps,$(SIGNOFF_STEPS_1_2_PART),$(BUILD)/signoff/summary_1_2.txt); \
+	  ( $(call signoff_steps,$(SIGNOFF_STEPS_1_3),$(BUILD)/signoff/summary_1_3.txt) ) \
+	      > $(BUILD)/signoff/release_1_3.log 2>&1 & \
+	  release_1_3=$$!; \
+	  $(call signoff_steps,$(SIGNOFF_STEPS_1_2),$(BUILD)/signoff/summary_1_2.txt); \
+	  wait $$release_1_3 ) > $(BUILD)/signoff/release_1_2.log 2>&1 & \
 	release_1_2=$$!; \
 	$(call signoff_steps,$(SIGNOFF_STEPS_1_1),$(BUILD)/signoff/summary_1_1.txt); \
 	wait $$release_1_2 $$gates $$gates_spares; \
-	cat $(BUILD)/signoff/summary_1_1.txt $(BUILD)/signoff/summary_1_2.txt $(BUILD)/signoff/gates_summary.txt \
-	    $(BUILD)/signoff/gates_spares_summary.txt > $(BUILD)/signoff/summary.txt; \
-	cat $(BUILD)/signoff/summary_1_2.txt $(BUILD)/signoff/gates_summary.txt $(BUILD)/signoff/gates_spares_summary.txt; \
+	cat $(BUILD)/signoff/summary_1_1.txt $(BUILD)/signoff/summary_1_2.txt $(BUILD)/signoff/summary_1_3.txt \
+	    $(BUILD)/signoff/gates_summary.txt $(BUILD)/signoff/gates_spares_summary.txt > $(BUILD)/signoff/summary.txt; \
+	cat $(BUILD)/signoff/summary_1_2.txt $(BUILD)/signoff/summary_1_3.txt $(BUILD)/signoff/gates_summary.txt \
+	    $(BUILD)/signoff/gates_spares_summary.txt; \
 	echo "[signoff] $$(grep -c ' passed$$' $(BUILD)/signoff/summary.txt) steps passed," \
 	    "$$(grep -c ' FAILED$$' $(BUILD)/signoff/summary.txt) failed, in $$(( $$(date +%s) - start )) s" \
 	    | tee -a $(BUILD)/signoff/summary.txt; \

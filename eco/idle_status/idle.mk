@@ -177,13 +177,16 @@ idle-layout-cones:
 	    $(SPT)/final.v $(IS)/final.v $(IS)/reports/layout_cones/edits.tcl $(IS)/reports/layout_cones.txt
 	python3 eco/idle_status/endpoints.py $(IS)/reports/layout_cones.txt $(IDLE_ENDPOINTS)
 
-# Release 1.1's cone list against the 1.3 plan must fail.
-idle-layout-cones-bad: $(EC)/reports/cones.txt
+# Release 1.1's cone list against the 1.3 plan must fail on its endpoints.
+idle-layout-cones-bad:
+	@test -f $(EC)/reports/cones.txt || { echo "[idle_status] $(EC)/reports/cones.txt is missing"; exit 1; }
 	@if python3 eco/idle_status/endpoints.py $(EC)/reports/cones.txt $(IDLE_ENDPOINTS) \
 	        > $(IS)/reports/endpoints_bad.txt; then \
 	    cat $(IS)/reports/endpoints_bad.txt; echo "[idle_status] the bad cone list was not caught"; exit 1; \
 	fi
-	@grep 'ENDPOINTS FAIL' $(IS)/reports/endpoints_bad.txt | head -n 3
+	@grep -q '^ENDPOINTS FAIL: changed endpoint .* is not in the plan' $(IS)/reports/endpoints_bad.txt \
+	    || { cat $(IS)/reports/endpoints_bad.txt; echo "[idle_status] the bad cone list failed for another reason"; exit 1; }
+	@grep '^ENDPOINTS FAIL' $(IS)/reports/endpoints_bad.txt | head -n 3
 	@echo "[idle_status] the bad cone list fails as expected"
 
 # Worst paths into the four endpoints before and after the edit, with each
@@ -192,9 +195,14 @@ idle-layout-cones-bad: $(EC)/reports/cones.txt
 # the sign-off run.
 IDLE_TIMING_OUT := $(BUILD)/signoff_try/idle_timing
 
-.PHONY: idle-timing-extract idle-timing
+.PHONY: idle-timing-extract idle-timing signoff-hitorg_idle_status
 idle-timing-extract: $(IS)/final.odb
 	$(SIGNOFF) run signoff/hitorg_idle_status.toml --only timing -j $(SIGNOFF_JOBS) --out $(IDLE_TIMING_OUT)
+
+# Reads what make idle-status built and rebuilds nothing, as release 1.2's
+# runs do.
+signoff-hitorg_idle_status:
+	$(SIGNOFF) run signoff/hitorg_idle_status.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hitorg_idle_status
 
 # $(call idle_endpoints,NAME,NETLIST,SIGNOFF FOLDER,CORNER)
 define idle_endpoints
