@@ -148,11 +148,19 @@ def biased_leaves(width, seed):
     """Random leaf values in blocks of 1,024 patterns. In half the blocks
     nearly every leaf is mostly 0, so that wide decodes such as an address
     of 0 are met; in the rest each leaf is mostly 0, mostly 1 or even."""
-    generator = random.Random(seed)
-    sparse = [generator.random() < 0.5 for _ in range(width // 1024)]
+    blocks = random.Random(seed)
+    sparse = [blocks.random() < 0.5 for _ in range(width // 1024)]
 
+    # Each leaf draws from a generator of its own name, so the patterns do
+    # not depend on the order in which the cones reach the leaves. The cone
+    # code draws a missing leaf itself, unbiased, so every leaf is reported
+    # present and made on first reading.
     class Leaves(dict):
+        def __contains__(self, key):
+            return True
+
         def __missing__(self, key):
+            generator = random.Random(f"{seed}:{key}")
             value = 0
             for block in range(width // 1024):
                 if sparse[block]:
