@@ -21,7 +21,10 @@ same way against the released repository, and its findings (DR-37 to DR-44),
 with four more from the ECO work (DR-45 to DR-48), are given in section 5.
 The plan's section 12, which adds spare cells in release 1.2, was reviewed
 in the same way, and its findings (DR-49 to DR-53), with three more from the
-spare work (DR-54 to DR-56), are given in section 6.
+spare work (DR-54 to DR-56), are given in section 6. The plan's section 13,
+which makes release 1.3 in the metal and via layers alone, was reviewed in
+the same way, and its findings (DR-57 to DR-61), with four more from the
+work (DR-62 to DR-67), are given in section 7.
 
 2 Findings
 ==========
@@ -706,3 +709,166 @@ which the spares leave unchanged at the top, the short tie nets for the
 antenna, DRC and LVS checks, and about an hour more for ``make signoff``.
 The tie-off of every spare input is held by the spare check's item tie-off,
 whose bad input, one floating input, must fail it.
+
+7 Release 1.3
+=============
+
+Release 1.3 adds STATUS bit 6 (idle) and new IDs to release 1.2 in the
+metal and via layers of its routed top alone, as the specification gives in
+section 18. The plan was reviewed against the RTL, the ECO of release 1.1
+and its record, the spare stage and the sign-off command's help. Its
+findings are listed below in the same form. The sign-off configuration of
+release 1.3 is ``hitorg_idle_status``. Run R21 holds the trials of the fix
+and run R22 its exit run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 34 15
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-57
+     - STATUS.idle would never reach ``apb_prdata``. The pclk side builds
+       every STATUS answer as {26'd0, clk_in_reset, ``read_data_q[4:1]``,
+       ...}, which forces bit 6 to 0, so a read at rest returns 0x00 and a
+       passing run 0x06 even with ``read_data_q[6]`` right.
+     - serious
+     - The patch changes the pclk-side STATUS assembly too, and
+       ``prdata_q[6]`` is a fourth changed endpoint of the gate edit.
+     - ``make cones-idle_status`` (exactly four endpoints, run R21), and
+       ``make gates-idle`` (STATUS 0x40 at rest and 0x46 after a passing
+       run on the 1.3 netlist) with its bad input ``mbist-status-bad``,
+       run R22
+   * - DR-58
+     - The cone tool cannot compare the layout netlist with a synthesized
+       one. It keys endpoints by register input pin and fails on any that
+       is missing, and the 1.2 layout netlist has scan pins, lockup
+       latches and spare flops that synthesis never makes.
+     - serious
+     - Release 1.1's synthesized netlist is compared with the 1.3 patched
+       synthesis, as release 1.1 did, and the endpoints are found in the
+       1.2 layout by register name.
+     - ``make cones-idle_status`` (12,802 endpoints, 4 changed, run R21),
+       ``idle-layout-cones`` on the layout netlists after the edit and its
+       bad input ``idle-layout-cones-bad``
+   * - DR-59
+     - Spare outputs, ``tiehi`` and diode pins were never tested for Metal2
+       access. Release 1.2 tested only the tied inputs and the ``tielo``
+       output, and its first trial found 106 of 1,050 spare pins covered by
+       start wires, so a scratch route holding every other net fixed could
+       fail to reach a chosen gate's output.
+     - serious
+     - The spare stage's access test runs on every pin that the fix
+       connects, and a cell that fails is passed over.
+     - the plan's report, which lists each chosen pin with its free track,
+       and the scratch routes, which stop on any violation (0 router
+       markers, run R21)
+   * - DR-60
+     - cells_added = 0 fails once a diode or ``tiehi`` is used. The command
+       counts a cell with no net as fill, which release 1.2's goals rest
+       on, so a connected diode or ``tiehi`` counts as added.
+     - serious
+     - cells_added is bounded by the diodes and ``tiehi`` cells put into
+       service, from the first trial with its reason. Moved, removed and
+       resized stay 0.
+     - goals of ``hitorg_idle_status`` with base_layers kept (0 cells
+       added, no diode or ``tiehi`` used, run R21), run R22
+   * - DR-61
+     - The OR slows the old paths into each changed endpoint. Every old path
+       into ``read_data_q[6]`` also passes the new gates and their detour.
+       Its decode path from ``ack_q`` was release 1.1's worst new path, at
+       1.2 ns after repair on 0.6 ns edges, and a metal-only fix cannot
+       resize or add buffers.
+     - serious
+     - The OR is at the last stage in the group nearest the flop, the new
+       term on the slower input, the return wire on the group's ``buf_4``
+       where an edge would pass 0.6 ns, and the spliced layout is timed with
+       the sign-off extraction before the sign-off run.
+     - ``make idle-timing-signoff`` (the worst path into each endpoint
+       before and after, ``read_data_q[6]`` from 2.047 to 1.647 ns with
+       edges under 0.6 ns, so no ``buf_4``, run R21), and sign-off setup
+       and hold in every mode and corner, run R22
+   * - DR-62
+     - Found in the fix work. The access test never passes the Y pin of
+       ``inv_2``, whose largest shape is 0.185 um wide, narrower than the
+       test's column, so the plan would pass over every inverter.
+     - serious
+     - The plan tries each shape of a pin, largest first, and each track
+       over it.
+     - the plan's report, with free tracks on the Y pins of
+       ``spare_g12_inv0``, ``spare_g12_inv1`` and ``spare_g11_inv0``,
+       run R21
+   * - DR-63
+     - Found in the fix work. Routing an existing net again whole needs
+       Metal1 open, since some of its pins are reached only by Metal1 where
+       other nets hold the Metal2 above (a trial from Metal2 up stopped
+       with DRT-0073). With Metal1 open, the tie nets left 132 shorts with
+       the spare flops' Metal1.
+     - serious
+     - Two scratch sessions: the tie nets first from Metal2 up, then the
+       logic nets with Metal1 open on the layout with the tie nets spliced
+       in.
+     - both scratch routes with no violation and the final router check
+       with 0 markers, run R21
+   * - DR-64
+     - Found in the fix work. A source net with many pins can be hemmed in
+       when every other net is held. Release 1.0's IDCODE capture net
+       ``_05873_`` (5 pins) left 5 shorts at two of its pins.
+     - moderate
+     - The plan names ``eco__06705_``, release 1.1's copy of the same
+       function with 2 pins, which routes clean.
+     - the plan's proof of ``dr_q[28]`` against the 1.3 synthesis and the
+       logic session with no violation, run R21
+   * - DR-65
+     - Found in the fix work. The masking gate of ``prdata_q[6]`` is shared
+       by bits 6 to 31, so the planned rewire of that mask to a tie net
+       would have unmasked bits 7 to 31 as well.
+     - serious
+     - The input is rewired to ``eco__01780_``, the unmasked select of bits
+       1 to 4, which carries the function that bit 6 needs. No spare gate
+       is used.
+     - ``idle-layout-cones`` (the same four endpoints changed, every other
+       proved unchanged, run R21) and the gate-level STATUS reads of
+       ``gates-idle``, run R22
+   * - DR-66
+     - Found in the fix work. Release 1.2's lattice leaves a worst distance
+       of 298.3 um to a complete group, so a group that loses cells opens a
+       hole. After the fix 933 logic cells are over 300 um from a whole
+       group (worst 554.3 um), and 312 over 300 um from a free ``a21oi`` or
+       ``inv_2`` (worst 389.1 um), since group 12 gave both inverters and
+       its a21oi.
+     - moderate
+     - The spare check reads the cells in service and reports the distance
+       to whole groups and to a free cell of each kind, without a bound.
+       A later fix near groups 11 and 12 takes the cells they still hold
+       or a group farther off. Every other kind stays within 298.3 um.
+     - ``spare-check-idle`` and its two bad lists, run R21
+   * - DR-67
+     - Found in the fix work. The cone code draws a missing leaf itself,
+       unbiased, so the plan's biased screening patterns were never used,
+       no pattern formed an ID read, and the counts changed from run to run.
+     - minor
+     - Every leaf is drawn from a generator of its own name and bias, so
+       the screen repeats and reaches all four endpoints. The proof is
+       unchanged.
+     - the plan's report (183, 153, 121 and 1 patterns set a new 1), run R21
+
+Two minor points were fixed in the plan. The group's ``buf_2`` stay
+reserved for leaf splits, so a slow net takes the ``buf_4``. A start after a
+read of idle 1 is not rejected, but is still ignored while a run is in
+progress (the interface specification, section 6).
+
+The review also checked the following and found no fault: the idle flag,
+a register that is exactly the condition that the MBIST start check tests,
+the STATUS answer of 0x20 from the pclk side while the ``clk`` domain is in
+reset, in which idle reads 0, ID bit 0 and IDCODE bit 28 as plain ORs, since
+the old value is 0 whenever the new select is active, MBIST_STATUS bit 23,
+which stays reserved, the untouched partition, the planned ``[frozen]``
+items, which exist in the command, the clock_tree item, which does not
+change because the spare flops are already sinks in the 1.2 start, the XOR
+of the layers below Metal1, which is meaningful because the GDS holds no
+density fill, the unchanged chains, the existing qualified crossings of the
+request and read-data paths, the room on pclk and tck, and the run time.

@@ -25,16 +25,19 @@ road end-of-event beats before it.
 The function, pipeline, pages and MBIST algorithm are given in the
 specification. Bit ranges are written msb:lsb.
 
-This specification is of release 1.1. Release 1.0 differs only in the items
-below, which the ID register and the TAP's IDCODE tell apart.
+This specification is of release 1.3. The earlier releases differ only in
+the items below, which the ID register and the TAP's IDCODE tell apart.
+Release 1.2 adds spare cells and no function, so its ports and registers are
+those of release 1.1.
 
-================  ===========================================  ==========================================
-Item              Release 1.0                                  Release 1.1
-================  ===========================================  ==========================================
-ID (APB 0x000)    0x4849_0001                                  0x4849_0002
-IDCODE (TAP)      0x1048_4001, version field 1                 0x2048_4001, version field 2
-APB 0x068         unmapped, served on the pclk side, reads 0   SPILL_COUNT, clk side (section 6)
-================  ===========================================  ==========================================
+==============  ===============================  ===============================  ===============================
+Item            Release 1.0                      Releases 1.1 and 1.2             Release 1.3
+==============  ===============================  ===============================  ===============================
+ID (APB 0x000)  0x4849_0001                      0x4849_0002                      0x4849_0003
+IDCODE (TAP)    0x1048_4001, version field 1     0x2048_4001, version field 2     0x3048_4001, version field 3
+APB 0x068       unmapped, pclk side, reads 0     SPILL_COUNT, clk side            SPILL_COUNT, clk side
+STATUS bit 6    reserved, reads 0                reserved, reads 0                idle (section 6)
+==============  ===============================  ===============================  ===============================
 
 2 Top ports
 ===========
@@ -353,9 +356,9 @@ listed below.
 ======  ===============  ======  ============  ====  ===================================
 Offset  Name             Access  Reset value   Side  Content
 ======  ===============  ======  ============  ====  ===================================
-0x000   ID               RO      0x4849_0002   pclk  block identifier of release 1.1, 0x4849_0001 in release 1.0
+0x000   ID               RO      0x4849_0003   pclk  block identifier of release 1.3, section 1 for the earlier releases
 0x004   CONTROL          WO      0x0000_0000   clk   bit 0 MBIST_START, a write of 1 starts MBIST
-0x008   STATUS           RO/W1C  0x0000_0000   clk   MBIST state, table below
+0x008   STATUS           RO/W1C  0x0000_0040   clk   MBIST state and idle, table below, 0x0000_0000 before release 1.3
 0x00C   MBIST_FAIL       RO      0x0000_0000   clk   bit n is the fail flag of macro n, bits 31:17 zero
 0x010   MBIST_ADDR[n]    RO      0x0000_0000   clk   at 0x010 + 4n for n = 0 to 16, bits 8:0 first failing address of macro n
 0x060   ERROR_COUNT      RO      0x0000_0000   clk   bits 15:0 out-of-range hits, saturating at 0xFFFF
@@ -375,7 +378,7 @@ read that starts after an event's ``pkt_eoe`` beat has been transferred
 includes that event. SPILL_COUNT adds one for each word written into the
 spill store in functional operation, so each hit that spills counts once,
 whether its word has left on the spill stream or not. It is in release 1.1
-only. The three counters, the pages and the event numbers are cleared by
+and later. The three counters, the pages and the event numbers are cleared by
 ``rst_n`` only, not by ``presetn``, and are kept through MBIST, which never
 writes the spill store through its functional port. Writes to SPILL_COUNT are
 ignored without error, as for the other read-only registers.
@@ -404,7 +407,8 @@ Bit   Name             Access  Meaning
 3     start_ignored    W1C     sticky, a start arrived while a run was in progress
 4     start_rejected   W1C     sticky, a start found the block not idle at an event boundary
 5     clk_in_reset     RO      the ``clk`` domain is in reset, as seen through a synchronizer (pclk side)
-31:6  reserved         RO      0
+6     idle             RO      the block is idle at an event boundary (release 1.3, reserved and 0 before)
+31:7  reserved         RO      0
 ====  ===============  ======  ============================================================
 
 busy is set in the ``pclk`` domain by the CONTROL write itself, so a STATUS read
@@ -413,6 +417,30 @@ done and pass read 0. An accepted or rejected start clears done and pass. A run
 sets done, and pass when all 17 macros passed, as it ends. An ignored start
 changes neither. A W1C write of 1 to bit 3 or 4 clears it, and a hardware set
 in the same cycle wins.
+
+idle is the condition on which a start is accepted (the specification,
+section 7.3), taken at the internal ``clk`` edge at which the read takes its
+value, so it is specified by what the ports can check. The ports are busy
+while a layer has taken a hit since its last end-of-event beat, while a
+layer has closed a number of events other than the number of road
+end-of-event beats transferred, while a transferred road has not left as a
+packet, or while a spilled hit has not left on the spill stream. Otherwise
+they are at rest. The flag follows the ports a few ``clk`` cycles late, so a
+read is specified only where one stretch at rest, or one busy stretch, lasts
+from at least 16 ``clk`` cycles before its setup phase until ``apb_pready``
+rises. Otherwise either value is correct.
+
+* After ``rst_n``, with no hit, road or spill traffic and no start, a read
+  returns idle 1 (STATUS = 0x0000_0040). A rest that begins at ``rst_n``
+  needs no 16 cycles, because clk-side reads end with ``apb_pslverr`` until
+  the ``clk`` domain has left reset (section 8.6).
+* A read wholly within a busy stretch, such as an event's traffic, returns
+  idle 0.
+* A start written after a read of idle 1, with no traffic in between, is
+  not rejected, and start_rejected stays 0. It is still ignored, and sets
+  start_ignored, while a run is in progress.
+
+A write to idle is ignored.
 
 7 TAP
 =====
@@ -424,15 +452,16 @@ instructions are listed below.
 ======  ==============  ======  ===================  =================================
 Code    Instruction     Length  Capture              Update-DR
 ======  ==============  ======  ===================  =================================
-0001    IDCODE          32      0x2048_4001          none
+0001    IDCODE          32      0x3048_4001          none
 1000    MBIST_CTRL      1       busy                 a 1 requests an MBIST start
 1001    MBIST_STATUS    64      MBIST state          none
 1010    SCAN_MODE       1       0                    none, ``test_mode`` is high while this is the current instruction
 1111    BYPASS          1       0                    none
 ======  ==============  ======  ===================  =================================
 
-The table gives the IDCODE of release 1.1. Release 1.0 captures 0x1048_4001,
-which differs in the version field (bits 31:28) only, as section 1 gives.
+The table gives the IDCODE of release 1.3. Release 1.0 captures
+0x1048_4001, and releases 1.1 and 1.2 capture 0x2048_4001, which differ in
+the version field (bits 31:28) only, as section 1 gives.
 
 All other codes select BYPASS. ``test_mode`` is driven by the register cell
 ``u_tap_controller.test_mode_q``. ``tap_tdo`` is 0 after ``trst_n`` and
@@ -452,7 +481,7 @@ Bits     Field
 20       start_ignored
 21       start_rejected
 22       clk_in_reset, the ``clk`` reset as seen through a synchronizer on ``tck``
-23       0
+23       0, STATUS.idle is not in the snapshot
 28:24    lowest-numbered failing macro, 0 if none failed
 31:29    0
 40:32    first failing address of that macro, 0 if none failed
@@ -602,6 +631,9 @@ resolved as follows.
        unaffected.
    * - STATUS read right after a start
      - busy reads 1, done and pass read 0.
+   * - Start after a STATUS read of idle 1 (release 1.3)
+     - Not rejected if no traffic came in between. Ignored, and
+       start_ignored set, if a run is in progress.
    * - TAP capture of ``MBIST_STATUS`` after a change of the run's state
      - The change shows from 8 ``tck`` periods after it is visible at the
        ports, and never within the first 3, because the ``tck`` side takes
@@ -615,8 +647,8 @@ edge in Update-DR) to the end of the first status access that shows done, with s
 accesses back to back. On APB that is the ``pclk`` edge that ends the first
 STATUS read with done = 1. On the TAP it is the Capture-DR edge of the first
 ``MBIST_STATUS`` scan that captures done = 1. The count must not exceed 12,000.
-A passing run reads STATUS = 0x0000_0006, MBIST_FAIL = 0 and all
-MBIST_ADDR = 0.
+A passing run read at rest returns STATUS = 0x0000_0046 in release 1.3
+(0x0000_0006 in earlier releases), MBIST_FAIL = 0 and all MBIST_ADDR = 0.
 
 8.5 Resets
 ----------
@@ -636,6 +668,8 @@ specification, section 10. The outcome of each reset alone is as follows.
        not yet delivered is lost. A run in progress stops. After release the
        block is as after power-up: event numbers 0, pages 0, STATUS bits 0 to
        4 zero, MBIST results, ERROR_COUNT, EVENT_COUNT and SPILL_COUNT zero.
+       In release 1.3 STATUS.idle reads 1 while the ports stay at rest, so
+       the first STATUS read that ends without error returns 0x0000_0040.
    * - First ``clk`` cycles after ``rst_n`` rises
      - ``hit_ready`` rises within 8 ``clk`` cycles. A beat offered from the
        first cycle waits and is then transferred as the first beat of event 0.
@@ -674,7 +708,8 @@ so the outcome depends on when an access meets it.
      - Outcome
    * - APB access to a clk-side field while the ``clk`` domain is seen in reset
      - Ends with ``apb_pslverr`` = 1 and has no effect. ``apb_prdata`` is 0,
-       except for a STATUS read, which returns 0x0000_0020 (clk_in_reset set).
+       except for a STATUS read, which returns 0x0000_0020 (clk_in_reset set,
+       idle 0).
    * - APB access to ID, to an unmapped address, or read of CONTROL, during
        that reset
      - Normal, without error.

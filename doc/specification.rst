@@ -47,6 +47,8 @@ Release  Made from                            Content
 1.2      spare stage on release 1.0's         groups of spare cells in both levels for later
          routed partition and release 1.1's   metal-only fixes, function and IDs of release 1.1
          routed top                           (section 17)
+1.3      metal-only fix of release 1.2's      STATUS bit 6 idle, APB ID 0x4849_0003, TAP IDCODE
+         routed top                           0x3048_4001 (section 18)
 =======  ===================================  =====================================================
 
 2 Function
@@ -424,6 +426,9 @@ instruction on the TAP. A start runs the following steps.
    the valid bits, busy flags and spill FIFOs as ``rst_n`` does. Event numbers
    and pages are kept, so the layers stay aligned. Only then do the ports
    become ready.
+
+From release 1.3 the idle flag that step 3 tests can be read as STATUS bit
+6 (section 18).
 
 A start during a run is ignored and sets ``start_ignored``. A run counts from
 the acceptance of its start to its end, so it includes the wait and the check.
@@ -1418,3 +1423,345 @@ there has open pins for a group. The partition's spare check therefore
 fails its distance item at these three cells, and the miss is listed in the
 README. Moving the buffers would break release 1.0's placement, which the
 release must keep.
+
+18 STATUS.idle in metal
+=======================
+
+A start that finds the block not idle at an event boundary is rejected, and
+before release 1.3 software could not see beforehand whether a start would
+be accepted. Release 1.3 adds a read-only STATUS bit for that condition and
+new IDs, and makes the change in the metal and via layers of release 1.2's
+routed top alone, with the top's spare gates. It is the first fix made by
+the metal-only procedure of the integration notes, section 10. The
+partition, its four instances and their views are release 1.2's.
+
+18.1 Change
+-----------
+
+The items below change from release 1.2.
+
+=================  ==================  ===============================================================
+Item               Release 1.2         Release 1.3
+=================  ==================  ===============================================================
+STATUS bit 6       reserved, reads 0   ``idle`` (RO), ``u_event_sequencer.idle_q`` as at the ``clk``
+                                       edge where the read takes its value
+STATUS at rest     0x0000_0000         0x0000_0040, and 0x0000_0046 after a passing run
+APB ID (0x000)     0x4849_0002         0x4849_0003 (bit 0 set)
+TAP IDCODE         0x2048_4001         0x3048_4001 (version 3, bit 28 set)
+TAP MBIST_STATUS   bit 23 reads 0      unchanged, since its snapshot is held in flops and the fix
+                                       uses gates only
+=================  ==================  ===============================================================
+
+``idle_q`` is the condition on which a start is accepted (section 7.3, step
+3). The clk side returns it as bit 6 of a STATUS read. The pclk side builds
+every STATUS answer itself and forced bit 6 to 0, so it now passes bit 6 of
+the clk-side read data as well (the design review, DR-57). While the ``clk``
+domain is seen in reset a STATUS read still answers 0x0000_0020 with
+``apb_pslverr``, so idle reads 0 then. A write to bit 6 is ignored. What a
+read returns at the ports is given in the interface specification, section
+6. Releases 1.0, 1.1 and 1.2 keep building and signing off unchanged, each
+with its own IDs and STATUS values.
+
+18.2 Patch and synthesis
+------------------------
+
+The change is one patch, ``eco/idle_status/idle_status.patch``, over release
+1.1's patched sources, as release 1.1's patch was over release 1.0's.
+``make idle-src`` applies it to a copy in ``build/idle_status/src/``. It
+changes ``apb_registers`` (the ``idle`` input, bit 6 of the clk-side read
+value, the pclk-side STATUS answer and the ID), ``tap_controller`` (the
+IDCODE), ``hitorg`` (``idle`` from the event sequencer), the reference model,
+the testbench and the design file. As in section 16.1, ``hitorg_pkg`` keeps
+release 1.0's values. ``make synth-idle_status`` synthesizes the patched top
+with the release's script and the same partition views as release 1.1's
+synthesis, so that the comparison below sees only the patch.
+
+18.3 Cone comparison
+--------------------
+
+``make cones-idle_status`` compares release 1.1's synthesized netlist with
+the 1.3 synthesis by the method of section 16.3. The layout netlist cannot
+be compared with a synthesized one, because it holds scan pins, lockup
+latches and spare flops that synthesis never makes (the design review,
+DR-58). The list must hold exactly the four endpoints below and no new
+endpoint or register, or the target fails. The endpoints are then found in
+the 1.2 layout by register name.
+
+==================================  =====  ===========================================
+Endpoint                            Clock  Change
+==================================  =====  ===========================================
+``u_apb_registers.read_data_q[6]``  clk    STATUS read value gains ``idle``
+``u_apb_registers.prdata_q[6]``     pclk   STATUS answer passes bit 6
+``u_apb_registers.prdata_q[0]``     pclk   ID bit 0 set
+``u_tap_controller.dr_q[28]``       tck    IDCODE bit 28 set
+==================================  =====  ===========================================
+
+18.4 Gate edit
+--------------
+
+One stage, ``eco/idle_status/idle.tcl`` with ``plan.py`` and ``splice.py``
+beside it, works on release 1.2's routed top (``make idle-status``). It takes
+the steps below and writes a DEF or database after each.
+
+=============  ==========================================================================
+Step           Work
+=============  ==========================================================================
+survey         rows, spare cells and every Metal2 shape with its net written out
+plan           nets named, spare gates chosen and the edit proved (``plan.py``)
+edit           pins moved onto the named nets, each changed net's wiring removed
+route ties     tie nets routed in a scratch session, Metal2 to Metal5
+splice         the tie nets' wiring copied into the edited DEF (``splice.py``)
+route logic    logic nets routed in a second scratch session, Metal1 to Metal5
+splice         the logic nets' wiring copied in
+final          router, wiring and antenna checks, DEF, netlist, SPEF and abstract written
+=============  ==========================================================================
+
+For each endpoint the plan names the release 1.2 nets that the new function
+reads and maps the function onto spare gates of the nearest group within
+300 um of the flop, as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 37 27 23
+
+   * - Endpoint
+     - Nets named (release 1.2 layout)
+     - New function
+     - Gates
+   * - ``read_data_q[6]``
+     - old D ``eco__02060_`` (read multiplexer of bit 6 with its hold term),
+       select ``net10298`` (serve and not ``req_write_q`` and ``req_word_q``
+       = STATUS), ``u_event_sequencer.idle_q``
+     - D = old | (select & idle), as inv(a21oi(A1 select, A2 idle, B1 old))
+     - ``spare_g12_a21oi``, ``spare_g12_inv0``, group 12, 56.5 um from the
+       flop
+   * - ``dr_q[28]``
+     - old D ``eco__06812_`` (shift, status capture and hold), capture
+       ``eco__06705_`` (Capture-DR and IDCODE selected, release 1.1's copy
+       for bit 29)
+     - D = old | capture, as inv(nor2(A old, B capture))
+     - ``spare_g12_nor0``, ``spare_g12_inv1``, group 12, 96.2 um
+   * - ``prdata_q[0]``
+     - old D ``net10281``, id_n ``eco__01775_`` = not (local answer and not
+       ``apb_pwrite`` and word = ID)
+     - D = old | ~id_n, as nand2(A id_n, B inv(old))
+     - ``spare_g11_inv0``, ``spare_g11_nand0``, group 11, 70.7 um
+   * - ``prdata_q[6]``
+     - input B2 of the a22oi ``eco__09288_`` on ``eco__01802_`` (load and not
+       a STATUS read), moved to ``eco__01780_`` (load)
+     - bit 6 of the clk-side read data loaded on every read
+     - no spare gate
+
+The plan's comments give each function in this form. The ID and IDCODE bits
+are plain ORs, because the old value is 0 whenever the new select is
+active. In the a21oi the old path keeps the fast B1 input and the new term
+enters through A1 and A2. The inverter drives the wire back to the flop
+(DR-61). The STATUS mask of ``prdata_q[6]`` is shared by bits 6 to 31, which
+reach it through the buffer ``eco__09287_``, so rewiring the mask to a tie
+net would have unmasked bits 7 to 31 as well. The unmasked select of
+bits 1 to 4, ``eco__01780_``, carries the function that bit 6 needs, and no
+spare gate is used (DR-65). ``eco__06705_`` is named for the IDCODE capture
+in place of release 1.0's ``_05873_``, which has the same function but five
+pins, two of them hemmed in once every other net is held (DR-64).
+
+Six spare cells go into service, in groups 11 and 12. Every input of each
+is used, so no input stays on the tie net, and no diode, ``tiehi`` or
+``buf_2`` is used. The plan checks each edited endpoint against the 1.3
+synthesis with 65,536 random patterns, biased so that wide decodes are met,
+and then proves the four endpoints equal with ABC's ``cec``. It stops on a
+difference, a missing net, or an endpoint pin that is not on its named old
+net.
+
+18.5 Access test
+----------------
+
+Before a spare cell is chosen, the spare stage's Metal2 access test (section
+17.4) is run on every pin that the fix connects, outputs included, with the
+wiring of the nets that will be routed again left out. A cell with a pin
+that fails is passed over for the next (the design review, DR-59). The
+plan's report lists each chosen pin with its free track.
+
+The spare stage tested only an input's largest shape. The Y pin of
+``inv_2`` has no shape wider than 0.185 um, narrower than the test's column,
+so that test never passes it. The plan therefore tries each shape of a pin,
+largest first, and each track over it (DR-62).
+
+18.6 Routing and splice
+-----------------------
+
+Every net whose pins change loses its wiring in the edit step and is routed
+again whole. As in the spare stage, each scratch session makes every other
+net special and holds its wires and vias as special wiring, so the router
+can move none of them. Two sessions are needed (DR-63).
+
+* The tie nets go first, from Metal2 up, because Metal1 lies under the spare
+  cells' own shapes. A first trial with Metal1 open left 132 shorts between
+  the tie nets and the spare flops' Metal1.
+* The logic nets follow with Metal1 open, on the DEF with the tie nets
+  spliced in. Some old nets reach their pins only by Metal1, because the
+  Metal2 above them carries other nets. A first trial from Metal2 up stopped
+  with no access point at two pins of ``_05873_`` (DRT-0073).
+
+Both sessions route up to Metal5 and stop on any router violation.
+``splice.py`` copies only the routed nets' entries into the DEF that the
+session started from, after a check that each joins the same pins and has
+wiring. It then compares every other net and the COMPONENTS section byte
+for byte with release 1.2's top DEF, and fails, removing its output, on any
+difference.
+
+The final step checks the whole layout with the router, counts wiring
+faults and runs the antenna check, and fails on any router marker or
+wiring fault. A group's diode would go on a new wire where the antenna
+check asks for it. The GDS is merged with release 1.2's partition GDS. The
+scan chains are release 1.2's, since the fix touches no scan pin, and the
+spare table of both levels marks the cells in service with the release
+and endpoint that took them.
+
+18.7 Sign-off configuration
+---------------------------
+
+``signoff/hitorg_idle_status.toml`` includes the top's locked limits
+(``hitorg.limits.toml``), names the patched design file, the 1.3 synthesis,
+DEF and GDS, and signs off on the views and the run of
+``layer_pair_spares``. Its ``[frozen]`` table against release 1.2's top DEF
+keeps the items below and lists no exception.
+
+======================  ==============================================================
+Item                    Kept
+======================  ==============================================================
+ports, pins, pin_order  as release 1.2
+outline                 as release 1.2
+placement               no cell moved
+base_layers             the same cells in the same places, fill included, so the fix
+                        is metal-only
+clock_tree              the same buffers and sinks (spare flops were already sinks in
+                        the start)
+layers                  wires and vias of TopVia1, TopMetal1, TopVia2 and TopMetal2
+======================  ==============================================================
+
+Metal1 to Metal5 are not kept as layers, because the rerouted nets change
+on them. The goal on rerouted nets bounds those changes, and the splice
+check holds every other net byte-identical. The goals below were set from
+the first trial (run R21).
+
+===============  =====  ====================================================================
+Goal             Bound  Basis
+===============  =====  ====================================================================
+cells_added      0      the six gates in service were on their tie nets already, and no
+                        diode or ``tiehi`` is connected (DR-60)
+cells_moved      0      no placement step runs
+cells_resized    0      no cell is sized
+cells_removed    0      no cell is removed
+nets_rerouted    17     nine release 1.2 nets whose pins change, six new nets of the spare
+                        gates, and the tie nets of groups 11 and 12, 17 in the first trial
+===============  =====  ====================================================================
+
+18.8 Checks and hand-off
+------------------------
+
+``make signoff`` runs the stage, ``hitorg_idle_status`` and the checks
+below, in the stream of release 1.2 and after its runs. CI runs the
+configuration's lock, design and bench checks on the patched sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Checks
+   * - ``mask-list``, ``mask-list-bad``
+     - release 1.2's and release 1.3's top GDS compared layer by layer by
+       XOR. Every layer outside the wiring stack (wells, active, poly,
+       implants, contact, markers and text) must be identical, and the
+       changed metal and via layers are listed as the masks to remake. The
+       bad input is a copy of the 1.3 GDS with one spare cell moved by one
+       site, which must fail on a layer below Metal1.
+   * - ``spare-check-idle``, ``spare-check-idle-bad``
+     - the spare check of section 17.6 on the 1.3 top, reading the list of
+       cells in service. Each cell in service must drive a net other than
+       its tie net, and every other spare must stay tied. The distance to
+       the nearest whole group, and to a free cell of each kind, is
+       reported and not bounded, since the bound of section 17.3 holds at
+       the groups' insertion and a fix takes cells out of their groups. The bad inputs are the list with a spare
+       that the layout does not hold and the list with a spare that the
+       edit left tied.
+   * - ``idle-layout-cones``, ``idle-layout-cones-bad``
+     - the 1.2 and 1.3 layout netlists compared as in section 18.3, with the
+       same four endpoints changed and every other proved unchanged. The bad
+       input is release 1.1's cone list held to the 1.3 plan.
+   * - ``idle-timing-signoff``
+     - the worst setup path (slow corner) and hold path (fast corner) into
+       each of the four endpoints in ``func``, before and after, each on its
+       release's sign-off extraction
+   * - ``gates-idle``, ``gates-idle-bad``
+     - the gate-level scan flush and capture with release 1.2's chains,
+       reset with the spare flops read, and MBIST from APB and from the
+       TAP, with ID 0x4849_0003 and IDCODE
+       0x3048_4001. The MBIST bench reads STATUS at rest (0x0000_0040),
+       after each run (0x0000_0046) and under traffic on all layers
+       (0x0000_0006). Beside release 1.2's bad inputs, release 1.2's STATUS
+       values and an idle register whose D is tied to 1 must fail.
+   * - ``flat-timing-idle``, ``tm2-spacing-idle``, ``ir-load-idle``,
+       ``clock-slew-idle``, ``cell-count-idle``
+     - flat timing, TopMetal2 spacing, IR drop with the levels added,
+       clock-tree slew and the cell count on the 1.3 top with the 1.2
+       partition and its run, with the bad inputs ``flat-timing-idle-bad``
+       and ``ir-load-idle-bad``
+
+``make handoff`` gives release 1.3's views of the top from the stage and its
+sign-off run, with the spare table and the mask list. The partition's views
+are release 1.2's. ``make handoff-release-1.2`` writes release 1.2's views.
+
+18.9 Release 1.3 figures
+------------------------
+
+The trials of run R21 gave the figures below. The sign-off trial ran only
+the frozen and timing checks. The mask list, the spare check, the
+gate-level runs and the other checks of section 18.8 are not among these
+figures.
+
+===============================================  ===========================================
+Quantity                                         Run R21
+===============================================  ===========================================
+endpoints of the synthesized netlists            12,802 each, 4 changed, none new
+endpoints of the layout netlists after the edit  20,701 each, the same 4 changed
+bad cone list                                    fails (96 new endpoints, 32 new registers,
+                                                 ``apb_state_q[0]`` not in the plan)
+spare cells in service                           6, in groups 11 and 12
+nets routed again                                17 (15 logic, 2 tie)
+wire of the logic session                        2,644 um (Metal1 107, Metal2 1,355,
+                                                 Metal3 1,179, Metal4 2)
+wire of the tie session                          286 um, all Metal2
+nets and components byte-identical to 1.2        20,092 nets and every component
+router markers, wiring faults, antenna faults    0, 0, 0
+frozen items                                     11 of 11 pass
+cells added, moved, resized, removed             0, 0, 0, 0
+worst setup slack, every mode and corner         +0.738 ns (+0.738 ns in release 1.2)
+worst hold slack, every mode and corner          +0.0675 ns (+0.0675 ns in release 1.2)
+stage run time                                   about 1 minute
+===============================================  ===========================================
+
+Of the plan's 65,536 random patterns, 183 set a new 1 at
+``read_data_q[6]``, 153 at ``dr_q[28]``, 121 at ``prdata_q[0]`` and 1 at
+``prdata_q[6]``. Half of the pattern blocks hold nearly every leaf at 0, so
+that an ID read, which needs ten address bits at 0, is met. The patterns
+only screen the edit, and the proof settles it.
+
+The slack of each changed endpoint before and after the fix, on each
+release's sign-off extraction, is as follows (``func``, setup at the slow
+corner, hold at the fast corner, run R21).
+
+==================  ============  ===========  ===========  ==========
+Endpoint            Setup before  Setup after  Hold before  Hold after
+==================  ============  ===========  ===========  ==========
+``read_data_q[6]``  2.047 ns      1.647 ns     0.449 ns     0.365 ns
+``prdata_q[6]``     4.141 ns      4.425 ns     0.636 ns     0.634 ns
+``prdata_q[0]``     3.997 ns      3.549 ns     0.472 ns     0.606 ns
+``dr_q[28]``        46.768 ns     46.345 ns    0.164 ns     0.304 ns
+==================  ============  ===========  ===========  ==========
+
+The worst setup path into ``read_data_q[6]`` after the fix starts at
+``u_apb_registers.ack_q`` and passes the nand4 ``eco__09545_``,
+``spare_g12_a21oi`` (0.386 ns) and ``spare_g12_inv0`` (0.113 ns), with an
+edge of 0.075 ns at D. Every edge stays under 0.6 ns, so the group's
+``buf_4`` is not used (DR-61).

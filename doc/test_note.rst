@@ -44,7 +44,9 @@ chain report of the ECO. Its chains hold 1,010 to 1,019 flops, a spread of
 1.2 keeps release 1.1's chains. Its spare flops (two in each spare group,
 332 in the block) are on no chain and are held in reset by their tie nets,
 so they read 0 and are neither shifted nor tested until a metal-only fix
-puts them into service (the integration notes, section 10).
+puts them into service (the integration notes, section 10). Release 1.3
+keeps release 1.2's chains, because its fix puts six spare gates and no
+spare flop into service and touches no scan pin.
 
 .. include:: generated/scan_chains.rst
 
@@ -114,9 +116,11 @@ Release  IDCODE       APB ID
 1.0      0x1048_4001  0x4849_0001
 1.1      0x2048_4001  0x4849_0002
 1.2      0x2048_4001  0x4849_0002
+1.3      0x3048_4001  0x4849_0003
 =======  ===========  ===========
 
 Release 1.2 adds spare cells and no function, so it keeps release 1.1's IDs.
+Release 1.3 adds STATUS bit 6 (idle).
 
 6 Scan test sequence
 ====================
@@ -151,7 +155,8 @@ after a reset. A run from APB takes the following steps.
 1. With all clocks running, hold ``rst_n`` and ``presetn`` low for at least
    400 ns, release them and wait 8 ``pclk`` cycles.
 2. Read ID (0x000). It returns the APB ID of the release (section 5).
-3. Read STATUS (0x008). It returns 0x0000_0000.
+3. Read STATUS (0x008). It returns 0x0000_0000, or 0x0000_0040 (idle) in
+   release 1.3.
 4. Write 0x0000_0001 to CONTROL (0x004). The cycle count starts.
 5. Read STATUS back to back. It returns 0x0000_0001 (busy) until the run ends.
 6. The first read with busy clear ends the count. A passing block then reads
@@ -162,7 +167,7 @@ The expected results of a passing run are as follows.
 =============  ========================  =====================================
 Register       Offset                    Value
 =============  ========================  =====================================
-STATUS         0x008                     0x0000_0006 (done, pass)
+STATUS         0x008                     0x0000_0006 (done, pass), 0x0000_0046 in release 1.3 (idle too)
 MBIST_FAIL     0x00C                     0x0000_0000
 MBIST_ADDR[n]  0x010 + 4n, n = 0 to 16   0x0000_0000
 =============  ========================  =====================================
@@ -172,7 +177,8 @@ MBIST_FAIL is set for each failing macro, with n = 4i + 2j + k for
 ``u_pair<i>.u_sram_l<j>_<k>`` and n = 16 for the spill store, and MBIST_ADDR[n]
 gives its first failing address. STATUS = 0x0000_0010 (start_rejected) means
 the block was not idle. Write 0x0000_0010 to STATUS to clear the flag, and
-start again after a reset.
+start again after a reset. In release 1.3 bit 6 (idle) is also set in these
+values while the block is at rest, so a failing run reads 0x0000_0042.
 
 8 MBIST from the TAP
 ====================
@@ -218,8 +224,12 @@ the gate-level MBIST run (``make mbist-gates``) measured 7,224 cycles from APB
 and 7,462 through the TAP, which returned IDCODE 0x1048_4001. On release
 1.1's netlist it measured the same 7,224 and 7,462 cycles, and the TAP
 returned IDCODE 0x2048_4001 (run R17), and on release 1.2's netlists
-(``make gates-spares``) the same (run R19). All are within the 12,000. The figures of
-sections 10 and 11 come from release 1.0's netlists.
+(``make gates-spares``) the same (run R19). All are within the 12,000.
+Release 1.3's netlist is run by ``make gates-idle`` with its own IDs, and
+its MBIST run also reads STATUS at rest (0x0000_0040), after each run
+(0x0000_0046) and under traffic (0x0000_0006). Its bad inputs add release
+1.2's STATUS values and an idle register held at 1, both of which must
+fail. The figures of sections 10 and 11 come from release 1.0's netlists.
 
 10 Scan capture simulation
 ==========================
