@@ -64,3 +64,5 @@ below and in the README's target table.
 - Exit run, release 1.1 (R18)
 - Spare cells, release 1.2 (R19)
 - Exit run, release 1.2 (R20)
+- STATUS.idle in metal, release 1.3 (R21)
+- Exit run, release 1.3 (R22)
