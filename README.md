@@ -18,34 +18,49 @@ that made the figures below are recorded in runs/.
 
 ## Status
 
-**Release 1.2, at commit 6871377.** Release 1.2 adds groups of spare
-cells to both signed-off layouts, so that a fix found after the masks are
-made can be made in metal and via layers alone (the specification, section
-17; the integration notes, section 10, say how a fix uses a group). A group
-is 19 cells within a 30 um square: two scan flops, ten gates, three buffers,
-two antenna diodes and a tie cell of each polarity, every input on the
-group's tie net. One scripted stage, eco/spares/, places 29 groups (551
-cells) in the free rows of release 1.0's routed partition and 50 groups
-(950 cells) in release 1.1's routed top, with no start cell moved, resized
-or removed, and routes the tie nets in a scratch session whose wiring is
-spliced in, so that no start wire or via changes. Function, ports, pins,
-outline, clock trees, chains and timing are release 1.1's.
+**Release 1.3, at commit 11a1b78.** Release 1.3 adds STATUS bit 6
+(`idle`, read only: the event sequencer's idle flag, the condition on which
+an MBIST start is accepted) and new IDs (APB ID 0x4849_0003, TAP IDCODE
+0x3048_4001), made in the metal and via layers of release 1.2's routed top
+alone with six of its spare gates (the specification, section 18; the
+integration notes, section 10.7). One patch over release 1.1's sources,
+eco/idle_status/idle_status.patch, gives the RTL, model, testbench and
+design file. Its synthesis against release 1.1's changes exactly four
+register endpoints (`read_data_q[6]`, `prdata_q[6]`, `prdata_q[0]` and
+`dr_q[28]`). One scripted stage, eco/idle_status/, names the release 1.2
+nets that each new function reads, proves the edited cones equal to the
+1.3 synthesis, puts an a21oi, a nor2, a nand2 and three inverters of groups
+11 and 12 into service (each pin passing the spare stage's Metal2 access
+test), rewires one a22oi input for `prdata_q[6]`, and routes the 17 changed
+nets in two scratch sessions whose wiring is spliced in. Every other net
+and every component stays byte-identical to release 1.2's DEF, every layer
+below Metal1 is identical in the GDS, and nine wiring masks change (Metal1
+to Metal5, Via1 to Via4). The partition is release 1.2's.
 
-![Release 1.2's top: spare groups (red) with their 300 um reach, partitions in grey](runs/hitorg_spares.png)
+![Release 1.3's top: the spare groups in service (green) with lines to the flops that they feed, the other groups in red](runs/hitorg_idle_status.png)
 
-`make signoff` from a clean checkout of commit 6871377 built every
-level and both releases' changes and gave SIGNOFF PASS with the release bars
-at `layer_pair`, `hitorg`, `hitorg_spill_count`, `layer_pair_spares` and
-`hitorg_spares`, the record checks against runs/signoff.csv included, in
-91 minutes with the builds (run R20). The frozen checks of both new configurations
-kept the ports, pins, pin order, outline, placement, clock tree and every
-routing layer's wires and vias, with only `spare_g*` excepted. Every own
-check and bad input passed on the 1.1 and 1.2 tops but one: the spare
-check of the partition fails its distance item, because three buffers of
-release 1.0's partition have no group within 200 um (listed below). `make
-handoff` then built and checked release 1.2's views with the spare table.
-Nothing of the sign-off command is pending (there is no tb/pending or
+`make signoff` from a clean checkout of commit 11a1b78 built every level,
+the ECO, the spare stage and the gate edit and gave SIGNOFF PASS with the
+release bars at `layer_pair`, `hitorg`, `hitorg_spill_count`,
+`layer_pair_spares`, `hitorg_spares` and `hitorg_idle_status`, the record
+checks against runs/signoff.csv included, in 113 minutes with the builds
+(run R22). 58 of its 59 steps passed; the one that failed is release 1.2's
+partition spare check, whose distance miss is listed below (DR-54). The
+frozen check of `hitorg_idle_status` kept the ports, pins, pin order,
+outline, placement, base layers, clock tree and the TopVia1 to TopMetal2
+layers, with no exception, no cell added, moved, resized or removed and 17
+nets rerouted. Timing, power and IR drop are release 1.2's (setup +0.738
+ns, hold +0.067 ns); the slowest changed endpoint, `read_data_q[6]`, went
+from 2.047 to 1.647 ns of setup slack. `make handoff` then built and
+checked release 1.3's views with the spare table and the mask list. Nothing
+of the sign-off command is pending (there is no tb/pending or
 signoff/pending). Later commits change documents and run records only.
+
+**Release 1.2, at commit 6871377,** adds 29 spare groups (551 cells) to
+release 1.0's routed partition and 50 (950 cells) to release 1.1's routed
+top, with no start cell moved, resized or removed and no start wire or via
+changed (the specification, section 17; eco/spares/). `make
+handoff-release-1.2` writes its views to `build/handoff_1.2/`.
 
 **Release 1.1, at commit 409bcd9,** adds SPILL_COUNT at APB offset 0x068
 and the new IDs (APB ID 0x4849_0002, TAP IDCODE 0x2048_4001) as a
@@ -55,25 +70,30 @@ release. Both are still built and checked by the same `make signoff`:
 `hitorg.toml` and `hitorg_spill_count.toml` sign off their tops, their own
 checks run on both tops, and `make handoff-release-1.0` and `make
 handoff-release-1.1` write their views to `build/handoff_1.0/` and
-`build/handoff_1.1/`. Release 1.2 changes none of the files that their
-layouts are built from.
+`build/handoff_1.1/`. Releases 1.2 and 1.3 change none of the files that
+their layouts are built from.
 
 Closed: the specification, interface and review documents (findings DR-1 to
-DR-56, of which DR-54 is the distance miss below); the page protocol models
+DR-67, of which DR-54 is the distance miss below); the page protocol models
 in Murphi; the RTL at NSS = 168 and its self-checking testbench (twelve
 runs, 99.7% of lines and 99.3% of branches covered at the top, 100% in the
-partition, 96.7% (partition) and 100% (top) of mutants caught); both levels
-through scan, clock tree, routing, GDS and abstract views; the spill counter
-ECO (819 cells added, none moved); the spare stage and its frozen tables
-(464 and 800 cells added, 29 and 50 nets rerouted, none moved, resized or
-removed); the sign-off command at all five configurations; the spare check
-with its bad inputs (one group removed, one input floating), also in CI on
-a small generated layout; the gate-level scan flush, scan capture with the
-BIST pins watched, reset (the 332 spare flops held at 0) and MBIST checks
-on all three tops, with the expected IDs of each; the capture test of the
-functional pins of all 17 macros with a stuck-at count; flat timing,
-clock-tree slew at every pin, TopMetal2 spacing and IR drop with the levels
-added, on all three tops; the hand-off views and their checks.
+partition, 96.7% (partition) and 100% (top) of mutants caught, the same on
+release 1.3's patched copy); both levels through scan, clock tree, routing,
+GDS and abstract views; the spill counter ECO (819 cells added, none
+moved); the spare stage and its frozen tables (464 and 800 cells added, 29
+and 50 nets rerouted, none moved, resized or removed); release 1.3's gate
+edit (no cell added, moved, resized or removed, 17 nets rerouted, base
+layers kept) with its cone lists, proof, endpoint timing and mask list; the
+sign-off command at all six configurations; the spare check with its bad
+inputs (one group removed, one input floating, and for release 1.3 a cell
+in service that is missing or still tied), also in CI on a small generated
+layout; the gate-level scan flush, scan capture with the BIST pins watched,
+reset (the 332 spare flops held at 0) and MBIST checks on all four tops,
+with the expected IDs and STATUS values of each and a STATUS read under
+traffic; the capture test of the functional pins of all 17 macros with a
+stuck-at count; flat timing, clock-tree slew at every pin, TopMetal2
+spacing and IR drop with the levels added, on all four tops; the hand-off
+views and their checks.
 
 Open, with the reason:
 
@@ -113,49 +133,71 @@ Open, with the reason:
   them and stays in `make signoff` as a failing step (the design review,
   DR-54; the specification, section 17.7). The top meets its 300 um bound
   (worst 298.3 um).
+- Release 1.3 takes six cells out of groups 11 and 12, so the top no longer
+  has a whole group within 300 um of every logic cell: 933 cells are beyond
+  it (worst 554.3 um), and 312 beyond 300 um of a free `a21oi` or `inv_2`
+  (worst 389.1 um); every other kind of spare is still within 298.3 um. The
+  spare check (`make spare-check-idle`) reports these distances and does not
+  bound them once cells are in service, since the bound holds at the
+  groups' insertion (the design review, DR-66).
+- Release 1.3's fix reroutes its nine old nets whole, so their old wiring
+  on Metal4 and Metal5 goes too and nine of the thirteen wiring masks change,
+  although the new wiring barely reaches Metal4. Keeping the untouched parts
+  of those nets' routes would spare masks, and the stage does not try it.
+- The gate-level pin fault campaigns (macro pins and spill store) are not in
+  release 1.3's `gates-idle`, because the fix leaves that logic alone; they
+  ran once on the 1.3 top (run R21, all faults as listed) and run on release
+  1.2's netlists in every `make signoff`.
 - A spare flop on a scan chain needs a clock, a reset and a scan-enable
   leaf, and a group holds two `buf_2` for splitting full leaves, so the
   third split takes the group's `buf_4` or another group's `buf_2`
   (integration notes, section 10.4). A spare flop put into service off the
   chains is not scanned.
-- The block holds 98,710 placed instances and 3,154 spare cells in release
-  1.2 (98,710 in 1.1 and 98,336 in 1.0), 14.8% over the 86,000 of the
+- The block holds 98,710 placed instances and 3,154 spare cells in releases
+  1.2 and 1.3 (98,710 in 1.1 and 98,336 in 1.0), 14.8% over the 86,000 of the
   requirement before the spares; nothing was padded or cut to reach a
   count.
 - Duplicated code: the four partition instances in rtl/hitorg.sv, the
-  harness code shared by the gate-level benches, and the two GDS scripts.
+  harness code shared by the gate-level benches, the two GDS scripts, and
+  in release 1.3's stage the scratch route's loop that holds every other
+  net, the splice loop and the picture's drawing, which repeat the spare
+  stage's. Sharing them would change release 1.2's stage scripts and so
+  rebuild its layouts.
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure
-measured for release 1.2, with the run that made it (runs/README.rst).
-Release 1.2's sign-off figures come from R19 and were the same in R20;
-release 1.1's come from R17 and release 1.0's from R15, where they differ.
+measured for release 1.3, with the run that made it (runs/README.rst).
+Release 1.3's sign-off figures come from R21 and were the same in R22;
+release 1.2's come from R19, release 1.1's from R17 and release 1.0's from
+R15, where they differ.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner, 5% OCV, 250 ps uncertainty | 117.6 MHz (8.503 ns) | +0.385 ns partition, +0.738 ns top, +0.738 ns flat (1.0 and 1.1: the same) | R19 |
-| Hold at fast corner, 50 ps uncertainty | >= 0 | +0.041 ns partition, +0.067 ns top, +0.067 ns flat (1.1: the same; 1.0: +0.063 ns top and flat) | R19 |
-| pclk, tck, scan shift | 50 MHz, 10 MHz, 25 MHz | met in all four modes | R19 |
+| Core clock, setup at slow corner, 5% OCV, 250 ps uncertainty | 117.6 MHz (8.503 ns) | +0.385 ns partition, +0.738 ns top, +0.738 ns flat (1.0 to 1.2: the same) | R21 |
+| Hold at fast corner, 50 ps uncertainty | >= 0 | +0.041 ns partition, +0.067 ns top, +0.067 ns flat (1.1 and 1.2: the same; 1.0: +0.063 ns top and flat) | R21 |
+| pclk, tck, scan shift | 50 MHz, 10 MHz, 25 MHz | met in all four modes | R21 |
 | Clock slew at every tree pin, each corner and mode | <= 150 ps | 143 ps top, 89 ps partition (slow corner, sign-off extraction), in all three releases | R19 |
-| Packet throughput | >= 64.9 Gb/s | 64.918 Gb/s | testbench run `workload`, R19 |
-| Road to packet, no backpressure | <= 9 cycles | 6 cycles | testbench run `workload`, R19 |
-| MBIST, all 17 macros, start to done | <= 12,000 cycles | 7,233 (APB), 7,698 (TAP) on RTL; 7,224 (APB) and 7,462 (TAP) on all three final netlists | R19 |
-| IDCODE through the TAP, final netlist | returned | 0x20484001 (1.1 and 1.2), 0x10484001 (1.0) | R19, R15 |
+| Packet throughput | >= 64.9 Gb/s | 64.918 Gb/s | testbench run `workload`, R21 |
+| Road to packet, no backpressure | <= 9 cycles | 6 cycles | testbench run `workload`, R21 |
+| MBIST, all 17 macros, start to done | <= 12,000 cycles | 7,232 (APB), 7,697 (TAP) on release 1.3's RTL (1.0 to 1.2: 7,233 and 7,698); 7,224 (APB) and 7,462 (TAP) on all four final netlists | R21 |
+| IDCODE through the TAP, final netlist | returned | 0x30484001 (1.3), 0x20484001 (1.1 and 1.2), 0x10484001 (1.0); APB ID 0x48490003 (1.3) | R21, R19, R15 |
+| STATUS.idle, release 1.3 | 1 at rest after `rst_n`, 0 within traffic, a start after a read of 1 not rejected | as specified in the testbench runs `apb`, `resets`, `mbist_apb` and `mbist_tap`; on the final netlist 0x40 at rest, 0x46 after each MBIST run, 0x06 under traffic | R21 |
 | SPILL_COUNT at 0x068 | exact at idle, within the port bounds, cleared by `rst_n` only, wraps at 2^32 | as specified, in the testbench runs `spill`, `resets`, `mbist_apb`, `apb`, `reset_all` and the wrap run | R17 |
-| Static IR drop per rail, levels added | <= 2% at 1.25 x max(full load, MBIST) | 1.24% worst sum (VDD, full load scaled to 353 mW: partition 0.06% + top 1.18%); 0.64% VSS at MBIST load (1.1: 1.25%) | R20 |
+| Static IR drop per rail, levels added | <= 2% at 1.25 x max(full load, MBIST) | 1.24% worst sum (VDD, full load scaled to 353 mW: partition 0.06% + top 1.18%); 0.64% VSS at MBIST load, as in release 1.2 | R21 |
 | Size | about 86,000 placed + 17 macros | 98,710 placed (4 x 19,659 + 20,074, no fill or decap) and 3,154 spare cells (4 x 551 + 950), 17 macros | R19 |
 | Partition utilization | 53% | 53.5% with the spares (53.49% sign-off; 1.0: 53.04%) | R19 |
 | Channels between partitions | <= 40 um | 39.84 um | R15 |
-| Scan chains | 16, within 5% | 16 of 1,010 to 1,019 flops (0.89%), 33 lockup latches, no spare flop on a chain (1.0: 1,010 to 1,012) | R19 |
+| Scan chains | 16, within 5% | 16 of 1,010 to 1,019 flops (0.89%), 33 lockup latches, no spare flop on a chain, unchanged by release 1.3 (1.0: 1,010 to 1,012) | R19 |
 | TopMetal2 spacing (TM2.bR) | >= 5 um | 20 um narrowest beside a wide line | R19 |
 | Superstrips per layer | 128 to 256 | 168 | R01 |
 | Partition die | 1,811,000 um2 at most | 1,491.84 x 1,213.38 um (1,810,169 um2) | R15 |
-| Block die, 2:1 with the north-east quarter notched | 18,790,000 um2 at most (bounding box) | 6,128.64 x 3,064.32 um (18,780,114 um2), unchanged by the ECO and the spares | R19 |
+| Block die, 2:1 with the north-east quarter notched | 18,790,000 um2 at most (bounding box) | 6,128.64 x 3,064.32 um (18,780,114 um2), unchanged by the ECO, the spares and the metal-only fix | R21 |
 | ECO against release 1.0 | no start cell moved | 819 cells added, 445 removed, 0 resized, 0 moved, 2,085 nets rerouted | R17 |
 | Spare groups, partition | complete group within 200 um of every logic cell, at most 3.5% | 29 groups, 551 cells, 2.80%; worst 265.2 um, 3 buffers over the bound (listed above) | R19 |
-| Spare groups, top | complete group within 300 um of every logic cell, at most 6% | 50 groups, 950 cells, 4.73%; worst 298.3 um | R19 |
+| Spare groups, top | complete group within 300 um of every logic cell, at most 6% | 50 groups, 950 cells, 4.73%; worst 298.3 um in release 1.2; after release 1.3 48 groups whole, worst 554.3 um to a whole group (listed above) | R19, R21 |
 | Spares against releases 1.0 and 1.1 | no start cell moved, resized or removed, no start wire changed | 464 and 800 cells added, 0 moved, 0 resized, 0 removed, 29 and 50 nets rerouted (the tie nets), every routing layer's wires and vias kept | R19 |
+| Metal-only fix against release 1.2 (1.3) | base layers kept, no cell removed, moved or resized | 0 cells added, moved, resized or removed, 17 nets rerouted, 6 spare cells in service; every layer below Metal1 identical, 9 of 13 wiring masks changed | R21 |
 
 The size counts every standard-cell instance of the routed layouts except
 fill and decap cells, as the sign-off command counts placed cells: logic,
@@ -177,14 +219,14 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutants
-checks on the RTL, its lock, design and bench checks on release 1.1's
-patched copy, with the counter's wrap run and its bad input, and its lock
-and design checks of release 1.2's two configurations; runs the spare check
+checks on the RTL, its lock, design and bench checks on release 1.1's and
+release 1.3's patched copies, with the counter's wrap run and its bad
+input, and its lock and design checks of release 1.2's two configurations; runs the spare check
 on a small generated layout and its two bad copies; takes the partition
 through placement and proves the placed netlist equal to the RTL, holds the
 placed partition to the floorplan and scan targets, and runs the sign-off
-command's early checks of both levels' constraints. It took 12
-minutes on a fresh clone of commit 753b10f.
+command's early checks of both levels' constraints. It took 15
+minutes on a fresh clone of commit 11a1b78, beside the exit run R22.
 
 | Command | What it builds |
 |---|---|
@@ -192,11 +234,14 @@ minutes on a fresh clone of commit 753b10f.
 | `make hitorg` | the top level to GDS on the partition's views |
 | `make eco-spill_count` | release 1.1: the patched copy, its synthesis, and the ECO on release 1.0's routed top to GDS |
 | `make spares` | release 1.2: the spare stage on release 1.0's routed partition and release 1.1's routed top, to GDS, LEF and the partition's Liberty views |
-| `make signoff` | every level from the checkout, the ECO and the spare stage, the sign-off command on `layer_pair`, `hitorg`, `hitorg_spill_count`, `layer_pair_spares` and `hitorg_spares` (with the release bars while nothing is pending), the spare check and the own checks on all three tops with their bad inputs, releases 1.0 and 1.1 in one stream and 1.2 in another; a summary in `build/signoff/summary.txt` |
-| `make handoff` | after `make signoff`: release 1.2's hand-off views and spare table in `build/handoff/` and their checks (`make handoff-release-1.1` and `make handoff-release-1.0` for the earlier releases') |
-| `make gates`, `make gates-eco`, `make gates-spares` | gate-level scan flush, scan capture, reset, MBIST and macro pin simulations of release 1.0's, 1.1's and 1.2's final netlists |
+| `make idle-status` | release 1.3: the patched copy, its synthesis and cone list, and the metal-only gate edit of release 1.2's routed top to GDS, LEF and the spare table |
+| `make signoff` | every level from the checkout, the ECO, the spare stage and the gate edit, the sign-off command on `layer_pair`, `hitorg`, `hitorg_spill_count`, `layer_pair_spares`, `hitorg_spares` and `hitorg_idle_status` (with the release bars while nothing is pending), the spare checks, the mask list and the own checks on all four tops with their bad inputs, in three streams (1.0 and 1.1, 1.2, 1.3); a summary in `build/signoff/summary.txt` |
+| `make handoff` | after `make signoff`: release 1.3's hand-off views, spare table with the cells in service and mask list in `build/handoff/` and their checks (`make handoff-release-1.2`, `-1.1` and `-1.0` for the earlier releases') |
+| `make gates`, `make gates-eco`, `make gates-spares`, `make gates-idle` | gate-level scan flush, scan capture, reset and MBIST simulations of release 1.0's, 1.1's, 1.2's and 1.3's final netlists (macro pin campaigns on 1.0 to 1.2) |
 | `make spare-check-layer_pair`, `make spare-check-hitorg` | the spare check of release 1.2's levels (`-bad` for the bad inputs, `spare-check-fixture` on a generated layout) |
+| `make spare-check-idle`, `make mask-list`, `make idle-timing-signoff` | release 1.3's spare check with the cells in service, its mask list against release 1.2 (`-bad` for the bad inputs) and the endpoints' timing before and after |
 | `make spare-tables`, `make pictures-spares` | the spare table under doc/generated/ and the pictures of both 1.2 levels under runs/ |
+| `make pictures-idle` | the picture of release 1.3's top with the groups in service under runs/ |
 | `make spill-wrap` | release 1.1's testbench across the counter's wrap at 2^32 |
 | `make tables` | the floorplan, pin and chain tables under doc/generated/ |
 | `make model` | the page-protocol models (Murphi, outside CI) |
