@@ -225,8 +225,8 @@ input, and its lock and design checks of release 1.2's two configurations; runs 
 on a small generated layout and its two bad copies; takes the partition
 through placement and proves the placed netlist equal to the RTL, holds the
 placed partition to the floorplan and scan targets, and runs the sign-off
-command's early checks of both levels' constraints. It took 15
-minutes on a fresh clone of commit 11a1b78, beside the exit run R22.
+command's early checks of both levels' constraints. It took 16
+minutes on a fresh clone of commit faf7c01 (the README commit of release 1.3).
 
 | Command | What it builds |
 |---|---|
