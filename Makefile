@@ -31,8 +31,8 @@ FORCE:
 # $(call stamp,STAMP,INPUT FILES)
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(TOOL_VERSIONS)'; } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+	@new=$(1).new.$$$$; { sha256sum $(2); echo '$(TOOL_VERSIONS)'; } | sha256sum > $$new; \
+	if cmp -s $$new $(1); then rm -f $$new; else mv -f $$new $(1); echo "$(1): inputs changed"; fi
 endef
 
 # $(call run_stage,LEVEL,STAGE,COMMAND): runs the command with FLOW_BUILD set,
@@ -195,6 +195,7 @@ help:
 -include eco/spill_count/eco.mk
 -include eco/spares/spares.mk
 -include eco/idle_status/idle.mk
+-include g125/g125.mk
 -include eco/idle_status/checks.mk
 -include flow/checks/idle_checks.mk
 -include eco/spares/checks.mk
@@ -220,7 +221,7 @@ CI           := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-flow ci-early early-layer_pair early-hitorg signoff-layer_pair signoff-hitorg
 
-ci: ci-function ci-flow ci-early ci-wrap ci-spares
+ci: ci-function ci-flow ci-early ci-wrap ci-spares ci-g125
 
 # Testbench, design files and mutants on the RTL, and the testbench of
 # release 1.1 on its patched copy
@@ -311,18 +312,19 @@ endef
 
 # Releases 1.0 and 1.1 in one stream, release 1.2 in a second and release
 # 1.3 in a third, which starts once the 1.2 partition's run has ended, since
-# the 1.3 top reads it. The gate-level runs go beside them in the background,
-# and the summary lists every step.
+# the 1.3 top reads it. The gate-level runs and the 125 MHz grade's checks on
+# its sources go beside them in the background, and the summary lists every
+# step.
 SIGNOFF_STEPS_1_1      := signoff-layer_pair signoff-hitorg signoff-hitorg_spill_count $(OWN_CHECKS) $(OWN_CHECKS_ECO)
 SIGNOFF_STEPS_1_2_PART := signoff-layer_pair_spares
 SIGNOFF_STEPS_1_2      := signoff-hitorg_spares $(SPARE_CHECKS) $(OWN_CHECKS_SPARES)
 SIGNOFF_STEPS_1_3      := signoff-hitorg_idle_status $(OWN_CHECKS_IDLE) $(SPARE_CHECKS_IDLE)
 SIGNOFF_ALL_STEPS      := $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_1_2_PART) $(SIGNOFF_STEPS_1_2) $(SIGNOFF_STEPS_1_3) \
-                          $(GATE_CHECKS) $(GATE_CHECKS_SPARES) $(GATE_CHECKS_IDLE)
+                          $(GATE_CHECKS) $(GATE_CHECKS_SPARES) $(GATE_CHECKS_IDLE) $(SIGNOFF_STEPS_G125)
 
-signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status
+signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status g125-src
 	@start=$$(date +%s); mkdir -p $(BUILD)/signoff; \
-	for part in summary_1_1 summary_1_2 summary_1_3 gates_summary gates_spares_summary; do \
+	for part in summary_1_1 summary_1_2 summary_1_3 gates_summary gates_spares_summary summary_g125; do \
 	    : > $(BUILD)/signoff/$$part.txt; \
 	done; \
 	( $(call signoff_steps,$(GATE_CHECKS),$(BUILD)/signoff/gates_summary.txt) ) > $(BUILD)/signoff/gates.log 2>&1 & \
@@ -330,6 +332,8 @@ signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status
 	( $(call signoff_steps,$(GATE_CHECKS_SPARES) $(GATE_CHECKS_IDLE),$(BUILD)/signoff/gates_spares_summary.txt) ) \
 	    > $(BUILD)/signoff/gates_spares.log 2>&1 & \
 	gates_spares=$$!; \
+	( $(call signoff_steps,$(SIGNOFF_STEPS_G125),$(BUILD)/signoff/summary_g125.txt) ) > $(BUILD)/signoff/g125.log 2>&1 & \
+	grade=$$!; \
 	( $(call signoff_steps,$(SIGNOFF_STEPS_1_2_PART),$(BUILD)/signoff/summary_1_2.txt); \
 	  ( $(call signoff_steps,$(SIGNOFF_STEPS_1_3),$(BUILD)/signoff/summary_1_3.txt) ) \
 	      > $(BUILD)/signoff/release_1_3.log 2>&1 & \
@@ -338,11 +342,12 @@ signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status
 	  wait $$release_1_3 ) > $(BUILD)/signoff/release_1_2.log 2>&1 & \
 	release_1_2=$$!; \
 	$(call signoff_steps,$(SIGNOFF_STEPS_1_1),$(BUILD)/signoff/summary_1_1.txt); \
-	wait $$release_1_2 $$gates $$gates_spares; \
+	wait $$release_1_2 $$gates $$gates_spares $$grade; \
 	cat $(BUILD)/signoff/summary_1_1.txt $(BUILD)/signoff/summary_1_2.txt $(BUILD)/signoff/summary_1_3.txt \
-	    $(BUILD)/signoff/gates_summary.txt $(BUILD)/signoff/gates_spares_summary.txt > $(BUILD)/signoff/summary.txt; \
+	    $(BUILD)/signoff/gates_summary.txt $(BUILD)/signoff/gates_spares_summary.txt \
+	    $(BUILD)/signoff/summary_g125.txt > $(BUILD)/signoff/summary.txt; \
 	cat $(BUILD)/signoff/summary_1_2.txt $(BUILD)/signoff/summary_1_3.txt $(BUILD)/signoff/gates_summary.txt \
-	    $(BUILD)/signoff/gates_spares_summary.txt; \
+	    $(BUILD)/signoff/gates_spares_summary.txt $(BUILD)/signoff/summary_g125.txt; \
 	echo "[signoff] $$(grep -c ' passed$$' $(BUILD)/signoff/summary.txt) steps passed," \
 	    "$$(grep -c ' FAILED$$' $(BUILD)/signoff/summary.txt) failed, in $$(( $$(date +%s) - start )) s" \
 	    | tee -a $(BUILD)/signoff/summary.txt; \
