@@ -1,0 +1,129 @@
+# ==============================================================================
+# g125.mk
+# Release 2.0, the 125 MHz grade: patched sources, the checks on the sources
+# and the phase report of the testbench's clocks
+# ==============================================================================
+
+G125       := $(BUILD)/g125
+G125_PATCH := g125/g125_bench.patch
+G125_JOBS  ?= 6
+
+# ------------------------------------------------------------------------------
+# Patched sources
+# ------------------------------------------------------------------------------
+
+# The grade has release 1.3's function: its RTL is the files that release
+# 1.3's design file names (release 1.0's sources with the patches of releases
+# 1.1 and 1.3). The grade's patch changes a copy of release 1.3's testbench and
+# design file: pclk and tck drift against clk, the paired-start windows scale
+# with the period, a phase monitor records the clk phases that their edges
+# reach, and both levels' design files give clk at 8.000 ns.
+$(G125)/src.stamp: $(IS)/src/design.json FORCE
+	$(call stamp,$@,$(G125_PATCH) $(IDLE_PATCH) $(ECO_PATCH) $(ECO_BASE))
+
+$(G125)/src/design.json: $(G125)/src.stamp
+	@rm -rf $(G125)/src
+	@mkdir -p $(G125)/src
+	@cp -r $(IS)/src/tb $(IS)/src/design.json $(G125)/src/
+	patch -s -p1 -d $(G125)/src < $(G125_PATCH)
+	@echo "[g125] patched: $$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(G125_PATCH) | tr '\n' ' ')"
+
+.PHONY: g125-src
+g125-src: $(G125)/src/design.json
+
+# ------------------------------------------------------------------------------
+# Checks on the sources, at both levels
+# ------------------------------------------------------------------------------
+
+G125_FUNCTION := lock,design,bench,coverage,mutants
+
+.PHONY: signoff-hitorg_g125-function signoff-layer_pair_g125-function
+signoff-hitorg_g125-function: g125-src
+	$(SIGNOFF) run signoff/hitorg_g125.toml --only $(G125_FUNCTION) -j $(G125_JOBS) --out $(BUILD)/signoff/hitorg_g125_function
+
+signoff-layer_pair_g125-function: g125-src
+	$(SIGNOFF) run signoff/layer_pair_g125.toml --only $(G125_FUNCTION) -j $(G125_JOBS) --out $(BUILD)/signoff/layer_pair_g125_function
+
+# ------------------------------------------------------------------------------
+# Phase report
+# ------------------------------------------------------------------------------
+
+# Five bench runs: the grade's testbench at 8.000 and 8.503 ns, release 1.3's
+# testbench with the grade's phase monitor added at both periods, and release
+# 1.3's as released at 8.503 ns, whose logs show that the monitor drives
+# nothing. Release 1.3's at 8.000 ns fails on the watchdog of run
+# mbist_tap, the fault that the grade's patch mends, so its exit status is not
+# taken; the report reads every log and fails unless that run alone failed.
+G125_FIX := $(G125)/fixtures
+
+$(G125_FIX)/grade_8503.json: $(G125)/src/design.json g125/fixtures.py
+	@mkdir -p $(G125_FIX)
+	python3 g125/fixtures.py design $< $@ 8.503
+
+$(G125_FIX)/r13/tb/hitorg_tb.sv: $(G125)/src/design.json g125/fixtures.py
+	@mkdir -p $(dir $@)
+	python3 g125/fixtures.py monitor $(IS)/src/tb/hitorg_tb.sv $@
+
+$(G125_FIX)/r13_%.json: $(G125_FIX)/r13/tb/hitorg_tb.sv
+	python3 g125/fixtures.py design $(IS)/src/design.json $@ $* \
+	    $(IS)/src/tb/hitorg_tb.sv=$(G125_FIX)/r13/tb/hitorg_tb.sv \
+	    +$(G125)/src/tb/hitorg_phase_monitor.sv=$(G125_FIX)/r13/tb/hitorg_tb.sv
+
+G125_BENCH := $(G125)/bench
+
+.PHONY: g125-bench
+g125-bench: $(G125)/src/design.json $(G125_FIX)/grade_8503.json $(G125_FIX)/r13_8.0.json $(G125_FIX)/r13_8.503.json
+	@mkdir -p $(G125_BENCH)
+	@set -e; \
+	run() { $(SIGNOFF) run signoff/hitorg_g125.toml -D design=$$2 --only bench -j 3 --out $(G125_BENCH)/$$1 \
+	            > $(G125_BENCH)/$$1.log 2>&1; echo "[g125] bench $$1: $$(tail -n 1 $(G125_BENCH)/$$1.log)"; }; \
+	run grade_8000 $(G125)/src/design.json & a=$$!; \
+	run grade_8503 $(G125_FIX)/grade_8503.json & b=$$!; \
+	run r13_8000 $(G125_FIX)/r13_8.0.json & c=$$!; \
+	run r13_8503 $(G125_FIX)/r13_8.503.json & d=$$!; \
+	run r13_plain $(IS)/src/design.json & e=$$!; \
+	wait $$a $$b $$c $$d $$e
+
+# Every bin reached by the pclk and tck edges of each class of runs with the
+# grade's testbench at both periods, and release 1.3's fault at 8.000 ns
+.PHONY: g125-phases g125-phases-bad
+g125-phases: g125-bench
+	python3 g125/phases.py --out $(G125)/phases.rst \
+	    r13_8503=$(G125_BENCH)/r13_8503/bench \
+	    --fault r13_8000=$(G125_BENCH)/r13_8000/bench \
+	    --require grade_8000=$(G125_BENCH)/grade_8000/bench grade_8503=$(G125_BENCH)/grade_8503/bench
+	python3 g125/phases.py --same $(G125_BENCH)/r13_8503/bench $(G125_BENCH)/r13_plain/bench
+	@grep -q "^SIGNOFF PARTIAL" $(G125_BENCH)/grade_8000.log && grep -q "^SIGNOFF PARTIAL" $(G125_BENCH)/grade_8503.log \
+	    || { echo "[g125] the grade's testbench failed a run at 8.000 or 8.503 ns"; exit 1; }
+
+# Bad inputs: release 1.3's testbench at 8.000 ns as a required folder, the
+# grade's testbench at 8.000 ns as a fault folder, and the grade's logs at
+# 8.503 ns as the monitor's copy of release 1.3's; each must fail
+g125-phases-bad: g125-bench
+	@if python3 g125/phases.py --out $(G125)/phases_bad_1.rst --require r13_8000=$(G125_BENCH)/r13_8000/bench \
+	    > $(G125)/phases_bad_1.log; then echo "[g125] release 1.3's testbench passed the phase check"; exit 1; fi
+	@if python3 g125/phases.py --out $(G125)/phases_bad_2.rst --fault grade_8000=$(G125_BENCH)/grade_8000/bench \
+	    > $(G125)/phases_bad_2.log; then echo "[g125] the grade's testbench showed release 1.3's fault"; exit 1; fi
+	@if python3 g125/phases.py --same $(G125_BENCH)/grade_8503/bench $(G125_BENCH)/r13_plain/bench \
+	    > $(G125)/phases_bad_3.log; then echo "[g125] the grade's logs passed as release 1.3's"; exit 1; fi
+	@grep -h "^Verdict" $(G125)/phases_bad_1.rst $(G125)/phases_bad_2.rst
+	@head -n 3 $(G125)/phases_bad_3.log
+	@echo "[g125] the three bad inputs failed the phase check"
+
+# ------------------------------------------------------------------------------
+# Continuous integration and sign-off steps
+# ------------------------------------------------------------------------------
+
+# The lock, design and bench checks of both grade configurations, side by side
+.PHONY: ci-g125
+ci-g125: g125-src
+	@mkdir -p $(CI)
+	@$(SIGNOFF) run signoff/hitorg_g125.toml --only lock,design,bench -j 6 --out $(CI)/hitorg_g125_function \
+	    > $(CI)/hitorg_g125_function.log 2>&1 & a=$$!; \
+	$(SIGNOFF) run signoff/layer_pair_g125.toml --only lock,design,bench -j 6 --out $(CI)/layer_pair_g125_function \
+	    > $(CI)/layer_pair_g125_function.log 2>&1 & b=$$!; \
+	wait $$a; ra=$$?; wait $$b; rb=$$?; \
+	cat $(CI)/hitorg_g125_function.log $(CI)/layer_pair_g125_function.log; \
+	[ $$ra = 0 ] && [ $$rb = 0 ]
+
+SIGNOFF_STEPS_G125 := signoff-layer_pair_g125-function signoff-hitorg_g125-function g125-phases g125-phases-bad
