@@ -24,7 +24,9 @@ in the same way, and its findings (DR-49 to DR-53), with three more from the
 spare work (DR-54 to DR-56), are given in section 6. The plan's section 13,
 which makes release 1.3 in the metal and via layers alone, was reviewed in
 the same way, and its findings (DR-57 to DR-61), with four more from the
-work (DR-62 to DR-67), are given in section 7.
+work (DR-62 to DR-67), are given in section 7. The plan's section 14, the
+125 MHz grade (release 2.0), was reviewed in the same way, and its findings
+(DR-68 to DR-72) are given in section 8.
 
 2 Findings
 ==========
@@ -872,3 +874,143 @@ change because the spare flops are already sinks in the 1.2 start, the XOR
 of the layers below Metal1, which is meaningful because the GDS holds no
 density fill, the unchanged chains, the existing qualified crossings of the
 request and read-data paths, the room on pclk and tck, and the run time.
+
+8 Release 2.0, the 125 MHz grade
+================================
+
+Release 2.0 lays release 1.3's function out anew at both levels for ``clk``
+at 8.000 ns, in the same outline and top pins, as the specification gives
+in section 19. The plan was reviewed against the testbench, the floorplan
+and flow scripts, the own checks and the sign-off command's help. Its
+findings are listed below in the same form. The grade's sign-off
+configurations are ``layer_pair_g125`` and ``hitorg_g125``. The first step
+of the grade, the testbench, closes DR-68 (run R23); DR-69 to DR-72 belong
+to the grade's layout and are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 34 15
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-68
+     - The testbench hangs at exactly 8.000 ns. ``clk`` rises at 2.0 ns
+       plus whole periods and ``tck`` falls at 57.1 ns plus whole 100 ns
+       periods, so with 100 ns = 12.5 periods of 8 ns the TAP update
+       lands at two ``clk`` phases only (7.1 and 3.1 ns). The paired-start
+       search of run ``mbist_tap`` waits for a phase in 0.2 to 1.8 ns,
+       never finds it and ends on the watchdog, so bench, gate-level runs
+       and mutants would fail at both grade levels; ``pclk`` likewise
+       meets two phases only, so the crossing and reset tests lose their
+       coverage. At 8.503 ns the phases drift, which hid it.
+     - serious
+     - Closed. One testbench patch over release 1.3's copy,
+       ``g125/g125_bench.patch``, runs ``pclk`` and ``tck`` 0.35% slow
+       (20.07 and 100.35 ns, within 1%), keeps one ``tck`` period at five
+       ``pclk`` periods, takes the paired-start windows as fractions of the
+       period and adds a passive phase monitor; no check is removed or
+       loosened and the model is unchanged (specification, section 19.2).
+     - ``make g125-phases`` (release 1.3's bench fails ``mbist_tap`` on
+       the watchdog at 8.000 ns with 2 of 16 bins reached; the grade's
+       bench passes at 8.000 and 8.503 ns with 16 of 16) and its three bad
+       inputs ``g125-phases-bad``; ``hitorg_g125`` and
+       ``layer_pair_g125`` with lock, design, bench, coverage and mutants,
+       run R23
+   * - DR-69
+     - The released floorplan sizes the outline from the synthesized area.
+       The partition core height is ceil((cells x 1.10 + macros) / 0.53 /
+       width) in 3.78 um rows; release 1.0 has about 660 um2 of
+       synthesized cells to spare before one more row, which makes
+       1,815,800 um2 against the locked 1,811,000 um2. Timing at 8.000 ns
+       grows synthesis by more than that, and the top takes its die and
+       each instance's mirroring from the partition's LEF and pin centroid.
+     - serious
+     - Open, for the grade's layout. The grade's floorplans take the
+       partition's die and core boxes from release 1.0's, and the top's
+       die, pins, pin order and instance orientations from the released
+       top.
+     - to come: an own check that holds the grade's partition LEF size,
+       top outline and top pins equal to release 1.3's, with a copy one row
+       taller as its bad input
+   * - DR-70
+     - Spare flops placed with the logic would join the scan chains. The
+       stitch takes every scan flop by cell type, so each spare
+       ``sdfrbpq`` with its clock tied low would sit on a chain, shifting a
+       constant and changing lengths; excluded from the stitch, it fails
+       the floorplan check's census (not clocked by ``clk``, chain flops
+       unequal to scan flops), in CI too.
+     - serious
+     - Open, for the grade's layout. ``spare_g*`` is excluded by name from
+       the stitch and from the census, where the spare check counts the
+       spare flops.
+     - to come: a layout with one spare flop on a chain fails the
+       floorplan check
+   * - DR-71
+     - The 8.503 ns period is hard-coded where sign-off and the own checks
+       read it. Both SDCs set the ``clk`` period unconditionally, flat
+       timing reads the top SDC, the IR load fixes the MBIST SRAM power at
+       8.503 ns, the hand-off arcs, the wrap run and the hand-off SDCs name
+       8.503 ns, and the partition's port budgets were derived from 8.25 ns
+       with at least 1 ns per level. An own check could pass at the wrong
+       period.
+     - serious
+     - Open, for the grade's layout. The period becomes an SDC variable
+       whose default, 8.503 ns, leaves the released outputs unchanged; the
+       grade's flow settings and sign-off modes set 8.000 ns; the
+       partition budgets are derived again; every own check takes the
+       period from the level's design file. The grade's design files
+       already give 8.000 ns (run R23).
+     - to come: an own check that fails if a grade mode does not create
+       ``clk`` at 8.000 ns, and the released configurations' record
+       checks unchanged
+   * - DR-72
+     - The area budget broke the partition's utilization band. The core is
+       fixed at 1,789,630 um2 with 602,600 um2 of macros; release 1.2 is at
+       53.5%, and the planned +3% (365,300 um2 of cells) gives 54.08%, over
+       the floorplan check's 54% edge, while "about 55%" would allow
+       381,700 um2.
+     - serious
+     - Open, for the grade's layout. The partition's cells with the spares
+       stay within 363,800 um2 (54.0%, 2.6% over release 1.2); the top's
+       within release 1.2's plus 3%.
+     - to come: the floorplan check reports and bounds it on the grade's
+       placed and final partition
+
+Minor points fixed in the plan, for the grade's layout: the partition
+spare distance miss (DR-54) would recur unless cells are kept out of the
+places that no group reaches, or a group is placed there first; the
+throughput goal of 69.0 Gb/s is exactly one road per cycle, so a register
+boundary change may leave no bubble; the flow's placed-timing stop (-0.2
+ns) becomes a grade setting; with the IDs unchanged, the gate-level ID bad
+input uses release 1.1's values. A further minor point was settled by the
+testbench step: the model's TAP start bound of 36 cycles was three ``tck``
+periods at 8.503 ns; at 8.000 ns three periods are 37.6 cycles, so the
+bound is two cycles tighter than the specification's there and still holds
+(23 cycles measured, run R23). The test note derives the latency again at
+8.000 ns with the grade's hand-off.
+
+Found in the testbench work, and listed here as weaknesses of the grade's
+bench:
+
+- ``pclk`` and ``tck`` stay locked to each other (one ``tck`` period is
+  five ``pclk`` periods), since the paired-start test places an APB write
+  in ``pclk`` periods from a TAP update. Their mutual phase is the one
+  relation that the bench does not vary; on silicon they are unrelated. A
+  trial with different offsets for the two clocks failed the paired-start
+  check, because the write's ``pclk`` edge then fell at an unplanned
+  ``clk`` phase.
+- The clocks drift at one fixed offset. At a ``clk`` period whose ratio to
+  20.07 ns or 100.35 ns is a fraction of small terms the edges would again
+  meet few phases; the phase report shows that neither 8.000 nor 8.503 ns
+  is such a period, and would show it for another.
+- The TAP updates and the reset releases are fewer than the bins: 14 of 16
+  bins at 8.000 ns for updates in the crossing runs, 15 and 13 of 16 for
+  ``presetn`` and ``trst_n`` releases in the reset runs. The report lists
+  them without a bound.
+- The simulator scales a product with ``$realtime`` as integer time; the
+  monitor's first version put every phase on a whole nanosecond for that
+  reason, and now reads the time into a variable first. The bench itself
+  multiplies no ``$realtime``.

@@ -1765,3 +1765,199 @@ The worst setup path into ``read_data_q[6]`` after the fix starts at
 ``spare_g12_a21oi`` (0.386 ns) and ``spare_g12_inv0`` (0.113 ns), with an
 edge of 0.075 ns at D. Every edge stays under 0.6 ns, so the group's
 ``buf_4`` is not used (DR-61).
+
+19 The 125 MHz grade
+====================
+
+Release 2.0 is a second part of the block: release 1.3's function laid out
+anew at both levels for a 125 MHz core clock, as a drop-in die for the same
+site in the chip. It is a new die on every mask, made from synthesis on, not
+an ECO. Releases 1.0 to 1.3, the 117.6 MHz part, stay built and signed off
+by the same ``make signoff``. The grade's sign-off configurations are
+``layer_pair_g125`` and ``hitorg_g125``. This section gives the change and
+the first step of the grade, a testbench that holds at any ``clk`` period.
+The grade's layout follows this step and is open (section 19.6).
+
+19.1 Change
+-----------
+
+The items below change from release 1.3, or stay as stated.
+
+====================================  =======================  ==============================================
+Item                                  Release 1.3              Release 2.0
+====================================  =======================  ==============================================
+``clk`` in func, scan capture, MBIST  8.503 ns (117.6 MHz)     8.000 ns (125 MHz)
+scan shift, ``pclk``, ``tck``         40, 20, 100 ns           the same
+uncertainty, derate, corners          250/50 ps, 5%, slow      the same
+                                      1.08 V 125 C, fast
+port delays                           hits and spill 4.3 ns,   the same in ns: they are the neighbours'
+                                      roads 3.0, packets 3.8,  delays, which the faster core does not shorten
+                                      APB 9, TAP 45, scan 18
+packet throughput                     64.9 Gb/s                69.0 Gb/s, 552 bits at 125 MHz: exactly one
+                                                               road per cycle, so no bubble is allowed
+road to packet, MBIST run             at most 9 and 12,000     the same, counted in 8.000 ns cycles
+                                      cycles
+function, registers, IDs              release 1.3's            release 1.3's exactly (APB ID 0x4849_0003,
+                                                               IDCODE 0x3048_4001); the chip tells the
+                                                               parts apart by its own ID
+outline, top pins and pin order,      release 1.0's            the same, so the die drops into the same
+partition sites and orientations                               site
+spare groups                          added after routing      placed with the logic, of the same kinds
+                                      (release 1.2)            and within the same bounds
+====================================  =======================  ==============================================
+
+The grade's RTL and reference model are release 1.3's: release 1.0's
+sources with the patches of releases 1.1 and 1.3, the same files that
+release 1.3's design file names. Where the layout later needs an RTL change
+for timing, it is one patch over that copy; a change that keeps the cycle
+behaviour is proven equal to release 1.3's RTL, and one that moves a
+register boundary keeps one road per cycle, road to packet within 9 cycles
+and the MBIST results, and passes the grade's testbench unchanged.
+
+19.2 Testbench clocks at any period
+-----------------------------------
+
+Release 1.3's testbench gives ``pclk`` and ``tck`` fixed periods of 20 and
+100 ns and fixed start phases (3.3 and 7.1 ns), while ``clk`` rises at 2.0
+ns plus whole periods. At 8.503 ns their edges drift across every ``clk``
+phase. At 8.000 ns, 20 ns and 100 ns are 2.5 and 12.5 ``clk`` periods, so
+each of their edges lands at one of two ``clk`` phases only: ``pclk``
+rising 1.3 and 5.3 ns after a ``clk`` rise, ``tck`` falling 7.1 and 3.1 ns
+after it. Two things follow (the design review, DR-68):
+
+- The paired-start search of run ``mbist_tap`` waits for a TAP update whose
+  ``clk`` phase lies in 0.2 to 1.8 ns. No update ever does, so the run ends
+  on the watchdog, and the bench, the gate-level runs and the mutant runs
+  fail at both grade levels.
+- Every crossing and reset test sees two phase relations between ``clk``
+  and the other clocks, where a silicon part sees them all, so the
+  synchronizers' behaviour at the other phases goes untested.
+
+The grade's testbench is release 1.3's with one more patch,
+``g125/g125_bench.patch``:
+
+- ``pclk`` and ``tck`` run 0.35% slower than their nominal periods (20.07
+  and 100.35 ns), well within the 1% that the sign-off command allows, as
+  free-running oscillators do. Their edges then walk across every ``clk``
+  phase at any ``clk`` period whose ratio to them is not a fraction of small
+  terms; 8.000 and 8.503 ns are not. ``PCLK_NS`` and ``TCK_NS`` in the bench
+  are the periods that the clocks run at, so every wait and bound written in
+  their periods (three ``tck`` periods of the status cadence, the APB
+  hold-off after ``presetn``, the minimum reset lengths) follows them.
+- ``pclk`` and ``tck`` keep one source, as in release 1.3's bench: one
+  ``tck`` period is five ``pclk`` periods. The paired-start test places an
+  APB write a chosen number of ``pclk`` periods after a TAP update and
+  expects the two starts to reach ``clk`` in one cycle; with ``pclk`` and
+  ``tck`` drifting apart, the ``pclk`` edge of the write would fall at an
+  unplanned ``clk`` phase and the outcome would not repeat (a first trial
+  with different offsets for the two clocks failed so). The relation of
+  ``pclk`` to ``tck`` is therefore the one phase relation that the bench
+  does not vary.
+- The paired-start windows, laid out at 8.503 ns as 0.2 to 1.8, 2.2 to 3.8,
+  4.2 to 5.8 and 6.2 to 7.8 ns with a width of 1.6 ns, are taken as the same
+  fractions of the period at any period; at 8.503 ns they are unchanged.
+- A phase monitor, ``tb/hitorg_phase_monitor.sv`` in the patched copy,
+  watches the bench's clocks, APB select, TMS and resets, and prints a note
+  the first time an edge kind reaches each sixteenth of the ``clk`` period,
+  and at every reset release. It drives nothing: release 1.3's bench with
+  the monitor added gives the same logs as without it, but for the notes.
+- Each paired-start probe notes its window, the write's offset, the update
+  phase and its outcome.
+
+No check is removed or loosened, no bound or expected value changes and no
+run is dropped. The model needed no change. Its TAP start bound,
+``TAP_START_CYCLES`` = 36, was three ``tck`` periods at 8.503 ns (35.3
+cycles). At 8.000 ns three periods of 100.35 ns are 37.6 cycles, so 36 is
+two cycles tighter than the specification's bound of section 7.3 there, and
+it still holds: the TAP start reached ``hit_ready`` 183.7 ns (23 cycles)
+after the update at 8.000 ns and 191.9 ns at 8.503 ns (run R23).
+
+Release 1.0's testbench and the patches of releases 1.1 and 1.3 are
+unchanged, so each released configuration keeps its own bench.
+
+19.3 Sources, design files and configurations
+---------------------------------------------
+
+``make g125-src`` builds release 1.3's patched copy (``make idle-src``) and
+applies the grade's patch to a copy of its testbench and design file in
+``build/g125/src/``. The patch gives two design files, both with ``clk`` at
+8.000 ns and ``pclk``, ``tck`` and the twelve runs as release 1.3's:
+``design.json`` for the top and ``layer_pair.json`` for the partition,
+whose bench is the same top-level bench judged at ``dut.u_pair0``, as
+release 1.0's partition is.
+
+``signoff/hitorg_g125.toml`` and ``signoff/layer_pair_g125.toml`` include
+the locked limits of the grade. For now they hold what the checks on the
+sources need (the design file, the SRAM model for the MBIST fail runs, the
+scan ports that layout inserts); their layout entries follow with the
+layout. Each names its design file through the variable ``design``, so the
+same configuration runs the grade's bench on another design file, as the
+phase report does.
+
+19.4 Phase report and checks
+----------------------------
+
+``make g125-phases`` runs the bench five times through the sign-off
+command's bench check: the grade's bench at 8.000 and 8.503 ns, release
+1.3's bench with the phase monitor added at both periods, and release 1.3's
+bench as released at 8.503 ns. ``g125/phases.py`` reads every log and
+writes ``build/g125/phases.rst``. It fails unless:
+
+- with the grade's bench at both periods, the ``pclk`` rising edges of APB
+  transfers and the ``tck`` rising edges of TAP operations reach all 16
+  bins in each class of runs: the crossing runs (``apb``, ``mbist_apb``,
+  ``mbist_tap``), the reset runs (``resets``, ``reset_all``) and the
+  paired-start run (``mbist_tap``);
+- release 1.3's bench at 8.000 ns fails in run ``mbist_tap`` alone, on the
+  watchdog, with no paired-start probe;
+- release 1.3's logs with and without the monitor are equal but for its
+  notes.
+
+The TAP updates and the reset releases are fewer events, and the report
+lists the bins that they reached without a bound. ``make g125-phases-bad``
+gives the check three bad inputs, each of which must fail: release 1.3's
+bench at 8.000 ns as a bench that must reach every bin, the grade's bench
+as one that must show the fault, and the grade's logs as the monitor's copy
+of release 1.3's.
+
+``make signoff`` runs, in a stream of its own, the checks lock, design,
+bench, coverage and mutants of both grade configurations, the phase report
+and its bad inputs. CI runs the lock, design and bench checks of both.
+
+19.5 Figures of the testbench step
+----------------------------------
+
+Run R23 gave the figures below.
+
+==========================================  =======================  =======================
+Quantity                                    8.000 ns                 8.503 ns
+==========================================  =======================  =======================
+release 1.3's bench, runs passed            11 of 12 (``mbist_tap``  12 of 12
+                                            ends on the watchdog)
+grade's bench, runs passed                  12 of 12                 12 of 12
+periods applied (clk, pclk, tck)            8.0, 20.07, 100.35 ns    8.503, 20.07, 100.35 ns
+pclk and tck sampling edges, bins           2 of 16 (1.3's bench),   16 of 16 (both benches)
+reached in each class of runs               16 of 16 (grade's)
+packet throughput (grade's bench)           69.0 Gb/s                64.918 Gb/s
+MBIST from APB and TAP (grade's bench)      7,240 and 7,708 cycles   7,222 and 7,689 cycles
+road latency (grade's bench)                6 cycles                 6 cycles
+simulation time of all runs, grade's bench  16.2 s                   15.2 s
+==========================================  =======================  =======================
+
+With the grade's configurations at 8.000 ns, coverage is 99.689% of lines
+and 99.301% of branches at the top and 100% and 100% in the partition, and
+the mutants are 29 of 30 caught and 20 of 20 in control logic at both
+levels. The survivors are the known unobservable ones: ``expect_q`` of the
+MBIST collar at the top and ``busy_q`` of ``layer_pair`` in the partition,
+neither reset (run R07). These equal release 1.3's figures.
+
+19.6 What follows
+-----------------
+
+The grade's layout is the next step and is open: synthesis and both
+layouts at 8.000 ns in release 1.0's outline and pins, the clock period as
+an SDC variable with the released default, the spare groups placed with the
+logic, and every own check of release 1.3 at the grade (the design review,
+DR-69 to DR-72). Until then the grade's configurations serve the checks on
+the sources alone, and the grade has no layout, timing, power or hand-off
+figure.
