@@ -120,7 +120,7 @@ def cell(reached):
     missing = [str(b) for b in range(BINS) if b not in reached]
     if missing and len(missing) <= 8:
         text += " (not " + ",".join(missing) + ")"
-    elif reached:
+    elif missing:
         text += " (only " + ",".join(str(b) for b in sorted(reached)) + ")"
     return text
 
