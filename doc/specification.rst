@@ -1941,7 +1941,7 @@ reached in each class of runs               16 of 16 (grade's)
 packet throughput (grade's bench)           69.0 Gb/s                64.918 Gb/s
 MBIST from APB and TAP (grade's bench)      7,240 and 7,708 cycles   7,222 and 7,689 cycles
 road latency (grade's bench)                6 cycles                 6 cycles
-simulation time of all runs, grade's bench  16.2 s                   15.2 s
+simulation wall time of all runs (grade's)  15 to 16 s               14 to 15 s
 ==========================================  =======================  =======================
 
 With the grade's configurations at 8.000 ns, coverage is 99.689% of lines

@@ -66,3 +66,4 @@ below and in the README's target table.
 - Exit run, release 1.2 (R20)
 - STATUS.idle in metal, release 1.3 (R21)
 - Exit run, release 1.3 (R22)
+- Testbench at any period, the 125 MHz grade (R23)

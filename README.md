@@ -18,6 +18,35 @@ that made the figures below are recorded in runs/.
 
 ## Status
 
+**Release 2.0, the 125 MHz grade, is open.** It is release 1.3's function
+laid out anew at both levels for `clk` at 8.000 ns in the same outline and
+top pins (the specification, section 19). Its first step, a testbench that
+holds at any `clk` period, is closed at commit 59bca1e (run R23). Release
+1.3's testbench hangs at exactly 8.000 ns: 20 ns and 100 ns are 2.5 and
+12.5 `clk` periods there, so every `pclk` and `tck` edge meets two `clk`
+phases only, and the paired-start search of run `mbist_tap` waits for a
+phase that never comes and ends on the watchdog (the design review, DR-68).
+One patch over release 1.3's copy, g125/g125_bench.patch, runs `pclk` and
+`tck` 0.35% slow (20.07 and 100.35 ns, one `tck` period still five `pclk`
+periods), takes the paired-start windows as fractions of the period and
+adds a passive phase monitor; no check is removed or loosened and the model
+is unchanged. `make g125-src` applies it over release 1.3's copy, with
+design files at 8.000 ns for both levels. At that commit `signoff run
+--only lock,design,bench,coverage,mutants` passes at `layer_pair_g125`
+and `hitorg_g125` (coverage and mutants as release 1.3's), the patched
+testbench passes at 8.503 ns too, release 1.3's fails at 8.000 ns in
+`mbist_tap` alone, and the phase report (`make g125-phases`, three bad
+inputs in `make g125-phases-bad`) shows the `pclk` and `tck` sampling
+edges reaching all 16 phase bins in the crossing, reset and paired-start
+runs at both periods, against 2 of 16 before. The grade's layout (DR-69 to
+DR-72) is the next step and has not started: the grade has no layout,
+timing, power or hand-off figure, and its configurations serve the checks
+on the sources alone. No file that releases 1.0 to 1.3 build from or sign
+off with was changed; the Makefile gained the grade's include, CI step and
+sign-off stream, and its stamps are now written through a file of each
+process. The locked pending row of the grade is dropped, since nothing of
+the grade that is run fails.
+
 **Release 1.3, at commit 11a1b78.** Release 1.3 adds STATUS bit 6
 (`idle`, read only: the event sequencer's idle flag, the condition on which
 an MBIST start is accepted) and new IDs (APB ID 0x4849_0003, TAP IDCODE
@@ -95,8 +124,28 @@ stuck-at count; flat timing, clock-tree slew at every pin, TopMetal2
 spacing and IR drop with the levels added, on all four tops; the hand-off
 views and their checks.
 
+Closed for the 125 MHz grade (release 2.0): its locked limits copied, the
+testbench patch for any `clk` period with its phase monitor, both levels'
+design files at 8.000 ns, the configurations `layer_pair_g125` and
+`hitorg_g125` for the checks on the sources, the phase report with its bad
+inputs, and finding DR-68.
+
 Open, with the reason:
 
+- The 125 MHz grade's layout: synthesis and both layouts at 8.000 ns, the
+  period as an SDC variable, the floorplans held to release 1.0's outline
+  and pins, the spares placed with the logic, the area band, and every own
+  check at the grade (the design review, DR-69 to DR-72). Not started.
+- The grade's testbench keeps `pclk` and `tck` locked to each other (one
+  `tck` period is five `pclk` periods), since the paired-start test places
+  an APB write in `pclk` periods from a TAP update; their mutual phase is
+  the one relation that it does not vary. Its clocks drift at one fixed
+  offset, so a `clk` period in a ratio of small terms to 20.07 or 100.35 ns
+  would again meet few phases (8.000 and 8.503 ns do not). TAP updates and
+  reset releases are fewer events than phase bins and are reported without
+  a bound: 14 of 16 bins for updates in the crossing runs at 8.000 ns, 15
+  and 13 of 16 for `presetn` and `trst_n` releases (run R23; the design
+  review, section 8).
 - No fault simulator is installed, so the scan patterns' coverage is not
   known. The stuck-at faults on the macros' functional input pins stand in:
   208 of 212 in the partition and 137 of 170 at the spill store are seen at
@@ -198,6 +247,8 @@ R15, where they differ.
 | Spare groups, top | complete group within 300 um of every logic cell, at most 6% | 50 groups, 950 cells, 4.73%; worst 298.3 um in release 1.2; after release 1.3 48 groups whole, worst 554.3 um to a whole group (listed above) | R19, R21 |
 | Spares against releases 1.0 and 1.1 | no start cell moved, resized or removed, no start wire changed | 464 and 800 cells added, 0 moved, 0 resized, 0 removed, 29 and 50 nets rerouted (the tie nets), every routing layer's wires and vias kept | R19 |
 | Metal-only fix against release 1.2 (1.3) | base layers kept, no cell removed, moved or resized | 0 cells added, moved, resized or removed, 17 nets rerouted, 6 spare cells in service; every layer below Metal1 identical, 9 of 13 wiring masks changed | R21 |
+| 125 MHz grade, testbench at 8.000 ns (2.0) | every run passes at any clk period, pclk and tck within 1% | 12 of 12 runs at 8.000 and 8.503 ns (release 1.3's bench: 11 of 12 at 8.000 ns); pclk 20.07 ns, tck 100.35 ns; sampling edges in 16 of 16 phase bins in each class of runs (1.3's bench: 2 of 16) | R23 |
+| 125 MHz grade, throughput and MBIST on the RTL (2.0) | >= 69.0 Gb/s; <= 12,000 cycles | 69.0 Gb/s; 7,240 (APB), 7,708 (TAP) cycles at 8.000 ns; layout not built | R23 |
 
 The size counts every standard-cell instance of the routed layouts except
 fill and decap cells, as the sign-off command counts placed cells: logic,
@@ -221,12 +272,15 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutants
 checks on the RTL, its lock, design and bench checks on release 1.1's and
 release 1.3's patched copies, with the counter's wrap run and its bad
-input, and its lock and design checks of release 1.2's two configurations; runs the spare check
+input, its lock and design checks of release 1.2's two configurations,
+and its lock, design and bench checks of the 125 MHz grade's two
+configurations (the grade's testbench at 8.000 ns); runs the spare check
 on a small generated layout and its two bad copies; takes the partition
 through placement and proves the placed netlist equal to the RTL, holds the
 placed partition to the floorplan and scan targets, and runs the sign-off
-command's early checks of both levels' constraints. It took 16
-minutes on a fresh clone of commit faf7c01 (the README commit of release 1.3).
+command's early checks of both levels' constraints. It took 18
+minutes (1,059 s) on a fresh clone of commit b69be94, the grade's
+testbench step.
 
 | Command | What it builds |
 |---|---|
@@ -234,8 +288,11 @@ minutes on a fresh clone of commit faf7c01 (the README commit of release 1.3).
 | `make hitorg` | the top level to GDS on the partition's views |
 | `make eco-spill_count` | release 1.1: the patched copy, its synthesis, and the ECO on release 1.0's routed top to GDS |
 | `make spares` | release 1.2: the spare stage on release 1.0's routed partition and release 1.1's routed top, to GDS, LEF and the partition's Liberty views |
+| `make g125-src` | release 2.0: the grade's patched testbench and design files at 8.000 ns, over release 1.3's copy |
+| `make g125-phases`, `make g125-phases-bad` | the grade's phase report: five bench runs (grade and release 1.3 at 8.000 and 8.503 ns) and `build/g125/phases.rst`, and its three bad inputs |
+| `make signoff-hitorg_g125-function`, `make signoff-layer_pair_g125-function` | the sign-off command's lock, design, bench, coverage and mutants checks of the grade at each level |
 | `make idle-status` | release 1.3: the patched copy, its synthesis and cone list, and the metal-only gate edit of release 1.2's routed top to GDS, LEF and the spare table |
-| `make signoff` | every level from the checkout, the ECO, the spare stage and the gate edit, the sign-off command on `layer_pair`, `hitorg`, `hitorg_spill_count`, `layer_pair_spares`, `hitorg_spares` and `hitorg_idle_status` (with the release bars while nothing is pending), the spare checks, the mask list and the own checks on all four tops with their bad inputs, in three streams (1.0 and 1.1, 1.2, 1.3); a summary in `build/signoff/summary.txt` |
+| `make signoff` | every level from the checkout, the ECO, the spare stage and the gate edit, the sign-off command on `layer_pair`, `hitorg`, `hitorg_spill_count`, `layer_pair_spares`, `hitorg_spares` and `hitorg_idle_status` (with the release bars while nothing is pending), the spare checks, the mask list and the own checks on all four tops with their bad inputs, in three streams (1.0 and 1.1, 1.2, 1.3), and in a fourth the grade's checks on its sources and its phase report; a summary in `build/signoff/summary.txt` |
 | `make handoff` | after `make signoff`: release 1.3's hand-off views, spare table with the cells in service and mask list in `build/handoff/` and their checks (`make handoff-release-1.2`, `-1.1` and `-1.0` for the earlier releases') |
 | `make gates`, `make gates-eco`, `make gates-spares`, `make gates-idle` | gate-level scan flush, scan capture, reset and MBIST simulations of release 1.0's, 1.1's, 1.2's and 1.3's final netlists (macro pin campaigns on 1.0 to 1.2) |
 | `make spare-check-layer_pair`, `make spare-check-hitorg` | the spare check of release 1.2's levels (`-bad` for the bad inputs, `spare-check-fixture` on a generated layout) |
