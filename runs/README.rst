@@ -67,3 +67,4 @@ below and in the README's target table.
 - STATUS.idle in metal, release 1.3 (R21)
 - Exit run, release 1.3 (R22)
 - Testbench at any period, the 125 MHz grade (R23)
+- Exit run, the 125 MHz grade's testbench step (R24)

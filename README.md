@@ -41,8 +41,12 @@ edges reaching all 16 phase bins in the crossing, reset and paired-start
 runs at both periods, against 2 of 16 before. The grade's layout (DR-69 to
 DR-72) is the next step and has not started: the grade has no layout,
 timing, power or hand-off figure, and its configurations serve the checks
-on the sources alone. No file that releases 1.0 to 1.3 build from or sign
-off with was changed; the Makefile gained the grade's include, CI step and
+on the sources alone. `make signoff` from a clean clone of commit 59bca1e
+(run R24, 117 minutes) gave SIGNOFF PASS with the release bars and the
+record checks at all six released configurations again, with 62 of 63
+steps passed (the one failure is the listed DR-54 below), and the grade's
+stream passed. No file that releases 1.0 to 1.3 build from or sign off
+with was changed; the Makefile gained the grade's include, CI step and
 sign-off stream, and its stamps are now written through a file of each
 process. The locked pending row of the grade is dropped, since nothing of
 the grade that is run fails.
