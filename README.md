@@ -282,9 +282,9 @@ configurations (the grade's testbench at 8.000 ns); runs the spare check
 on a small generated layout and its two bad copies; takes the partition
 through placement and proves the placed netlist equal to the RTL, holds the
 placed partition to the floorplan and scan targets, and runs the sign-off
-command's early checks of both levels' constraints. It took 18
-minutes (1,059 s) on a fresh clone of commit b69be94, the grade's
-testbench step.
+command's early checks of both levels' constraints. It took 17
+minutes (1,000 s) on a fresh clone of commit 3560b2c (the README commit of
+the grade's testbench step).
 
 | Command | What it builds |
 |---|---|
