@@ -19,7 +19,16 @@ if {$mode ni {func scan_shift scan_capture mbist layout}} {
 # Clocks
 # ------------------------------------------------------------------------------
 
-set clk_period  [expr {$mode eq "scan_shift" ? 40.0 : 8.503}]
+# clk runs at 8.503 ns (117.6 MHz) in function, capture and MBIST; a speed
+# grade names its period in CLK_PERIOD, a Tcl or environment variable (the
+# 125 MHz grade: 8.0). Scan shift, pclk and tck keep their periods.
+set clk_period_ns 8.503
+if {[info exists ::env(CLK_PERIOD)]} { set clk_period_ns $::env(CLK_PERIOD) }
+if {[info exists ::CLK_PERIOD]} { set clk_period_ns $::CLK_PERIOD }
+if {![string is double -strict $clk_period_ns] || $clk_period_ns <= 0.0} {
+    error "hitorg.sdc: CLK_PERIOD $clk_period_ns is not a period in ns"
+}
+set clk_period  [expr {$mode eq "scan_shift" ? 40.0 : $clk_period_ns}]
 set pclk_period [expr {$mode eq "scan_shift" ? 40.0 : 20.0}]
 set tck_period  100.0
 

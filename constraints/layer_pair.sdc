@@ -19,7 +19,16 @@ if {$mode ni {func scan_shift scan_capture mbist layout}} {
 # Clock
 # ------------------------------------------------------------------------------
 
-set period [expr {$mode eq "scan_shift" ? 40.0 : 8.503}]
+# clk runs at 8.503 ns (117.6 MHz) in function, capture and MBIST; a speed
+# grade names its period in CLK_PERIOD, a Tcl or environment variable (the
+# 125 MHz grade: 8.0). Scan shift stays at 40 ns.
+set clk_period_ns 8.503
+if {[info exists ::env(CLK_PERIOD)]} { set clk_period_ns $::env(CLK_PERIOD) }
+if {[info exists ::CLK_PERIOD]} { set clk_period_ns $::CLK_PERIOD }
+if {![string is double -strict $clk_period_ns] || $clk_period_ns <= 0.0} {
+    error "layer_pair.sdc: CLK_PERIOD $clk_period_ns is not a period in ns"
+}
+set period [expr {$mode eq "scan_shift" ? 40.0 : $clk_period_ns}]
 create_clock -name clk -period $period [get_ports clk]
 
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
@@ -92,11 +101,25 @@ set_load 0.02 $data_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set budget_top_registers 4.5
-set budget_reset         3.5
-set budget_stall         5.5
-set budget_to_top        4.5
-set budget_hits          5.4
+# At 8.000 ns a path across the edge has 7.75 ns. The hit budget stays, since
+# the specification's 4.3 ns at the die edge are the neighbours' and the top's
+# measured share is 5.13 ns; the other budgets give the top 0.5 ns less and
+# keep the partition's share of 8.25 ns, as derived in the specification.
+if {$clk_period_ns == 8.503} {
+    set budget_top_registers 4.5
+    set budget_reset         3.5
+    set budget_stall         5.5
+    set budget_to_top        4.5
+    set budget_hits          5.4
+} elseif {$clk_period_ns == 8.0} {
+    set budget_top_registers 4.0
+    set budget_reset         3.0
+    set budget_stall         5.0
+    set budget_to_top        4.0
+    set budget_hits          5.4
+} else {
+    error "layer_pair.sdc: no port budgets derived for a clk period of $clk_period_ns ns"
+}
 
 # Each chain enters from a lockup latch of the top and leaves through one of
 # its own, and both latches pass their bit at the falling edge. In shift
