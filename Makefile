@@ -21,6 +21,9 @@ FORCE:
 # Stage machinery
 # ------------------------------------------------------------------------------
 
+# A speed grade's build adds its variables (STAMP_VARS) to every stamp.
+STAMP_VARS ?=
+
 # Each stage writes one checkpoint under $(BUILD)/LEVEL/ and reruns only when
 # the contents of its inputs change: its stamp holds a hash of its scripts, the
 # tool versions and the previous stage's checkpoint, and is rewritten only when
@@ -31,7 +34,7 @@ FORCE:
 # $(call stamp,STAMP,INPUT FILES)
 define stamp
 	@mkdir -p $(dir $(1))
-	@new=$(1).new.$$$$; { sha256sum $(2); echo '$(TOOL_VERSIONS)'; } | sha256sum > $$new; \
+	@new=$(1).new.$$$$; { sha256sum $(2); echo '$(TOOL_VERSIONS)$(STAMP_VARS)'; } | sha256sum > $$new; \
 	if cmp -s $$new $(1); then rm -f $$new; else mv -f $$new $(1); echo "$(1): inputs changed"; fi
 endef
 
@@ -90,7 +93,7 @@ LAYER_PAIR_RTL ?= rtl/hitorg_pkg.sv rtl/clock_gate.sv rtl/sram_2p_512x32.sv \
                   rtl/mbist_collar.sv rtl/superstrip_state.sv rtl/hit_writer.sv \
                   rtl/bucket_reader.sv rtl/spill_queue.sv rtl/layer_pair.sv
 LAYER_PAIR_SDC    := constraints/layer_pair.sdc
-LAYER_PAIR_CONFIG := flow/layer_pair/config.tcl
+LAYER_PAIR_CONFIG := flow/layer_pair/config.tcl $(LAYER_PAIR_SETTINGS) $(LAYER_PAIR_GRADE_INPUTS)
 LP                := $(BUILD)/layer_pair
 
 $(eval $(call synth_stage,layer_pair,layer_pair,$(LAYER_PAIR_RTL),$(LAYER_PAIR_SDC)))

@@ -80,6 +80,28 @@ proc check_constraints {file} {
     set channel [open $file]
     set findings [lsearch -all -inline -not -glob [split [string trim [read $channel]] \n] {\[INFO *}]
     close $channel
+
+    # Spare cells are tied off, so their flops have no clock; a warning that
+    # lists only spare pins goes.
+    set kept {}
+    set heading ""
+    set listed {}
+    set spares 0
+    foreach line [concat $findings {{}}] {
+        if {[string match " *" $line]} {
+            if {[regexp {^\s+spare_g[0-9]+_\w+/} $line]} { incr spares } else { lappend listed $line }
+            continue
+        }
+        if {$heading ne "" && ([llength $listed] || !$spares)} { lappend kept $heading {*}$listed }
+        set heading $line
+        set listed {}
+        set spares 0
+        if {$line ne "" && ![regexp {^Warning: There (are|is) [0-9]+ } $line]} {
+            lappend kept $line
+            set heading ""
+        }
+    }
+    set findings $kept
     if {[llength $findings]} {
         error "constraints: check_setup is not clean, see $file"
     }

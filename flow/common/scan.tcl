@@ -54,7 +54,7 @@ proc count_scan_flops {} {
     set counts {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_sdf* $master]} {
+        if {[string match sg13g2_sdf* $master] && ![is_spare $inst]} {
             dict incr counts $master
         }
     }
@@ -86,11 +86,16 @@ proc serpentine_order {items band direction} {
     return $order
 }
 
+# Spare cells (spare_g*) are tied off, and never join a chain or lose a tie.
+proc is_spare {inst} {
+    string match spare_g* [$inst getName]
+}
+
 # Scan flops with their centres, in database units
 proc scan_flop_places {} {
     set items {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [is_spare $inst]} continue
         set box [$inst getBBox]
         lappend items [list [$inst getName] \
             [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -220,7 +225,7 @@ proc stitch_chains {order latch_master tie_master} {
 # Tie cells left without loads go.
 proc remove_dead_ties {} {
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+        if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [is_spare $inst]} continue
         set loads 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

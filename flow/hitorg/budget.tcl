@@ -114,5 +114,6 @@ foreach row [lrange $rows 0 9] {
 }
 puts $out [format "\nhit ports %d; least budget %.3f ns; with %.1f ns margin the partition's hit budget is %.1f ns," \
     [llength $rows] $worst $margin $recommended]
-puts $out [format "which leaves the partition %.2f ns of the 8.253 ns." [expr {8.253 - $recommended}]]
+set available [expr {[get_property [get_clocks clk] period] - 0.25}]
+puts $out [format "which leaves the partition %.2f ns of the %.3f ns." [expr {$available - $recommended}] $available]
 close $out

@@ -18,8 +18,9 @@ proc first_driver {net} {
     return NULL
 }
 
-# check_setup must be clean, but for two cases, which are listed in the report
-# and allowed: a partition view that gives its scan outputs no timing arcs
+# check_setup must be clean, but for three cases, which are listed in the report
+# and allowed: the clock pins of spare flops, which are tied off, a
+# partition view that gives its scan outputs no timing arcs
 # leaves the scan input of the flop behind each partition chain with no path
 # to time, and once port delays have a reference pin the timer lists the
 # input ports that drive nothing (APB address and data bits that no register
@@ -30,8 +31,10 @@ proc check_hitorg_constraints {file} {
     set block [ord::get_db_block]
     set allowed {}
     set unloaded {}
+    set spares {}
     set other {}
     set section ""
+    set unclocked_line ""
     set in [open $file]
     while {[gets $in line] >= 0} {
         # The tool's own messages, such as that no parasitics are read yet,
@@ -39,6 +42,14 @@ proc check_hitorg_constraints {file} {
         if {[string match {\[INFO *} $line] || [string match {\[WARNING EST-*} $line]} continue
         if {[regexp {^Warning: There (are|is) \d+ unconstrained endpoints?} $line]} {
             set section endpoints
+        } elseif {[regexp {^Warning: There (are|is) \d+ unclocked register/latch pins?} $line]} {
+            set section unclocked
+            set unclocked_line $line
+        } elseif {$section eq "unclocked" && [regexp {^\s+spare_g\d+_\w+/CLK$} $line]} {
+            lappend spares $line
+        } elseif {$section eq "unclocked" && [regexp {^\s+\S} $line]} {
+            if {$unclocked_line ne ""} { lappend other $unclocked_line; set unclocked_line "" }
+            lappend other $line
         } elseif {[regexp {^\S} $line]} {
             set section other
             lappend other $line
@@ -65,6 +76,7 @@ proc check_hitorg_constraints {file} {
     set out [open $file a]
     puts $out "\n[llength $allowed] endpoints behind partition scan outputs without timing arcs allowed"
     puts $out "[llength $unloaded] input ports that drive nothing allowed"
+    puts $out "[llength $spares] clock pins of tied-off spare flops allowed"
     close $out
     if {[llength $other]} {
         error "constraints: check_setup is not clean, see $file"

@@ -204,3 +204,13 @@ set flow(routed_rounds)      3
 
 # Plain fillers only: the kit's decap cells break Metal1 spacing (M1.b).
 set flow(fill_cells)         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# A speed grade's settings file, named in HITORG_SETTINGS, is read last and
+# changes the settings above for its own build.
+if {[info exists ::env(HITORG_SETTINGS)] && $::env(HITORG_SETTINGS) ne ""} {
+    source $::env(HITORG_SETTINGS)
+}

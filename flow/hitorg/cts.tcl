@@ -53,6 +53,10 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $flow(setup_margin)
 repair_timing -hold -hold_margin $flow(hold_margin)
+if {[info exists flow(spare_reach)]} {
+    source flow/common/spare_groups.tcl
+    top_up_spare_groups $flow(spare_top_up) $reports/6_cts_spares.txt
+}
 detailed_placement
 global_connect
 

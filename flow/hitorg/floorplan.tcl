@@ -192,85 +192,99 @@ create_blockage -soft -region [list $notch_x $partition_top [expr {$die_width - 
 # Pins
 # ------------------------------------------------------------------------------
 
-# Hits: each port straight below the partition pin that it feeds, on that
-# pin's own layer, so that the wire runs 20 um straight up through its port
-# buffer in the rows below the partition.
-set hit_count 0
-foreach bterm [$block getBTerms] {
-    if {![string match hit_* [$bterm getName]]} continue
-    set net [$bterm getNet]
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] ne $flow(partition)} continue
-        set box   [$iterm getBBox]
-        set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-        set x     [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-        place_pin -pin_name [$bterm getName] -layer [[$shape getTechLayer] getName] \
-            -location [list $x 1.0] -force_to_die_boundary
-        incr hit_count
+# A speed grade places every pin where its reference layout has it, on the
+# reference's die.
+if {[info exists flow(reference_def)]} {
+    source flow/common/reference_pins.tcl
+    proc corner_set {points} {
+        lsort [lmap {x y} $points { format "%.3f %.3f" $x $y }]
     }
-}
-note "$hit_count hit pins below their partitions"
+    set reference [reference_die $flow(reference_def)]
+    if {[corner_set $reference] ne [corner_set $die_outline]} {
+        error "floorplan: the die $die_outline differs from $reference in $flow(reference_def)"
+    }
+    note "[place_reference_pins $flow(reference_def)] pins placed as in $flow(reference_def)"
+} else {
+    # Hits: each port straight below the partition pin that it feeds, on that
+    # pin's own layer, so that the wire runs 20 um straight up through its port
+    # buffer in the rows below the partition.
+    set hit_count 0
+    foreach bterm [$block getBTerms] {
+        if {![string match hit_* [$bterm getName]]} continue
+        set net [$bterm getNet]
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] ne $flow(partition)} continue
+            set box   [$iterm getBBox]
+            set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+            set x     [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+            place_pin -pin_name [$bterm getName] -layer [[$shape getTechLayer] getName] \
+                -location [list $x 1.0] -force_to_die_boundary
+            incr hit_count
+        }
+    }
+    note "$hit_count hit pins below their partitions"
 
-# Roads: on both faces of the notch next to the inner corner, where the road
-# register E0 stands. The road ID, handshake and layers 0 to 3 enter on the west
-# face, layers 4 to 7, bound for u_pair2 and u_pair3, on the south face.
-set west_face [get_ports {road_valid road_ready road_eoe}]
-for {set bit 0} {$bit < 48} {incr bit} {
-    lappend west_face [get_ports road_data\[$bit\]]
-}
-set south_face {}
-for {set bit 48} {$bit < 80} {incr bit} {
-    lappend south_face [get_ports road_data\[$bit\]]
-}
-# The router's checker marks a pin that touches a notch face as a short to the
-# notch, so each of these pins ends one spacing (0.24 um) inside its face.
-set inset [expr {0.36 + 0.24}]
-# Pin centres lie on the routing tracks (0.42 um up, 0.48 um across), which
-# also keeps the pin shapes on the manufacturing grid.
-proc on_track {value pitch} { expr {round($value / $pitch) * $pitch} }
-set step 0
-foreach port $west_face {
-    set y [on_track [expr {$notch_y + $flow(road_corner_gap) + $step * $flow(road_pitch)}] 0.42]
-    set layer [lindex $flow(pin_layers_h) [expr {$step % 2}]]
-    place_pin -pin_name [get_name $port] -layer $layer -pin_size {0.72 0.20} \
-        -location [list [expr {$notch_x - $inset}] $y]
-    incr step
-}
-set step 0
-foreach port $south_face {
-    set x [on_track [expr {$notch_x + $flow(road_corner_gap) + $step * $flow(road_pitch)}] 0.48]
-    set layer [lindex $flow(pin_layers_v) [expr {$step % 2}]]
-    place_pin -pin_name [get_name $port] -layer $layer -pin_size {0.20 0.72} \
-        -location [list $x [expr {$notch_y - $inset}]]
-    incr step
-}
+    # Roads: on both faces of the notch next to the inner corner, where the road
+    # register E0 stands. The road ID, handshake and layers 0 to 3 enter on the west
+    # face, layers 4 to 7, bound for u_pair2 and u_pair3, on the south face.
+    set west_face [get_ports {road_valid road_ready road_eoe}]
+    for {set bit 0} {$bit < 48} {incr bit} {
+        lappend west_face [get_ports road_data\[$bit\]]
+    }
+    set south_face {}
+    for {set bit 48} {$bit < 80} {incr bit} {
+        lappend south_face [get_ports road_data\[$bit\]]
+    }
+    # The router's checker marks a pin that touches a notch face as a short to the
+    # notch, so each of these pins ends one spacing (0.24 um) inside its face.
+    set inset [expr {0.36 + 0.24}]
+    # Pin centres lie on the routing tracks (0.42 um up, 0.48 um across), which
+    # also keeps the pin shapes on the manufacturing grid.
+    proc on_track {value pitch} { expr {round($value / $pitch) * $pitch} }
+    set step 0
+    foreach port $west_face {
+        set y [on_track [expr {$notch_y + $flow(road_corner_gap) + $step * $flow(road_pitch)}] 0.42]
+        set layer [lindex $flow(pin_layers_h) [expr {$step % 2}]]
+        place_pin -pin_name [get_name $port] -layer $layer -pin_size {0.72 0.20} \
+            -location [list [expr {$notch_x - $inset}] $y]
+        incr step
+    }
+    set step 0
+    foreach port $south_face {
+        set x [on_track [expr {$notch_x + $flow(road_corner_gap) + $step * $flow(road_pitch)}] 0.48]
+        set layer [lindex $flow(pin_layers_v) [expr {$step % 2}]]
+        place_pin -pin_name [get_name $port] -layer $layer -pin_size {0.20 0.72} \
+            -location [list $x [expr {$notch_y - $inset}]]
+        incr step
+    }
 
-# Packets: spread evenly over the west edge of the north-west quarter in bit
-# order, handshake first, so that the packet register forms a column along
-# the edge and the 552 wires leave it without crowding.
-set packet_ports [get_ports {pkt_valid pkt_eoe pkt_ready}]
-for {set bit 0} {$bit < 552} {incr bit} {
-    lappend packet_ports [get_ports pkt_data\[$bit\]]
-}
-set bottom [expr {$notch_y + $my}]
-set pitch  [expr {($die_height - $my - $bottom) / [llength $packet_ports]}]
-set step 0
-foreach port $packet_ports {
-    set y [on_track [expr {$bottom + ($step + 0.5) * $pitch}] 0.42]
-    set layer [lindex $flow(pin_layers_h) [expr {$step % 2}]]
-    place_pin -pin_name [get_name $port] -layer $layer -pin_size {0.72 0.20} -location [list 0.36 $y]
-    incr step
-}
+    # Packets: spread evenly over the west edge of the north-west quarter in bit
+    # order, handshake first, so that the packet register forms a column along
+    # the edge and the 552 wires leave it without crowding.
+    set packet_ports [get_ports {pkt_valid pkt_eoe pkt_ready}]
+    for {set bit 0} {$bit < 552} {incr bit} {
+        lappend packet_ports [get_ports pkt_data\[$bit\]]
+    }
+    set bottom [expr {$notch_y + $my}]
+    set pitch  [expr {($die_height - $my - $bottom) / [llength $packet_ports]}]
+    set step 0
+    foreach port $packet_ports {
+        set y [on_track [expr {$bottom + ($step + 0.5) * $pitch}] 0.42]
+        set layer [lindex $flow(pin_layers_h) [expr {$step % 2}]]
+        place_pin -pin_name [get_name $port] -layer $layer -pin_size {0.72 0.20} -location [list 0.36 $y]
+        incr step
+    }
 
-# South edge: clock, reset, APB, TAP, scan and spill at the channel mouths
-foreach mouth $channel_mouths patterns $flow(channel_ports) {
-    set ports [get_ports $patterns]
-    set_io_pin_constraint -pin_names $ports -region bottom:[lindex $mouth 0]-[lindex $mouth 1]
-    note [format "%3d ports at the channel mouth %.2f to %.2f um" [llength $ports] {*}$mouth]
-}
+    # South edge: clock, reset, APB, TAP, scan and spill at the channel mouths
+    foreach mouth $channel_mouths patterns $flow(channel_ports) {
+        set ports [get_ports $patterns]
+        set_io_pin_constraint -pin_names $ports -region bottom:[lindex $mouth 0]-[lindex $mouth 1]
+        note [format "%3d ports at the channel mouth %.2f to %.2f um" [llength $ports] {*}$mouth]
+    }
 
-place_pins -hor_layers $flow(pin_layers_h) -ver_layers $flow(pin_layers_v) \
-    -min_distance 1 -min_distance_in_tracks
+    place_pins -hor_layers $flow(pin_layers_h) -ver_layers $flow(pin_layers_v) \
+        -min_distance 1 -min_distance_in_tracks
+}
 
 # ------------------------------------------------------------------------------
 # Scan flops

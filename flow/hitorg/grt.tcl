@@ -105,6 +105,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $flow(setup_margin)
 repair_timing -hold -hold_margin $flow(hold_margin_routed)
+if {[info exists flow(spare_reach)]} {
+    source flow/common/spare_groups.tcl
+    top_up_spare_groups $flow(spare_top_up) $reports/7_grt_spares.txt
+}
 detailed_placement
 global_route -end_incremental
 global_connect

@@ -46,7 +46,7 @@ HITORG_RTL ?= $(LAYER_PAIR_RTL) rtl/sync_2ff.sv rtl/reset_sync.sv \
               rtl/tap_controller.sv rtl/hitorg.sv
 HITORG_SDC     := constraints/hitorg.sdc
 HITORG_ARRIVAL := /opt/signoff/sdc.tcl
-HITORG_CONFIG  := flow/hitorg/config.tcl
+HITORG_CONFIG  := flow/hitorg/config.tcl $(HITORG_SETTINGS) $(HITORG_GRADE_INPUTS)
 HITORG_LAYOUT  := $(HITORG_CONFIG) $(COMMON_LAYOUT) $(HITORG_PARTITION_VIEWS)
 
 # ------------------------------------------------------------------------------

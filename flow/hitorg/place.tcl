@@ -123,8 +123,19 @@ global_placement -timing_driven -virtual_cts -routability_driven \
 # the timed placement strings along the long nets.
 estimate_parasitics -placement
 repair_design
+
+# A speed grade places its spare groups among the placed logic, fixed, ahead
+# of legalization, and keeps cells out of the rows that no group can serve.
+if {[info exists flow(spare_reach)]} {
+    source flow/common/spare_groups.tcl
+    place_grade_spares $flow(spare_reach) $flow(spare_step) cells $reports/4_place_spares.txt
+}
+
 detailed_placement
 repair_timing -setup
+if {[info exists flow(spare_reach)]} {
+    top_up_spare_groups $flow(spare_top_up) $reports/4_place_spares.txt
+}
 detailed_placement
 improve_placement -random_seed $flow(place_seed)
 global_connect

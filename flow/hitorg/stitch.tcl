@@ -128,6 +128,7 @@ proc remove_dead_cells {} {
         set again 0
         foreach inst [[ord::get_db_block] getInsts] {
             if {![regexp {^sg13g2_(buf|inv|tiehi|tielo)} [[$inst getMaster] getName]]} continue
+            if {[string match spare_g* [$inst getName]]} continue
             set dead 1
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal]} continue
@@ -177,8 +178,10 @@ foreach cell [all_registers -clock pclk] {
 }
 set domain {}
 set flops {}
+# Spare flops (spare_g*) stay tied off and out of the chains.
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[string match spare_g* [$inst getName]]} continue
     set name [$inst getName]
     dict set domain $name [expr {$name in $pclk_flops ? "pclk" : "clk"}]
     lappend flops [list $name {*}[centre $inst]]

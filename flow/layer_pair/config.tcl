@@ -158,3 +158,13 @@ set flow(fill_cells)        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fi
 
 # Clock pins of registers, latches and SRAMs at the typical corner
 set flow(clock_pin_slew)    0.150
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# A speed grade's settings file, named in LAYER_PAIR_SETTINGS, is read last and
+# changes the settings above for its own build.
+if {[info exists ::env(LAYER_PAIR_SETTINGS)] && $::env(LAYER_PAIR_SETTINGS) ne ""} {
+    source $::env(LAYER_PAIR_SETTINGS)
+}

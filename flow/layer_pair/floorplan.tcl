@@ -90,6 +90,16 @@ set core_width  [expr {max($core_width, $rows_min_width)}]
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_needed / $core_width / $row_height) * $row_height}]
 
+# A speed grade keeps the outline of a reference layout, whatever its cells.
+if {[info exists flow(reference_def)]} {
+    source flow/common/reference_pins.tcl
+    lassign $flow(core_margin) margin_bottom margin_top margin_left margin_right
+    lassign [reference_die $flow(reference_def)] - - die_x - - die_y
+    set core_width  [expr {$die_x - $margin_left - $margin_right}]
+    set core_height [expr {$die_y - $margin_bottom - $margin_top}]
+    puts "floorplan: outline of $flow(reference_def), core [format %.2f $core_width] x [format %.2f $core_height] um"
+}
+
 set rows_min_height [expr {2 * ($macro_height + $flow(halo_pin_side)) + $flow(macro_gap_y)}]
 if {$core_height < $rows_min_height + 2 * $flow(min_band)} {
     error "floorplan: a core of [format %.2f $core_height] um leaves the logic bands under $flow(min_band) um"
@@ -203,17 +213,23 @@ create_blockage -soft -region [list $rows_ux $rows_ly $core_ux $rows_uy]
 # quarter's west half and back up its east half, so its scan input stands
 # above the west half and its scan output above the east half. These pins are
 # fixed; place_pins puts the others.
-set chains [llength [get_ports {scan_in[*]}]]
-for {set chain 0} {$chain < $chains} {incr chain} {
-    foreach port {scan_in scan_out} share {0.25 0.75} {
-        set x [snap [expr {$core_lx + ($chain + $share) * $core_width / $chains}] $site_width]
-        place_pin -pin_name "$port\[$chain\]" -layer $flow(pin_layer_v) \
-            -location [list $x $die_height] -force_to_die_boundary
+# A speed grade places every pin where its reference layout has it.
+if {[info exists flow(reference_def)]} {
+    set placed [place_reference_pins $flow(reference_def)]
+    puts "floorplan: $placed pins placed as in $flow(reference_def)"
+} else {
+    set chains [llength [get_ports {scan_in[*]}]]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        foreach port {scan_in scan_out} share {0.25 0.75} {
+            set x [snap [expr {$core_lx + ($chain + $share) * $core_width / $chains}] $site_width]
+            place_pin -pin_name "$port\[$chain\]" -layer $flow(pin_layer_v) \
+                -location [list $x $die_height] -force_to_die_boundary
+        }
     }
-}
 
-constrain_pin_sides $flow(pin_sides)
-place_pins -hor_layers $flow(pin_layer_h) -ver_layers $flow(pin_layer_v) -corner_avoidance 40
+    constrain_pin_sides $flow(pin_sides)
+    place_pins -hor_layers $flow(pin_layer_h) -ver_layers $flow(pin_layer_v) -corner_avoidance 40
+}
 
 # ------------------------------------------------------------------------------
 # Scan flops

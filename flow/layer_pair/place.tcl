@@ -44,8 +44,11 @@ foreach net {scan_en rst_n} {
         [join [lmap level $tree {llength $level}] { + }] buffers"
 }
 
-constrain_pin_sides $flow(pin_sides)
-place_pins -hor_layers $flow(pin_layer_h) -ver_layers $flow(pin_layer_v) -corner_avoidance 40
+# A speed grade keeps the pins of its reference layout.
+if {![info exists flow(reference_def)]} {
+    constrain_pin_sides $flow(pin_sides)
+    place_pins -hor_layers $flow(pin_layer_h) -ver_layers $flow(pin_layer_v) -corner_avoidance 40
+}
 
 global_placement -timing_driven -virtual_cts -routability_driven \
     -density $flow(place_density) -random_seed $flow(place_seed)
@@ -67,9 +70,32 @@ repair_timing -setup -setup_margin $flow(setup_margin)
 # Legal placement
 # ------------------------------------------------------------------------------
 
+# A speed grade places its spare groups among the placed logic, fixed, ahead
+# of legalization, and keeps cells out of the rows that no group can serve.
+if {[info exists flow(spare_reach)]} {
+    source flow/common/spare_groups.tcl
+    place_grade_spares $flow(spare_reach) $flow(spare_step) cells $reports/4_place_spares.txt
+}
+
 detailed_placement
 improve_placement -random_seed $flow(place_seed)
 global_connect
+
+# A speed grade holds each SRAM output's capture register where it stands,
+# so that the tree and the repairs of later stages keep it within reach.
+if {[info exists flow(hold_captures)] && $flow(hold_captures)} {
+    set held 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {$load ne $iterm} { [$load getInst] setPlacementStatus FIRM; incr held }
+            }
+        }
+    }
+    puts "place: $held SRAM output loads held in place"
+}
 
 # ------------------------------------------------------------------------------
 # Checks and reports
