@@ -63,6 +63,10 @@ GATES_THREADS   := 3
 GATES_SIM        = $(SIM) sim --threads $(GATES_THREADS) --build-threads $(GATES_THREADS) --seed 1
 GATES_OPTIONS   := +define+FUNCTIONAL -nospecify
 
+# A speed grade's clock half periods (+define+GATES_CLK_HALF=NS and the pclk
+# and tck ones); empty gives the benches' own, the 117.6 MHz part's.
+GATES_CLOCKS    ?=
+
 comma := ,
 
 # Warnings about the netlists' own names, where a buffer and its net share one
@@ -74,7 +78,7 @@ define gates_sim
 	@for file in $(GATES_CELLS) $(6) $(GATES_SRAM) $(5) $(4) $(3) $(7); do \
 	    test -f $$file || { echo "[gates] $(1): $$file is missing"; exit 1; }; \
 	done
-	@printf '%s\n' $(GATES_OPTIONS) $(abspath $(GATES_CELLS) $(6) $(GATES_SRAM) $(5) $(4) $(3)) \
+	@printf '%s\n' $(GATES_OPTIONS) $(GATES_CLOCKS) $(abspath $(GATES_CELLS) $(6) $(GATES_SRAM) $(5) $(4) $(3)) \
 	    > $(GATES)/$(1)/files.f
 	@echo "[gates] $(1): $(2) on $(strip $(4) $(5)), SRAM core $(6)"
 	@start=$$(date +%s); status=0; \
