@@ -5,21 +5,27 @@
 
 CHECKS := $(BUILD)/checks
 
+# The clk period in ns that a level's design file gives
+DESIGN_PERIOD := python3 flow/checks/design_period.py
+
 # ------------------------------------------------------------------------------
 # layer_pair
 # ------------------------------------------------------------------------------
 
 # The placed DEF by default. Chains are stitched after placement, so their
-# check is skipped there unless FLOORPLAN_CHECK_FLAGS=--require-chains.
-FLOORPLAN_CHECK_DEF   ?= $(LP)/4_place.def
-FLOORPLAN_CHECK_FLAGS ?=
-FLOORPLAN_CHECK_NAME  ?= floorplan_layer_pair
+# check is skipped there unless FLOORPLAN_CHECK_FLAGS=--require-chains. The
+# clk period comes from the partition's design file.
+FLOORPLAN_CHECK_DEF    ?= $(LP)/4_place.def
+FLOORPLAN_CHECK_FLAGS  ?=
+FLOORPLAN_CHECK_NAME   ?= floorplan_layer_pair
+FLOORPLAN_CHECK_DESIGN ?= designs/layer_pair.json
 
 .PHONY: check-floorplan-layer_pair
 check-floorplan-layer_pair: $(LP)/4_place.odb flow/checks/floorplan_layer_pair.tcl
 	@mkdir -p $(CHECKS)
 	@echo "[layer_pair] floorplan check"
-	@tclsh flow/checks/floorplan_layer_pair.tcl $(FLOORPLAN_CHECK_FLAGS) $(FLOORPLAN_CHECK_DEF) \
+	@period=$$($(DESIGN_PERIOD) $(FLOORPLAN_CHECK_DESIGN)); \
+	tclsh flow/checks/floorplan_layer_pair.tcl $(FLOORPLAN_CHECK_FLAGS) --period $$period $(FLOORPLAN_CHECK_DEF) \
 	    > $(CHECKS)/$(FLOORPLAN_CHECK_NAME).log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL|SKIPPED|floorplan check)' $(CHECKS)/$(FLOORPLAN_CHECK_NAME).log \
 	    | tee $(CHECKS)/$(FLOORPLAN_CHECK_NAME).txt; \
@@ -41,9 +47,11 @@ check-floorplan-layer_pair-bad: $(LP)/4_place.odb
 	@mkdir -p $(FLOORPLAN_BAD)
 	python3 tests/cases/mutate_def.py --move-pin clk $(LP)/4_place.def $(FLOORPLAN_BAD)/moved_pin.def
 	python3 tests/cases/mutate_def.py --flip-macro u_sram_l0_0.u_macro $(LP)/4_place.def $(FLOORPLAN_BAD)/flipped_macro.def
-	@for case in moved_pin:'pin sides' flipped_macro:'macro orientation'; do \
+	@period=$$($(DESIGN_PERIOD) $(FLOORPLAN_CHECK_DESIGN)); \
+	for case in moved_pin:'pin sides' flipped_macro:'macro orientation'; do \
 	    name=$${case%%:*}; item=$${case#*:}; \
-	    if tclsh flow/checks/floorplan_layer_pair.tcl $(FLOORPLAN_BAD)/$$name.def > $(FLOORPLAN_BAD)/$$name.log 2>&1; then \
+	    if tclsh flow/checks/floorplan_layer_pair.tcl --period $$period $(FLOORPLAN_BAD)/$$name.def \
+	            > $(FLOORPLAN_BAD)/$$name.log 2>&1; then \
 	        echo "[layer_pair] floorplan check: $$name passed, the bad input was not caught"; exit 1; \
 	    fi; \
 	    if ! grep -E "^FAIL +$$item" $(FLOORPLAN_BAD)/$$name.log; then \

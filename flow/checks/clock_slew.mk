@@ -5,19 +5,22 @@
 
 # Reads the final netlists and the sign-off's extracted SPEF of each corner,
 # so it runs after the level's sign-off. CLOCK_SLEW_SPEF=flow reads the flow's
-# own SPEF instead, for a look between layouts. A missing input fails.
+# own SPEF instead, for a look between layouts. A missing input fails. The
+# clk period of each level comes from its design file.
 
-CLOCK_SLEW_OUT      ?= $(BUILD)/checks/clock_slew
-CLOCK_SLEW_TOP      ?= $(HO)
-CLOCK_SLEW_TOP_RUN  ?= hitorg
-CLOCK_SLEW_PART     ?= $(LP)
-CLOCK_SLEW_PART_RUN ?= layer_pair
-CLOCK_SLEW_LIMIT    := 0.150
-CLOCK_SLEW_CORNERS  := slow typ fast
-CLOCK_SLEW_MODES    := func scan_shift scan_capture mbist
-CLOCK_SLEW_SPEF     ?= signoff
-CLOCK_SLEW_SIGNOFF  := $(BUILD)/signoff
-CLOCK_SLEW_THREADS  := 3
+CLOCK_SLEW_OUT         ?= $(BUILD)/checks/clock_slew
+CLOCK_SLEW_TOP         ?= $(HO)
+CLOCK_SLEW_TOP_RUN     ?= hitorg
+CLOCK_SLEW_PART        ?= $(LP)
+CLOCK_SLEW_PART_RUN    ?= layer_pair
+CLOCK_SLEW_TOP_DESIGN  ?= design.json
+CLOCK_SLEW_PART_DESIGN ?= designs/layer_pair.json
+CLOCK_SLEW_LIMIT       := 0.150
+CLOCK_SLEW_CORNERS     := slow typ fast
+CLOCK_SLEW_MODES       := func scan_shift scan_capture mbist
+CLOCK_SLEW_SPEF        ?= signoff
+CLOCK_SLEW_SIGNOFF     := $(BUILD)/signoff
+CLOCK_SLEW_THREADS     := 3
 
 # $(call slew_jobs,LEVEL,NETLIST,FLOW SPEF[,SIGN-OFF RUN]): one line a corner and
 # mode; the sign-off run's name is the level's unless given
@@ -34,11 +37,15 @@ endef
 define clock_slew_run
 	@rm -rf $(1); mkdir -p $(1)
 	@start=$$(date +%s); \
+	SLEW_PERIOD_hitorg=$$($(DESIGN_PERIOD) $(CLOCK_SLEW_TOP_DESIGN)); \
+	SLEW_PERIOD_layer_pair=$$($(DESIGN_PERIOD) $(CLOCK_SLEW_PART_DESIGN)); \
+	export SLEW_PERIOD_hitorg SLEW_PERIOD_layer_pair; \
 	while read -r level corner mode netlist spef; do \
 	    [ -n "$$level" ] || continue; \
 	    echo "$$level $$corner $$mode $$netlist $$spef"; \
 	done < $(2) | xargs -P $(CLOCK_SLEW_THREADS) -L 1 sh -c \
 	    'SLEW_LEVEL=$$0 SLEW_CORNER=$$1 SLEW_MODE=$$2 SLEW_NETLIST=$$3 SLEW_SPEF=$$4 SLEW_LIMIT=$(3) \
+	     SLEW_CLK_PERIOD=$$(printenv SLEW_PERIOD_$$0) \
 	     SLEW_PARTITION_LIB=$(CLOCK_SLEW_PART)/layer_pair_$$1.lib SLEW_REPORT=$(1)/$$0_$$1_$$2.txt \
 	     $(PNR_RUN) flow/checks/clock_slew.tcl > $(1)/$$0_$$1_$$2.log 2>&1; echo $$? > $(1)/$$0_$$1_$$2.status'; \
 	status=0; \

@@ -6,6 +6,9 @@
 # Run in the layout tool with SLEW_LEVEL, SLEW_CORNER and SLEW_MODE set, and the netlist,
 # SPEF and report named in SLEW_NETLIST, SLEW_SPEF and SLEW_REPORT (see
 # clock_slew.mk). The session exits 1 when a pin is over SLEW_LIMIT in ns.
+# SLEW_CLK_PERIOD is the clk period of the level's design file, which the
+# constraints get as CLK_PERIOD; a mode that does not create clk at that
+# period (40 ns in scan shift) stops the session.
 
 source flow/common/kit.tcl
 
@@ -21,6 +24,15 @@ foreach file [list $::env(SLEW_NETLIST) $::env(SLEW_SPEF)] {
         exit 2
     }
 }
+if {![info exists ::env(SLEW_CLK_PERIOD)] || ![string is double -strict $::env(SLEW_CLK_PERIOD)]} {
+    puts stderr "clock slew: no clk period in SLEW_CLK_PERIOD"
+    exit 2
+}
+
+# The constraints set clk_period and period in the global scope, where they
+# are read, so the expected period has a name of its own.
+set expected_period [expr {$mode eq "scan_shift" ? 40.0 : $::env(SLEW_CLK_PERIOD)}]
+set expected_source [expr {$mode eq "scan_shift" ? "the shift period" : "the design file's period"}]
 
 # ------------------------------------------------------------------------------
 # Design, one corner a session
@@ -36,8 +48,19 @@ link_design $level
 read_spef $::env(SLEW_SPEF)
 
 set ::env(SIGNOFF_MODE) $mode
+set ::env(CLK_PERIOD) $::env(SLEW_CLK_PERIOD)
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
+
+# clk at the design file's period
+set created [get_clocks -quiet clk]
+set created_period [expr {[llength $created] ? [get_property $created period] : "none"}]
+if {![string is double -strict $created_period] || abs($created_period - $expected_period) > 1e-4} {
+    puts stderr "clock slew: constraints/$level.sdc creates clk at $created_period ns in mode $mode,\
+        $expected_source is $expected_period ns"
+    exit 2
+}
+puts "clock slew: clk at $created_period ns in mode $mode, $expected_source"
 
 # ------------------------------------------------------------------------------
 # Clock network pins

@@ -9,7 +9,10 @@
 # level's sign-off extraction of that corner (FLAT_TOP_SPEF_SLOW and so on),
 # and the netlists come from FLAT_TOP_NETLIST and FLAT_PARTITION_NETLIST.
 # The report goes to FLAT_OUT/MODE_CORNER.txt, and the session exits 1 on any
-# negative slack or on a loaded net without parasitics.
+# negative slack or on a loaded net without parasitics. FLAT_CLK_PERIOD is the
+# clk period of the top's design file, which the constraints get as
+# CLK_PERIOD; a mode that does not create clk at that period (40 ns in scan
+# shift) stops the session.
 
 source flow/common/kit.tcl
 
@@ -35,6 +38,15 @@ foreach variable [list FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST $top_spef $partit
 }
 set top_spef       $::env($top_spef)
 set partition_spef $::env($partition_spef)
+if {![info exists ::env(FLAT_CLK_PERIOD)] || ![string is double -strict $::env(FLAT_CLK_PERIOD)]} {
+    fail "no clk period in FLAT_CLK_PERIOD"
+}
+
+# The constraints set clk_period and period in the global scope, where they
+# are read, so the expected period has a name of its own.
+set expected_period [expr {$mode eq "scan_shift" ? 40.0 : $::env(FLAT_CLK_PERIOD)}]
+set expected_source [expr {$mode eq "scan_shift" ? "the shift period" : "the design file's period"}]
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/hitorg.sdc"}]
 
 sta::set_thread_count [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 1}]
 
@@ -61,8 +73,17 @@ foreach instance $partitions {
 # The port budgets follow the mean clock arrival, which the constraints
 # measure on the annotated wires, so they are read after the SPEF.
 set ::env(SIGNOFF_MODE) $mode
+set ::env(CLK_PERIOD) $::env(FLAT_CLK_PERIOD)
 set ::clock_tree_built 1
-read_sdc constraints/hitorg.sdc
+read_sdc $sdc
+
+# clk at the design file's period
+set created [get_clocks -quiet clk]
+set created_period [expr {[llength $created] ? [get_property $created period] : "none"}]
+if {![string is double -strict $created_period] || abs($created_period - $expected_period) > 1e-4} {
+    fail "$sdc creates clk at $created_period ns in mode $mode, $expected_source is $expected_period ns"
+}
+puts "flat timing: clk at $created_period ns in mode $mode, $expected_source"
 
 # A test can add constraints of its own after the design's.
 if {[info exists ::env(FLAT_EXTRA_SDC)]} {

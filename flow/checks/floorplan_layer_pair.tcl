@@ -3,9 +3,10 @@
 # Floorplan and scan targets of the placed partition
 # ==============================================================================
 
-# Run as tclsh floorplan_layer_pair.tcl [--require-chains] DEF. openroad takes
-# no arguments after its script, so tclsh starts openroad on this file and
-# hands the arguments over in the environment.
+# Run as tclsh floorplan_layer_pair.tcl [--require-chains] --period NS DEF,
+# with the clk period of the partition's design file. openroad takes no
+# arguments after its script, so tclsh starts openroad on this file and hands
+# the arguments over in the environment.
 if {[info commands ord::get_db] eq ""} {
     set ::env(FLOORPLAN_CHECK_ARGS) $argv
     set ::env(QT_QPA_PLATFORM) offscreen
@@ -19,16 +20,24 @@ if {[info commands ord::get_db] eq ""} {
 }
 
 set require_chains 0
+set period ""
 set def ""
-foreach word $::env(FLOORPLAN_CHECK_ARGS) {
+set words $::env(FLOORPLAN_CHECK_ARGS)
+while {[llength $words]} {
+    set words [lassign $words word]
     switch -glob -- $word {
         --require-chains { set require_chains 1 }
+        --period         { set words [lassign $words period] }
         -*               { puts stderr "floorplan check: unknown option $word"; exit 2 }
         default          { set def $word }
     }
 }
 if {$def eq "" || ![file readable $def]} {
     puts stderr "floorplan check: no readable DEF given ($def)"
+    exit 2
+}
+if {![string is double -strict $period] || $period <= 0} {
+    puts stderr "floorplan check: no clk period given (--period NS)"
     exit 2
 }
 
@@ -342,18 +351,25 @@ report [expr {[llength $misses] ? "FAIL" : "PASS"}] "layers in use" \
 # Scan flops
 # ------------------------------------------------------------------------------
 
-create_clock -name clk -period 8.503 [get_ports clk]
+# Spare flops (spare_g*) have their clock tied off and stay off the chains,
+# so they are left out here by name and counted by the spare check.
+create_clock -name clk -period $period [get_ports clk]
 set on_clk {}
 foreach register [all_registers -edge_triggered -clock clk] {
     dict set on_clk [get_full_name $register] 1
 }
 set flops 0
 set scan_flops 0
+set spare_flops 0
 set misses {}
 foreach register [all_registers -edge_triggered] {
     set name [get_full_name $register]
     set master [$db findMaster [get_property $register ref_name]]
     if {[$master isBlock]} continue
+    if {[string match spare_g* $name]} {
+        incr spare_flops
+        continue
+    }
     incr flops
     if {![dict exists $on_clk $name]} {
         lappend misses "$name is not clocked by clk"
@@ -364,9 +380,10 @@ foreach register [all_registers -edge_triggered] {
     }
 }
 if {!$flops} { lappend misses "no flops found" }
+set spares_left_out [expr {$spare_flops ? ", $spare_flops spare flops (spare_g*) left out" : ""}]
 report [expr {[llength $misses] ? "FAIL" : "PASS"}] "scan flops" \
-    [expr {[llength $misses] ? "[llength $misses] of $flops: [join [lrange $misses 0 9] {; }]" : \
-        "$scan_flops of $flops clk flops are scan flops"}]
+    [expr {[llength $misses] ? "[llength $misses] of $flops: [join [lrange $misses 0 9] {; }]$spares_left_out" : \
+        "$scan_flops of $flops clk flops are scan flops$spares_left_out"}]
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -439,6 +456,9 @@ for {set chain 0} {$chain < $spec(chains)} {incr chain} {
             break
         }
         dict set seen [$item getName] 1
+        if {[string match spare_g* [$item getName]]} {
+            lappend misses "chain $chain passes the spare [$item getName]"
+        }
         if {$kind eq "flop"} { incr length }
         set last_kind $kind
         set net [[$item findITerm Q] getNet]

@@ -7,7 +7,9 @@
 # each instance's power in both loads, grid solves the supply nets. The solver
 # adds the timer's own instance power to any power set by hand, so the grid
 # step reads no Liberty and the set powers are all that it draws. The two
-# levels' drops are added in ir_verdict.tcl.
+# levels' drops are added in ir_verdict.tcl. The power step takes the level's
+# clk period from IR_CLK_PERIOD (its design file's), which the constraints get
+# as CLK_PERIOD.
 
 source flow/common/kit.tcl
 
@@ -40,6 +42,11 @@ if {$level eq "hitorg"} {
 }
 
 if {$step eq "power"} {
+    if {![info exists ::env(IR_CLK_PERIOD)] || ![string is double -strict $::env(IR_CLK_PERIOD)]
+            || $::env(IR_CLK_PERIOD) <= 0} {
+        fail "no clk period in IR_CLK_PERIOD"
+    }
+    set period_ns $::env(IR_CLK_PERIOD)
 
     # --------------------------------------------------------------------------
     # SRAM energy in MBIST
@@ -97,7 +104,6 @@ if {$step eq "power"} {
 
     # A read on both ports in every cycle is the upper bound of the march,
     # whose ten operations a word are half reads and half writes.
-    set period_ns 8.503
     set sram_mbist_mw [expr {(max($read_pj, $write_pj) + $inputs_pj) / $period_ns + $sram_leakage_nw * 1e-6}]
     set sram_march_mw [expr {(($read_pj + $write_pj) / 2 + $inputs_pj) / $period_ns + $sram_leakage_nw * 1e-6}]
 
@@ -115,8 +121,15 @@ if {$step eq "power"} {
 
     # The MBIST mode runs every clock at speed with scan_en low.
     set ::env(SIGNOFF_MODE) mbist
+    set ::env(CLK_PERIOD) $period_ns
     set ::clock_tree_built 1
     read_sdc constraints/$level.sdc
+    set created [get_clocks -quiet clk]
+    set created_period [expr {[llength $created] ? [get_property $created period] : "none"}]
+    if {![string is double -strict $created_period] || abs($created_period - $period_ns) > 1e-4} {
+        fail "constraints/$level.sdc creates clk at $created_period ns in mode mbist,\
+              the design file's period is $period_ns ns"
+    }
 
     # --------------------------------------------------------------------------
     # Full load
@@ -218,7 +231,8 @@ if {$step eq "power"} {
     puts $channel [list set figure(full_mw) $total(full)]
     puts $channel [list set figure(mbist_mw) $total(mbist)]
     close $channel
-    puts "ir load: $level power, full load [format %.2f $total(full)] mW, MBIST [format %.2f $total(mbist)] mW"
+    puts "ir load: $level power, full load [format %.2f $total(full)] mW, MBIST [format %.2f $total(mbist)] mW,\
+          clk $period_ns ns"
     exit 0
 }
 

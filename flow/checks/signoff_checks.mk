@@ -8,16 +8,19 @@
 # fails the target. Outputs go to $(BUILD)/checks. CHECKS_TOP and CHECKS_TOP_RUN
 # name another top's layout folder and sign-off run, such as an ECO's, and
 # CHECKS_PART and CHECKS_PART_RUN another partition's, with CHECKS_OUT a
-# folder of its own.
+# folder of its own. The clk period of each level comes from its design file,
+# CHECKS_DESIGN for the top and CHECKS_PART_DESIGN for the partition.
 
-CHECKS_OUT      ?= $(BUILD)/checks
-CHECKS_TOP      ?= $(BUILD)/hitorg
-CHECKS_TOP_RUN  ?= hitorg
-CHECKS_TAPS     ?= $(BUILD)/hitorg/reports/3_pdn_taps.txt
-CHECKS_PART     ?= $(BUILD)/layer_pair
-CHECKS_PART_RUN ?= layer_pair
-CHECKS_SIGNOFF  := $(BUILD)/signoff
-CHECKS_THREADS  := 3
+CHECKS_OUT         ?= $(BUILD)/checks
+CHECKS_DESIGN      ?= design.json
+CHECKS_PART_DESIGN ?= designs/layer_pair.json
+CHECKS_TOP         ?= $(BUILD)/hitorg
+CHECKS_TOP_RUN     ?= hitorg
+CHECKS_TAPS        ?= $(BUILD)/hitorg/reports/3_pdn_taps.txt
+CHECKS_PART        ?= $(BUILD)/layer_pair
+CHECKS_PART_RUN    ?= layer_pair
+CHECKS_SIGNOFF     := $(BUILD)/signoff
+CHECKS_THREADS     := 3
 
 STA_RUN        := sta -no_init -no_splash -exit
 OPENROAD_RUN   := openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
@@ -56,7 +59,7 @@ FLAT_OUT     := $(CHECKS_OUT)/flat_timing
 FLAT_RUNS    := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 FLAT_SPEFS   := $(foreach level,$(CHECKS_TOP_RUN) $(CHECKS_PART_RUN),$(foreach corner,$(CHECKS_SLOW) $(CHECKS_FAST), \
                     $(call signoff_spef,$(level),$(corner))))
-FLAT_NEEDS   := $(CHECKS_TOP)/final.v $(CHECKS_PART)/layer_pair.v $(FLAT_SPEFS)
+FLAT_NEEDS   := $(CHECKS_TOP)/final.v $(CHECKS_PART)/layer_pair.v $(FLAT_SPEFS) $(CHECKS_DESIGN)
 
 FLAT_ENV = FLAT_OUT=$(FLAT_OUT) FLAT_TOP_NETLIST=$(CHECKS_TOP)/final.v \
     FLAT_PARTITION_NETLIST=$(CHECKS_PART)/layer_pair.v \
@@ -70,7 +73,8 @@ flat-timing:
 	@rm -rf $(FLAT_OUT); mkdir -p $(FLAT_OUT)
 	@echo "[checks] flat timing in $(FLAT_MODES) at the $(FLAT_CORNERS) corners"
 	@start=$$(date +%s); \
-	export $(FLAT_ENV); \
+	period=$$($(DESIGN_PERIOD) $(CHECKS_DESIGN)); \
+	export $(FLAT_ENV) FLAT_CLK_PERIOD=$$period; \
 	printf '%s\n' $(FLAT_RUNS) | xargs -P $(CHECKS_THREADS) -n 1 sh -c \
 	    'FLAT_MODE=$${0%_*} FLAT_CORNER=$${0##*_} $(STA_RUN) flow/checks/flat_timing.tcl \
 	        > $(FLAT_OUT)/$$0.log 2>&1; echo $$? > $(FLAT_OUT)/$$0.status'; \
@@ -96,7 +100,8 @@ flat-timing-bad:
 	$(call need_files,$(FLAT_NEEDS) tests/cases/flat_timing_late.sdc)
 	@rm -rf $(FLAT_OUT)_bad; mkdir -p $(FLAT_OUT)_bad
 	@echo "[checks] flat timing on bad inputs: tests/cases/flat_timing_late.sdc, a missing SPEF"
-	@export $(FLAT_ENV) FLAT_OUT=$(FLAT_OUT)_bad FLAT_MODE=func; \
+	@period=$$($(DESIGN_PERIOD) $(CHECKS_DESIGN)); \
+	export $(FLAT_ENV) FLAT_OUT=$(FLAT_OUT)_bad FLAT_MODE=func FLAT_CLK_PERIOD=$$period; \
 	if FLAT_CORNER=slow FLAT_EXTRA_SDC=tests/cases/flat_timing_late.sdc $(STA_RUN) flow/checks/flat_timing.tcl \
 	        > $(FLAT_OUT)_bad/func_slow.log 2>&1; then \
 	    echo "FAIL flat timing passed a bad input"; exit 1; \
@@ -144,10 +149,11 @@ tm2-spacing:
 # TopMetal2 feeds the partitions, then the partition's grid fed there and the
 # top's fed at its taps, with the partitions drawing their power at their
 # pins. The verdict adds the two levels' drops. The workload's powers and the
-# parasitics come from the sign-off runs.
+# parasitics come from the sign-off runs, and the MBIST power is found at each
+# level's clk period.
 IR_OUT   := $(CHECKS_OUT)/ir_load
 IR_NEEDS := $(CHECKS_PART)/layer_pair.def $(CHECKS_PART)/layer_pair.lef $(CHECKS_PART)/layer_pair_typ.lib \
-            $(CHECKS_TOP)/final.def $(CHECKS_TAPS) \
+            $(CHECKS_TOP)/final.def $(CHECKS_TAPS) $(CHECKS_DESIGN) $(CHECKS_PART_DESIGN) \
             $(CHECKS_SIGNOFF)/$(CHECKS_PART_RUN)/power/instances.tsv $(CHECKS_SIGNOFF)/$(CHECKS_TOP_RUN)/power/instances.tsv \
             $(call signoff_spef,$(CHECKS_PART_RUN),$(CHECKS_TYP)) $(call signoff_spef,$(CHECKS_TOP_RUN),$(CHECKS_TYP))
 
@@ -168,10 +174,14 @@ ir-load:
 	@rm -rf $(IR_OUT); mkdir -p $(IR_OUT)
 	@echo "[checks] IR load"
 	@start=$$(date +%s); \
+	partition_period=$$($(DESIGN_PERIOD) $(CHECKS_PART_DESIGN)); \
+	top_period=$$($(DESIGN_PERIOD) $(CHECKS_DESIGN)); \
 	for run in layer_pair_power feed_points layer_pair_grid hitorg_power hitorg_grid; do \
 	    case $$run in \
-	        layer_pair_*) command="env $(IR_PARTITION_ENV) IR_STEP=$${run#*_pair_} $(OPENROAD_RUN) flow/checks/ir_load.tcl";; \
-	        hitorg_*)     command="env $(IR_TOP_ENV) IR_STEP=$${run#*_} $(OPENROAD_RUN) flow/checks/ir_load.tcl";; \
+	        layer_pair_*) command="env $(IR_PARTITION_ENV) IR_CLK_PERIOD=$$partition_period IR_STEP=$${run#*_pair_} \
+	                          $(OPENROAD_RUN) flow/checks/ir_load.tcl";; \
+	        hitorg_*)     command="env $(IR_TOP_ENV) IR_CLK_PERIOD=$$top_period IR_STEP=$${run#*_} \
+	                          $(OPENROAD_RUN) flow/checks/ir_load.tcl";; \
 	        *)            command="env $(IR_FEED_ENV) $(OPENROAD_RUN) flow/checks/ir_feed_points.tcl";; \
 	    esac; \
 	    $$command > $(IR_OUT)/$$run.log 2>&1 || status=$$?; \

@@ -5,6 +5,12 @@
 
 `timescale 1ns/100fs
 
+// Clock half periods in ns of the 117.6 MHz part, unless the make include
+// gives those of a speed grade
+`ifndef GATES_CLK_HALF
+`define GATES_CLK_HALF 4.2515
+`endif
+
 module macro_pins_tb;
 
   // ----------------------------------------------------------------------------
@@ -13,7 +19,7 @@ module macro_pins_tb;
 
   localparam int  CHAINS         = 4;
   localparam int  MACROS         = 4;
-  localparam real CLK_HALF       = 4.2515;
+  localparam real CLK_HALF       = `GATES_CLK_HALF;
   localparam real SHIFT_PERIOD   = 40.0;
   localparam real RESET_LENGTH   = 400.0;
   localparam int  CAPTURE_PULSES = 3;

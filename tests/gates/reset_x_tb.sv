@@ -5,15 +5,27 @@
 
 `timescale 1ns/100fs
 
+// Clock half periods in ns of the 117.6 MHz part, unless the make include
+// gives those of a speed grade
+`ifndef GATES_CLK_HALF
+`define GATES_CLK_HALF 4.2515
+`endif
+`ifndef GATES_PCLK_HALF
+`define GATES_PCLK_HALF 10.0
+`endif
+`ifndef GATES_TCK_HALF
+`define GATES_TCK_HALF 50.0
+`endif
+
 module reset_x_tb;
 
   // ----------------------------------------------------------------------------
   // Settings
   // ----------------------------------------------------------------------------
 
-  localparam real CLK_HALF      = 4.2515;
-  localparam real PCLK_HALF     = 10.0;
-  localparam real TCK_HALF      = 50.0;
+  localparam real CLK_HALF      = `GATES_CLK_HALF;
+  localparam real PCLK_HALF     = `GATES_PCLK_HALF;
+  localparam real TCK_HALF      = `GATES_TCK_HALF;
   localparam real RESET_LENGTH  = 400.0;
   localparam real TRST_LENGTH   = 1600.0;
   localparam int  CYCLES_AFTER  = 50;
