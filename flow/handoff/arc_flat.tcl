@@ -37,7 +37,11 @@ report_parasitic_annotation
 # Constraints of the functional mode for the view
 # ------------------------------------------------------------------------------
 
-create_clock -name clk  -period 8.503 [get_ports clk]
+# clk at the period of the top's design file, which the make include passes
+if {![info exists ::env(ARC_PERIOD)] || ![string is double -strict $::env(ARC_PERIOD)]} {
+    error "arc flat: ARC_PERIOD gives no clk period"
+}
+create_clock -name clk  -period $::env(ARC_PERIOD) [get_ports clk]
 create_clock -name pclk -period 20.0  [get_ports pclk]
 create_clock -name tck  -period 100.0 [get_ports tck]
 set_propagated_clock [all_clocks]

@@ -8,7 +8,9 @@
 # reports to $(HANDOFF_CHECKS). HANDOFF_TOP, HANDOFF_TOP_DB and HANDOFF_TOP_RUN
 # name the top's layout folder, database and sign-off run, HANDOFF_PARTITION
 # and HANDOFF_PARTITION_RUN the partition's, and HANDOFF_EXTRA lists other
-# files that go with the views, such as the spare tables.
+# files that go with the views, such as the spare tables. HANDOFF_DESIGN is
+# the top's design file, whose clk period every session and check takes, and
+# HANDOFF_SDC_TEMPLATES the folder of the mode SDCs at that period.
 
 HANDOFF_TOP       ?= $(BUILD)/hitorg
 HANDOFF_TOP_DB    ?= 9_finish.odb
@@ -19,6 +21,8 @@ HANDOFF_EXTRA     ?=
 HANDOFF_SIGNOFF   ?= $(BUILD)/signoff
 HANDOFF_OUT       ?= $(BUILD)/handoff
 HANDOFF_CHECKS    ?= $(BUILD)/checks/handoff
+HANDOFF_DESIGN    ?= design.json
+HANDOFF_SDC_TEMPLATES ?= constraints/handoff
 
 HANDOFF_MODES   := func scan_shift scan_capture mbist
 HANDOFF_CORNERS := slow typ fast
@@ -31,11 +35,19 @@ STA_RUN              ?= sta -no_init -no_splash -exit
 HANDOFF_OPENROAD_RUN := openroad -no_init -no_splash -threads 1 -exit
 HANDOFF_PYTHON       := python3
 
+# clk period of the design file in ns, empty if it cannot be read
+HANDOFF_PERIOD = $(shell $(DESIGN_PERIOD) $(HANDOFF_DESIGN) 2> /dev/null)
+
 # $(call handoff_need,FILES): stops with the first missing file
 define handoff_need
 	@for file in $(1); do \
 	    if [ ! -r $$file ]; then echo "missing $$file: build the level or run its sign-off first"; exit 1; fi; \
 	done
+endef
+
+# Stops when the design file gives no clk period
+define handoff_period_need
+	@if [ -z "$(HANDOFF_PERIOD)" ]; then echo "no clk period in $(HANDOFF_DESIGN)"; exit 1; fi
 endef
 
 # $(call handoff_spef,LEVEL,CORNER,FLOW SPEF): the sign-off's SPEF of the
@@ -45,7 +57,7 @@ handoff_spef = $(or $(firstword $(wildcard $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(
     $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef)
 
 # Inputs of the timing runs, one SPEF and partition view a corner
-HANDOFF_ENV = HANDOFF_DEF=$(HANDOFF_TOP)/final.def HANDOFF_NETLIST=$(HANDOFF_TOP)/final.v \
+HANDOFF_ENV = CLK_PERIOD=$(HANDOFF_PERIOD) HANDOFF_DEF=$(HANDOFF_TOP)/final.def HANDOFF_NETLIST=$(HANDOFF_TOP)/final.v \
     HANDOFF_PARTITION_LEF=$(HANDOFF_PARTITION)/layer_pair.lef \
     $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_PARTITION_LIB_$(shell echo $(corner) | tr a-z A-Z)=$(HANDOFF_PARTITION)/layer_pair_$(corner).lib \
         HANDOFF_SPEF_$(shell echo $(corner) | tr a-z A-Z)=$(call handoff_spef,$(HANDOFF_TOP_RUN),$(corner),$(HANDOFF_TOP)/final.spef))
@@ -55,7 +67,8 @@ HANDOFF_TIMING_NEEDS = $(HANDOFF_TOP)/final.def $(HANDOFF_TOP)/final.v \
         $(call handoff_spef,$(HANDOFF_TOP_RUN),$(corner)) $(call handoff_spef,$(HANDOFF_PARTITION_RUN),$(corner)))
 
 .PHONY: handoff-views handoff-check handoff-sdc handoff-sdc-check handoff-sdc-check-bad \
-        handoff-lef-check handoff-lef-check-bad handoff-arc-check handoff-arc-check-bad handoff-timing-views
+        handoff-lef-check handoff-lef-check-bad handoff-arc-check handoff-arc-check-bad handoff-timing-views \
+        handoff-period-check handoff-period-check-bad
 
 # ------------------------------------------------------------------------------
 # SDC of each mode
@@ -65,7 +78,8 @@ HANDOFF_TIMING_NEEDS = $(HANDOFF_TOP)/final.def $(HANDOFF_TOP)/final.v \
 # all three corners at once, which then stands in every -reference_pin of the
 # mode's SDC.
 handoff-sdc:
-	$(call handoff_need,$(HANDOFF_TIMING_NEEDS))
+	$(call handoff_need,$(HANDOFF_TIMING_NEEDS) $(HANDOFF_DESIGN))
+	$(call handoff_period_need)
 	@mkdir -p $(HANDOFF_CHECKS) $(HANDOFF_OUT)
 	@rm -f $(HANDOFF_CHECKS)/pick_* $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/hitorg_$(mode).sdc)
 	@echo "[handoff] reference pins of $(HANDOFF_MODES) at $(HANDOFF_CORNERS)"
@@ -75,7 +89,7 @@ handoff-sdc:
 	        HANDOFF_WRITE_SDC=$(HANDOFF_CHECKS)/pick_$$0.sdc $(HANDOFF_OPENROAD_RUN) flow/handoff/sdc_reference.tcl > $(HANDOFF_CHECKS)/pick_$$0.log 2>&1 \
 	        || echo "[handoff] reference pins of $$0 failed, see $(HANDOFF_CHECKS)/pick_$$0.log"'
 	@for mode in $(HANDOFF_MODES); do \
-	    tclsh flow/handoff/write_sdc.tcl constraints/handoff/hitorg_$$mode.sdc $(HANDOFF_CHECKS)/pick_$$mode.tsv \
+	    tclsh flow/handoff/write_sdc.tcl $(HANDOFF_SDC_TEMPLATES)/hitorg_$$mode.sdc $(HANDOFF_CHECKS)/pick_$$mode.tsv \
 	        $(HANDOFF_OUT)/hitorg_$$mode.sdc || exit 1; \
 	done
 
@@ -84,6 +98,7 @@ handoff-sdc:
 # hand-off SDC alone as chip integration reads it. The constraints that the
 # timer holds are also compared with those of the reference pins' session.
 handoff-sdc-check: handoff-sdc
+	$(call handoff_period_need)
 	@echo "[handoff] SDC check in $(HANDOFF_MODES) at $(HANDOFF_TIMED)"
 	@rm -f $(HANDOFF_CHECKS)/reference_* $(HANDOFF_CHECKS)/handoff_* $(HANDOFF_CHECKS)/sdc_check.txt \
 	    $(HANDOFF_CHECKS)/exceptions.txt
@@ -106,6 +121,7 @@ handoff-sdc-check: handoff-sdc
 handoff-sdc-check-bad:
 	$(call handoff_need,$(HANDOFF_TIMING_NEEDS) $(HANDOFF_OUT)/hitorg_func.sdc $(HANDOFF_CHECKS)/reference_func_slow.tsv \
 	    $(HANDOFF_CHECKS)/pick_func.sdc)
+	$(call handoff_period_need)
 	@rm -rf $(HANDOFF_CHECKS)_bad; mkdir -p $(HANDOFF_CHECKS)_bad
 	@echo "[handoff] SDC check on a bad input: pkt_valid misnamed in the functional SDC"
 	@sed 's/{pkt_valid pkt_eoe/{packet_valid pkt_eoe/' $(HANDOFF_OUT)/hitorg_func.sdc > $(HANDOFF_CHECKS)_bad/hitorg_func.sdc
@@ -168,13 +184,14 @@ handoff-lef-check-bad:
 HANDOFF_ARC_NEEDS = $(HANDOFF_OUT)/hitorg_slow.lib $(HANDOFF_TOP)/final.v $(call handoff_spef,$(HANDOFF_TOP_RUN),slow) \
     $(HANDOFF_PARTITION)/layer_pair.v $(call handoff_spef,$(HANDOFF_PARTITION_RUN),slow)
 
-HANDOFF_ARC_ENV = ARC_PLAN=$(HANDOFF_CHECKS)/arc_plan.tsv ARC_OUT=$(HANDOFF_CHECKS)/arc_flat.tsv \
+HANDOFF_ARC_ENV = ARC_PERIOD=$(HANDOFF_PERIOD) ARC_PLAN=$(HANDOFF_CHECKS)/arc_plan.tsv ARC_OUT=$(HANDOFF_CHECKS)/arc_flat.tsv \
     ARC_TOP_NETLIST=$(HANDOFF_TOP)/final.v ARC_PARTITION_NETLIST=$(HANDOFF_PARTITION)/layer_pair.v \
     ARC_TOP_SPEF=$(call handoff_spef,$(HANDOFF_TOP_RUN),slow,$(HANDOFF_TOP)/final.spef) \
     ARC_PARTITION_SPEF=$(call handoff_spef,$(HANDOFF_PARTITION_RUN),slow,$(HANDOFF_PARTITION)/layer_pair.spef)
 
 handoff-arc-check:
 	$(call handoff_need,$(HANDOFF_ARC_NEEDS))
+	$(call handoff_period_need)
 	@mkdir -p $(HANDOFF_CHECKS)
 	@rm -f $(HANDOFF_CHECKS)/arc_*
 	@echo "[handoff] boundary arcs of $(HANDOFF_OUT)/hitorg_slow.lib against flat timing"
@@ -202,6 +219,48 @@ handoff-arc-check-bad:
 	echo "PASS the arc check fails on the bad input"
 
 # ------------------------------------------------------------------------------
+# Clock periods
+# ------------------------------------------------------------------------------
+
+# Every mode's hand-off SDC, and the constraints of both sessions of the SDC
+# check as the timer held them, must create clk at the design file's period
+# (40 ns in scan shift), pclk at 20 ns (40 ns) and tck at 100 ns.
+HANDOFF_PERIOD_NEEDS = $(HANDOFF_DESIGN) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/hitorg_$(mode).sdc \
+    $(HANDOFF_CHECKS)/pick_$(mode).sdc $(HANDOFF_CHECKS)/handoff_$(mode)_slow.sdc)
+
+handoff-period-check:
+	$(call handoff_need,$(HANDOFF_PERIOD_NEEDS))
+	@echo "[handoff] clock periods of $(HANDOFF_MODES) against $(HANDOFF_DESIGN)"
+	@$(HANDOFF_PYTHON) flow/handoff/period_check.py check --design $(HANDOFF_DESIGN) --modes "$(HANDOFF_MODES)" \
+	    --sdc $(HANDOFF_OUT) --held $(HANDOFF_CHECKS) --report $(HANDOFF_CHECKS)/period_check.txt
+
+# The functional SDC with clk at the other grade's period must fail on that
+# line alone.
+handoff-period-check-bad:
+	$(call handoff_need,$(HANDOFF_PERIOD_NEEDS))
+	$(call handoff_period_need)
+	@rm -rf $(HANDOFF_CHECKS)/period_bad; mkdir -p $(HANDOFF_CHECKS)/period_bad
+	@other=$$([ "$(HANDOFF_PERIOD)" = 8.503 ] && echo 8.000 || echo 8.503); \
+	echo "[handoff] period check on a bad input: clk at $$other ns in the functional SDC"; \
+	cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/hitorg_$(mode).sdc) $(HANDOFF_CHECKS)/period_bad/; \
+	sed "s/^\(create_clock  *-name  *clk  *-period  *\)[0-9.]*/\1$$other/" $(HANDOFF_OUT)/hitorg_func.sdc \
+	    > $(HANDOFF_CHECKS)/period_bad/hitorg_func.sdc; \
+	if cmp -s $(HANDOFF_OUT)/hitorg_func.sdc $(HANDOFF_CHECKS)/period_bad/hitorg_func.sdc; then \
+	    echo "FAIL the bad SDC is the same as the good one"; exit 1; \
+	fi; \
+	if $(HANDOFF_PYTHON) flow/handoff/period_check.py check --design $(HANDOFF_DESIGN) --modes "$(HANDOFF_MODES)" \
+	        --sdc $(HANDOFF_CHECKS)/period_bad --held $(HANDOFF_CHECKS) \
+	        --report $(HANDOFF_CHECKS)/period_bad/period_check.txt > /dev/null; then \
+	    echo "FAIL the period check passed a bad input"; exit 1; \
+	fi; \
+	grep -E '^miss' $(HANDOFF_CHECKS)/period_bad/period_check.txt || true; \
+	if [ "$$(grep -c '^miss' $(HANDOFF_CHECKS)/period_bad/period_check.txt)" != 1 ] \
+	        || ! grep -q "^miss: func: hitorg_func.sdc creates clk at $$other" $(HANDOFF_CHECKS)/period_bad/period_check.txt; then \
+	    echo "FAIL the bad input failed for another reason"; exit 1; \
+	fi; \
+	echo "PASS the period check fails on the bad input"
+
+# ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 
@@ -214,15 +273,16 @@ HANDOFF_PARTITION_VIEWS := $(HANDOFF_PARTITION)/layer_pair.gds $(HANDOFF_PARTITI
 # partition's hand-off view of the same corner.
 handoff-timing-views:
 	$(call handoff_need,$(HANDOFF_TIMING_NEEDS))
+	$(call handoff_period_need)
 	@mkdir -p $(HANDOFF_OUT)
 	@for corner in $(HANDOFF_CORNERS); do \
 	    spef=$$(ls $(HANDOFF_SIGNOFF)/$(HANDOFF_PARTITION_RUN)/parasitics/$${corner}_*.spef); \
-	    FLOW_BUILD=$(HANDOFF_PARTITION) VIEW_LEVEL=layer_pair VIEW_CORNER=$$corner VIEW_SPEF=$$spef \
+	    CLK_PERIOD=$(HANDOFF_PERIOD) FLOW_BUILD=$(HANDOFF_PARTITION) VIEW_LEVEL=layer_pair VIEW_CORNER=$$corner VIEW_SPEF=$$spef \
 	        VIEW_OUT=$(HANDOFF_OUT) $(PNR_RUN) flow/handoff/timing_view.tcl \
 	        > $(HANDOFF_OUT)/layer_pair_$$corner.log 2>&1 \
 	        || { tail -n 5 $(HANDOFF_OUT)/layer_pair_$$corner.log; exit 1; }; \
 	    spef=$$(ls $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/parasitics/$${corner}_*.spef); \
-	    FLOW_BUILD=$(HANDOFF_TOP) VIEW_DB=$(HANDOFF_TOP_DB) VIEW_LEVEL=hitorg VIEW_CORNER=$$corner VIEW_SPEF=$$spef \
+	    CLK_PERIOD=$(HANDOFF_PERIOD) FLOW_BUILD=$(HANDOFF_TOP) VIEW_DB=$(HANDOFF_TOP_DB) VIEW_LEVEL=hitorg VIEW_CORNER=$$corner VIEW_SPEF=$$spef \
 	        VIEW_PARTITION_LIB=$(HANDOFF_OUT)/layer_pair_$$corner.lib \
 	        VIEW_OUT=$(HANDOFF_OUT) $(PNR_RUN) flow/handoff/timing_view.tcl \
 	        > $(HANDOFF_OUT)/hitorg_$$corner.log 2>&1 \
@@ -256,8 +316,8 @@ handoff-views: handoff-sdc handoff-timing-views
 # bad input.
 handoff-check:
 	@status=0; \
-	for check in handoff-sdc-check handoff-lef-check handoff-arc-check \
-	             handoff-sdc-check-bad handoff-lef-check-bad handoff-arc-check-bad; do \
+	for check in handoff-sdc-check handoff-period-check handoff-lef-check handoff-arc-check \
+	             handoff-sdc-check-bad handoff-period-check-bad handoff-lef-check-bad handoff-arc-check-bad; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { status=1; echo "[handoff] $$check failed"; }; \
 	done; \
 	exit $$status
