@@ -224,7 +224,7 @@ CI           := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-flow ci-early early-layer_pair early-hitorg signoff-layer_pair signoff-hitorg
 
-ci: ci-function ci-flow ci-early ci-wrap ci-spares ci-g125
+ci: ci-function ci-flow ci-early ci-wrap ci-spares ci-g125 ci-g125-early
 
 # Testbench, design files and mutants on the RTL, and the testbench of
 # release 1.1 on its patched copy
@@ -323,11 +323,13 @@ SIGNOFF_STEPS_1_2_PART := signoff-layer_pair_spares
 SIGNOFF_STEPS_1_2      := signoff-hitorg_spares $(SPARE_CHECKS) $(OWN_CHECKS_SPARES)
 SIGNOFF_STEPS_1_3      := signoff-hitorg_idle_status $(OWN_CHECKS_IDLE) $(SPARE_CHECKS_IDLE)
 SIGNOFF_ALL_STEPS      := $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_1_2_PART) $(SIGNOFF_STEPS_1_2) $(SIGNOFF_STEPS_1_3) \
-                          $(GATE_CHECKS) $(GATE_CHECKS_SPARES) $(GATE_CHECKS_IDLE) $(SIGNOFF_STEPS_G125)
+                          $(GATE_CHECKS) $(GATE_CHECKS_SPARES) $(GATE_CHECKS_IDLE) $(SIGNOFF_STEPS_G125) \
+                          $(GATE_CHECKS_G125)
 
-signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status g125-src
+signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status g125-src g125-layout g125-spares
 	@start=$$(date +%s); mkdir -p $(BUILD)/signoff; \
-	for part in summary_1_1 summary_1_2 summary_1_3 gates_summary gates_spares_summary summary_g125; do \
+	for part in summary_1_1 summary_1_2 summary_1_3 gates_summary gates_spares_summary summary_g125 \
+	    gates_g125_summary; do \
 	    : > $(BUILD)/signoff/$$part.txt; \
 	done; \
 	( $(call signoff_steps,$(GATE_CHECKS),$(BUILD)/signoff/gates_summary.txt) ) > $(BUILD)/signoff/gates.log 2>&1 & \
@@ -337,6 +339,9 @@ signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status g
 	gates_spares=$$!; \
 	( $(call signoff_steps,$(SIGNOFF_STEPS_G125),$(BUILD)/signoff/summary_g125.txt) ) > $(BUILD)/signoff/g125.log 2>&1 & \
 	grade=$$!; \
+	( $(call signoff_steps,$(GATE_CHECKS_G125),$(BUILD)/signoff/gates_g125_summary.txt) ) \
+	    > $(BUILD)/signoff/gates_g125.log 2>&1 & \
+	gates_grade=$$!; \
 	( $(call signoff_steps,$(SIGNOFF_STEPS_1_2_PART),$(BUILD)/signoff/summary_1_2.txt); \
 	  ( $(call signoff_steps,$(SIGNOFF_STEPS_1_3),$(BUILD)/signoff/summary_1_3.txt) ) \
 	      > $(BUILD)/signoff/release_1_3.log 2>&1 & \
@@ -345,12 +350,13 @@ signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status g
 	  wait $$release_1_3 ) > $(BUILD)/signoff/release_1_2.log 2>&1 & \
 	release_1_2=$$!; \
 	$(call signoff_steps,$(SIGNOFF_STEPS_1_1),$(BUILD)/signoff/summary_1_1.txt); \
-	wait $$release_1_2 $$gates $$gates_spares $$grade; \
+	wait $$release_1_2 $$gates $$gates_spares $$grade $$gates_grade; \
 	cat $(BUILD)/signoff/summary_1_1.txt $(BUILD)/signoff/summary_1_2.txt $(BUILD)/signoff/summary_1_3.txt \
 	    $(BUILD)/signoff/gates_summary.txt $(BUILD)/signoff/gates_spares_summary.txt \
-	    $(BUILD)/signoff/summary_g125.txt > $(BUILD)/signoff/summary.txt; \
+	    $(BUILD)/signoff/summary_g125.txt $(BUILD)/signoff/gates_g125_summary.txt > $(BUILD)/signoff/summary.txt; \
 	cat $(BUILD)/signoff/summary_1_2.txt $(BUILD)/signoff/summary_1_3.txt $(BUILD)/signoff/gates_summary.txt \
-	    $(BUILD)/signoff/gates_spares_summary.txt $(BUILD)/signoff/summary_g125.txt; \
+	    $(BUILD)/signoff/gates_spares_summary.txt $(BUILD)/signoff/summary_g125.txt \
+	    $(BUILD)/signoff/gates_g125_summary.txt; \
 	echo "[signoff] $$(grep -c ' passed$$' $(BUILD)/signoff/summary.txt) steps passed," \
 	    "$$(grep -c ' FAILED$$' $(BUILD)/signoff/summary.txt) failed, in $$(( $$(date +%s) - start )) s" \
 	    | tee -a $(BUILD)/signoff/summary.txt; \

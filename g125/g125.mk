@@ -111,6 +111,71 @@ g125-phases-bad: g125-bench
 	@echo "[g125] the three bad inputs failed the phase check"
 
 # ------------------------------------------------------------------------------
+# Layout of both levels
+# ------------------------------------------------------------------------------
+
+# The grade's levels run the released stages in a build of their own, with
+# clk at 8.000 ns in every constraint that the flow reads, a settings file
+# for each level, and release 1.3's RTL. The floorplans take the partition's
+# outline and pins from release 1.3's partition, and the top's die and pins
+# from release 1.3's top.
+G125_PERIOD    := 8.0
+G125_LAYOUT    := $(G125)/layout
+G125_LP        := $(G125_LAYOUT)/layer_pair
+G125_HO        := $(G125_LAYOUT)/hitorg
+G125_PART_DEF  := $(BUILD)/spares/layer_pair/layer_pair.def
+G125_TOP_DEF   := $(IS)/final.def
+G125_PART_LEF  := $(BUILD)/spares/layer_pair/layer_pair.lef
+G125_TOP_RTL   := $(LAYER_PAIR_RTL) rtl/sync_2ff.sv rtl/reset_sync.sv rtl/road_intake.sv \
+                  rtl/packet_assembly.sv rtl/event_sequencer.sv $(EC)/src/rtl/spill_arbiter.sv \
+                  $(IS)/src/rtl/apb_registers.sv rtl/mbist_controller.sv $(IS)/src/rtl/tap_controller.sv \
+                  $(IS)/src/rtl/hitorg.sv
+G125_SCRIPTS   := flow/common/spare_groups.tcl flow/common/reference_pins.tcl
+
+G125_MAKE = CLK_PERIOD=$(G125_PERIOD) LAYER_PAIR_SETTINGS=g125/layer_pair.tcl HITORG_SETTINGS=g125/hitorg.tcl \
+    GRADE_PART_DEF=$(G125_PART_DEF) GRADE_TOP_DEF=$(G125_TOP_DEF) \
+    $(MAKE) --no-print-directory BUILD=$(G125_LAYOUT) STAMP_VARS=" CLK_PERIOD=$(G125_PERIOD)" \
+    LAYER_PAIR_GRADE_INPUTS="$(G125_PART_DEF) $(G125_SCRIPTS)" HITORG_GRADE_INPUTS="$(G125_TOP_DEF) $(G125_SCRIPTS)" \
+    HITORG_RTL="$(G125_TOP_RTL)"
+
+G125_SOURCES := eco-src idle-src $(G125_PART_DEF) $(G125_TOP_DEF)
+
+# make g125-layout STAGES="place-layer_pair timing-layer_pair" runs some stages
+G125_STAGES ?= layer_pair hitorg hitorg-views
+
+.PHONY: g125-layout
+g125-layout: $(G125_SOURCES)
+	$(G125_MAKE) $(G125_STAGES)
+
+.PHONY: hitorg-views
+hitorg-views: $(HITORG_VIEWS)
+
+# Spare tables of both routed levels, in release 1.2's columns
+$(G125_LP)/spares.txt: $(G125_LP)/layer_pair.def flow/common/spare_list.py
+	python3 flow/common/spare_list.py $< layer_pair $@
+
+$(G125_HO)/spares.txt: $(G125_HO)/final.def flow/common/spare_list.py
+	python3 flow/common/spare_list.py $< hitorg $@
+
+.PHONY: g125-spares
+g125-spares: $(G125_LP)/spares.txt $(G125_HO)/spares.txt
+
+# ------------------------------------------------------------------------------
+# Sign-off of both levels
+# ------------------------------------------------------------------------------
+
+# With no grade row in tb/pending the release bars apply.
+G125_PENDING       := $(shell grep -Ev '^[[:space:]]*(\#|$$)' tb/pending 2>/dev/null)
+G125_SIGNOFF_FLAGS ?= $(if $(G125_PENDING),,--release)
+
+.PHONY: signoff-layer_pair_g125 signoff-hitorg_g125
+signoff-layer_pair_g125: g125-src
+	$(SIGNOFF) run signoff/layer_pair_g125.toml $(G125_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/layer_pair_g125
+
+signoff-hitorg_g125: g125-src
+	$(SIGNOFF) run signoff/hitorg_g125.toml $(G125_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hitorg_g125
+
+# ------------------------------------------------------------------------------
 # Continuous integration and sign-off steps
 # ------------------------------------------------------------------------------
 
@@ -126,4 +191,27 @@ ci-g125: g125-src
 	cat $(CI)/hitorg_g125_function.log $(CI)/layer_pair_g125_function.log; \
 	[ $$ra = 0 ] && [ $$rb = 0 ]
 
-SIGNOFF_STEPS_G125 := signoff-layer_pair_g125-function signoff-hitorg_g125-function g125-phases g125-phases-bad
+# The grade's early sign-off of the placed partition and of the stitched top,
+# and the period check with its bad inputs, for CI
+.PHONY: ci-g125-early
+ci-g125-early: $(G125_SOURCES)
+	$(G125_MAKE) place-layer_pair abstract-layer_pair stitch-hitorg
+	@mkdir -p $(CI)
+	$(SIGNOFF) run signoff/layer_pair_g125.toml --early $(G125_LP)/4_place.def -j $(SIGNOFF_JOBS) \
+	    --out $(CI)/layer_pair_g125_early
+	$(SIGNOFF) run signoff/hitorg_g125.toml --early $(G125_HO)/5_stitch.def -j $(SIGNOFF_JOBS) \
+	    --out $(CI)/hitorg_g125_early
+	$(MAKE) --no-print-directory g125-period-check g125-period-check-bad
+
+# The grade's stream in make signoff: both levels' sign-off, the own checks
+# of the grade's layouts with their bad inputs, the period and outline
+# checks, the phase report and the hand-off. The gate-level runs go in a
+# stream of their own. The lists of own checks come from the includes below,
+# so this one is expanded late.
+SIGNOFF_STEPS_G125 = signoff-layer_pair_g125 signoff-hitorg_g125 g125-period-check g125-period-check-bad \
+                     g125-outline-check g125-outline-check-bad $(OWN_CHECKS_G125) \
+                     spill-wrap-g125 spill-wrap-g125-bad g125-phases g125-phases-bad handoff-release-2.0
+
+-include g125/handoff.mk
+-include g125/checks.mk
+-include g125/own_checks.mk
