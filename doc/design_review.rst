@@ -884,8 +884,8 @@ in section 19. The plan was reviewed against the testbench, the floorplan
 and flow scripts, the own checks and the sign-off command's help. Its
 findings are listed below in the same form. The grade's sign-off
 configurations are ``layer_pair_g125`` and ``hitorg_g125``. The first step
-of the grade, the testbench, closes DR-68 (run R23); DR-69 to DR-72 belong
-to the grade's layout and are open.
+of the grade, the testbench, closes DR-68 (run R23); the grade's layout
+closes DR-69 to DR-72 (run R25) and adds DR-73 to DR-78.
 
 .. list-table::
    :header-rows: 1
@@ -928,13 +928,16 @@ to the grade's layout and are open.
        grows synthesis by more than that, and the top takes its die and
        each instance's mirroring from the partition's LEF and pin centroid.
      - serious
-     - Open, for the grade's layout. The grade's floorplans take the
-       partition's die and core boxes from release 1.0's, and the top's
-       die, pins, pin order and instance orientations from the released
-       top.
-     - to come: an own check that holds the grade's partition LEF size,
-       top outline and top pins equal to release 1.3's, with a copy one row
-       taller as its bad input
+     - Closed. With a reference DEF (release 1.3's partition and top) the
+       partition floorplan takes its die, core and every signal pin from
+       it, and the top floorplan stops unless its die equals the
+       reference's and places every pin at the reference's place; the
+       partition sites and orientations follow from the same outline and
+       pins (specification, section 19.7).
+     - ``make g125-outline-check``: partition LEF size and pins, top LEF
+       outline and pins, routed top's pins and pin order equal to release
+       1.3's; bad inputs a partition one row taller and a top with one pin
+       moved (``g125-outline-check-bad``), run R25
    * - DR-70
      - Spare flops placed with the logic would join the scan chains. The
        stitch takes every scan flop by cell type, so each spare
@@ -943,11 +946,14 @@ to the grade's layout and are open.
        the floorplan check's census (not clocked by ``clk``, chain flops
        unequal to scan flops), in CI too.
      - serious
-     - Open, for the grade's layout. ``spare_g*`` is excluded by name from
-       the stitch and from the census, where the spare check counts the
-       spare flops.
-     - to come: a layout with one spare flop on a chain fails the
-       floorplan check
+     - Closed. ``spare_g*`` is left out by name of the stitch, of the
+       dead-cell removal and of the floorplan check's flop census, where
+       the spare check counts the spare flops; no spare pin is on a net
+       but its own tie net.
+     - ``check-floorplan-layer_pair-g125`` on the routed partition (3,133
+       scan flops, all on chains) and its bad input, a copy with one spare
+       flop on a chain; the spare check's tie-off item at both levels, run
+       R25
    * - DR-71
      - The 8.503 ns period is hard-coded where sign-off and the own checks
        read it. Both SDCs set the ``clk`` period unconditionally, flat
@@ -957,15 +963,15 @@ to the grade's layout and are open.
        with at least 1 ns per level. An own check could pass at the wrong
        period.
      - serious
-     - Open, for the grade's layout. The period becomes an SDC variable
-       whose default, 8.503 ns, leaves the released outputs unchanged; the
-       grade's flow settings and sign-off modes set 8.000 ns; the
-       partition budgets are derived again; every own check takes the
-       period from the level's design file. The grade's design files
-       already give 8.000 ns (run R23).
-     - to come: an own check that fails if a grade mode does not create
-       ``clk`` at 8.000 ns, and the released configurations' record
-       checks unchanged
+     - Closed. Both SDCs read ``CLK_PERIOD`` (default 8.503 ns); the
+       grade's flow and sign-off modes set 8.0; the partition's budgets are
+       derived again for 8.000 ns (specification, section 19.6); the own
+       checks and the hand-off take the period from the level's design
+       file.
+     - ``make g125-period-check`` (every mode of both grade
+       configurations) and its bad inputs, release 1.3's SDCs and a func
+       mode without the variable; the released levels rebuilt from
+       scratch give byte-identical DEF, SPEF and Liberty, run R25
    * - DR-72
      - The area budget broke the partition's utilization band. The core is
        fixed at 1,789,630 um2 with 602,600 um2 of macros; release 1.2 is at
@@ -973,15 +979,77 @@ to the grade's layout and are open.
        the floorplan check's 54% edge, while "about 55%" would allow
        381,700 um2.
      - serious
-     - Open, for the grade's layout. The partition's cells with the spares
-       stay within 363,800 um2 (54.0%, 2.6% over release 1.2); the top's
-       within release 1.2's plus 3%.
-     - to come: the floorplan check reports and bounds it on the grade's
-       placed and final partition
+     - Closed. The routed partition holds 358,007 um2 of cells with its
+       665 spare cells (53.7%), the top 404,022 um2 (release 1.2 + 0.4%);
+       no RTL or floorplan change was needed for it.
+     - the floorplan check's area item on the grade's placed and routed
+       partition, ``cell-count-g125`` by kind, run R25
+
+Found in the grade's layout, run R25, and fixed there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 34 15
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-73
+     - The stages' constraint check stops on the spare flops, whose clock
+       pins are tied low and so have no clock; the sign-off command's own
+       check accepts them.
+     - minor
+     - Both levels' stage checks allow clock pins of ``spare_g*`` flops
+       alone and still stop on any other unclocked pin.
+     - every stage of both grade levels; the released stages unchanged
+   * - DR-74
+     - Repair treats a group's tie net, one tie cell on 34 inputs, as a
+       fanout fault and would buffer it, which splits the group.
+     - minor
+     - The spare cells and tie nets are ``dont_touch``; repair leaves
+       them (it reports 37 such outputs and changes none).
+     - spare check, tie-off item, both levels
+   * - DR-75
+     - An SRAM output's capture register moved to 75 um from its pin in a
+       first run, over the flow's 60 um reach, as the tree and hold repair
+       legalized around it.
+     - minor
+     - The grade fixes each capture register once placed; the worst is
+       47 um.
+     - the fill stage's macro-output check
+   * - DR-76
+     - The top's hit port buffers fill all four rows below a partition
+       where the hit pins cluster, so no free window was within reach of
+       them, and the first plan left 157 points of the band out.
+     - minor
+     - Placed cells make way when the stage legalizes, so a group's window
+       may cover them; the band's rows are 3% used.
+     - spare check, distance item at the top
+   * - DR-77
+     - Repair after the groups are placed can put a buffer where no group
+       reaches (``rebuffer5863`` at 593 um in one trial).
+     - minor
+     - The top's placement, tree and global-route stages add a group
+       beside any cell over 290 um from the nearest before they legalize.
+     - spare check, distance item at the top
+   * - DR-78
+     - At 8.000 ns the partition's lockup latches open at 4.0 ns, not 4.25
+       ns, so the unchanged ``scan_out`` budget of 3.0 ns outside scan
+       shift leaves the partition +0.187 ns at sign-off in func mode
+       (+0.08 ns in the flow's own estimate); that path, which only scan
+       uses, is its worst.
+     - minor
+     - None needed: the budget is met, and in scan shift the path has 40
+       ns. Listed as the partition's least margin.
+     - ``layer_pair_g125`` slack, run R25
 
 Minor points fixed in the plan, for the grade's layout: the partition
 spare distance miss (DR-54) would recur unless cells are kept out of the
-places that no group reaches, or a group is placed there first; the
+places that no group reaches, or a group is placed there first (the grade
+blocks the rows that no window serves, the side channels among them, and
+its partition meets the 200 um bound with 173.0 um, run R25); the
 throughput goal of 69.0 Gb/s is exactly one road per cycle, so a register
 boundary change may leave no bubble; the flow's placed-timing stop (-0.2
 ns) becomes a grade setting; with the IDs unchanged, the gate-level ID bad

@@ -1775,8 +1775,9 @@ site in the chip. It is a new die on every mask, made from synthesis on, not
 an ECO. Releases 1.0 to 1.3, the 117.6 MHz part, stay built and signed off
 by the same ``make signoff``. The grade's sign-off configurations are
 ``layer_pair_g125`` and ``hitorg_g125``. This section gives the change and
-the first step of the grade, a testbench that holds at any ``clk`` period.
-The grade's layout follows this step and is open (section 19.6).
+the first step of the grade, a testbench that holds at any ``clk`` period
+(sections 19.2 to 19.5), and its layout at both levels (sections 19.6 to
+19.10).
 
 19.1 Change
 -----------
@@ -1887,10 +1888,10 @@ whose bench is the same top-level bench judged at ``dut.u_pair0``, as
 release 1.0's partition is.
 
 ``signoff/hitorg_g125.toml`` and ``signoff/layer_pair_g125.toml`` include
-the locked limits of the grade. For now they hold what the checks on the
-sources need (the design file, the SRAM model for the MBIST fail runs, the
-scan ports that layout inserts); their layout entries follow with the
-layout. Each names its design file through the variable ``design``, so the
+the locked limits of the grade and name the grade's layouts, the
+partition's views, the port budgets of section 19.6, the structure
+allowances, the crossings and the four modes, each with ``CLK_PERIOD`` at
+8.0. Each names its design file through the variable ``design``, so the
 same configuration runs the grade's bench on another design file, as the
 phase report does.
 
@@ -1951,13 +1952,144 @@ levels. The survivors are the known unobservable ones: ``expect_q`` of the
 MBIST collar at the top and ``busy_q`` of ``layer_pair`` in the partition,
 neither reset (run R07). These equal release 1.3's figures.
 
-19.6 What follows
------------------
+19.6 Period and port budgets
+----------------------------
 
-The grade's layout is the next step and is open: synthesis and both
-layouts at 8.000 ns in release 1.0's outline and pins, the clock period as
-an SDC variable with the released default, the spare groups placed with the
-logic, and every own check of release 1.3 at the grade (the design review,
-DR-69 to DR-72). Until then the grade's configurations serve the checks on
-the sources alone, and the grade has no layout, timing, power or hand-off
-figure.
+Both SDCs take the ``clk`` period of func, scan capture and MBIST from
+``CLK_PERIOD``, a Tcl or environment variable whose default, 8.503 ns,
+gives the released constraints. The grade's flow sets it to 8.0 in every
+stage, synthesis included, and the grade's sign-off modes set it through
+their ``vars``. Scan shift stays at 40 ns, ``pclk`` at 20 ns and ``tck`` at
+100 ns. The released levels, rebuilt from scratch with the new constraints,
+give byte-identical DEF, SPEF and Liberty files.
+
+A path across the partition edge has 8.000 - 0.25 = 7.75 ns at the grade,
+0.5 ns less than at 8.503 ns. The partition keeps its released share of
+each path, and the top gives up the 0.5 ns, since the top's side has the
+larger reserve: its worst paths close with +0.36 ns at placement and +0.39
+ns at sign-off (run R25), against the partition's +0.51 and +0.19 ns. The hit budget stays at 5.4 ns, because the
+specification's 4.3 ns at the die edge are the neighbours' delay. The
+routed top's hit paths need 5.01 ns of it (``make budget-hitorg`` on the
+grade), which leaves 0.39 ns, over the 0.2 ns margin that release 1.0
+kept.
+
+The budgets below are the partition's input and output delays, counted
+from the mean clock arrival at its registers, as both the SDC and the
+partition's sign-off configuration give them.
+
+=================================  =========  =========
+Ports                              8.503 ns   8.000 ns
+=================================  =========  =========
+hits in, ``hit_ready`` out         5.4 ns     5.4 ns
+``rst_n``                          3.5 ns     3.0 ns
+``stall``                          5.5 ns     5.0 ns
+other inputs and outputs           4.5 ns     4.0 ns
+``scan_out`` outside scan shift    3.0 ns     3.0 ns
+scan ports in scan shift           20 / 15    20 / 15
+=================================  =========  =========
+
+19.7 Floorplan and size
+-----------------------
+
+The outline is fixed, not sized from the synthesized area. The grade's
+partition floorplan reads release 1.3's partition DEF and takes its die
+(1,491.84 x 1,213.38 um), its core (1,484.16 x 1,205.82 um) and every
+signal pin at the same layer and rectangle. The top floorplan builds its
+die from the partition's outline as before, stops unless it equals release
+1.3's die corner for corner, and places every pin at release 1.3's place.
+The partition sites and orientations follow from the same outline and pins
+and come out as release 1.3's. The macro rows, their positions and the band
+assignment are release 1.3's too, since no path report asked for a move.
+
+The floorplan's sizes are bounded as the table below shows (run R25, the
+routed levels).
+
+======================================  ====================  ====================
+Figure                                  Bound                 Grade
+======================================  ====================  ====================
+partition cells with spares             363,800 um2 (54.0%)   358,007 um2 (53.7%)
+top cells with spares                   414,420 um2           404,022 um2
+                                        (release 1.2 + 3%)    (release 1.2 + 0.4%)
+partition die                           1,811,000 um2         1,810,169 um2
+top die, bounding box                   6,128.64 x 3,064.32   the same
+channels between partitions             40 um at most         39.84 um
+======================================  ====================  ====================
+
+19.8 Spares and scan
+--------------------
+
+The spare groups are release 1.2's (two scan flops, 15 gates and buffers,
+a tie-low driving every input, a tie-high and two diodes, in three abutting
+rows of 26 um). They are placed with the logic: after the timed global
+placement and the first repairs, and ahead of legalization, each level
+serves every placed cell, every macro and partition pin and every row under
+a soft blockage with a group within a reach of 172 um in the partition and
+265 um at the top (Manhattan, to the group's centre), against bounds of 200
+and 300 um. The groups stand on a diamond lattice of that reach, of eight
+by four phases the one with the fewest groups, each moved to the nearest
+free window, with more added where points are still out of reach and any
+group dropped whose points others serve. The cells are fixed and
+``dont_touch``, so no repair buffers, sizes or removes them. Rows that no
+window can serve, such as the partition's side channels beside the macro
+rows (the cause of DR-54 in release 1.2), are blocked, so no cell is placed
+there. At the top, where repair after placement can put a buffer in an
+empty region, the placement, clock tree and global route stages add a group
+beside any cell more than 290 um from the nearest before they legalize.
+
+Spare flops are left out of scan stitching by name (``spare_g*``) and out
+of the floorplan check's flop census, where the spare check counts them
+instead. The 16 chains are placement ordered as in release 1.3, with
+lockup latches where a chain enters a partition or changes clock.
+
+19.9 Timing closure
+-------------------
+
+The paths were read at placement before any route (run R25). With ideal
+clocks the partition's worst path was an SRAM read into its capture
+register (+0.51 ns), the class that the plan expected to bind: the macro's
+clock-to-output of about 6.9 ns with derate leaves about 0.5 ns. Every SRAM
+output reaches its capture register within 47 um (60 um allowed) through
+one wire, and these registers are fixed once placed, so that the tree and
+hold repair cannot move them away (one moved to 75 um in a first run). With
+propagated clocks the SRAMs' clock branch reaches the macros before the
+capture registers, and the partition closes at +0.13 ns at global route.
+The top closed at +0.36 ns placed and +0.39 ns at global route, its worst
+path being the spill store's read into its capture registers. No RTL
+change was needed, so the grade has no timing patch, and no exception was
+added.
+
+19.10 Figures of the layout
+---------------------------
+
+The grade's figures below come from run R25, the sign-off command's runs
+at ``layer_pair_g125`` and ``hitorg_g125`` and the own checks of the
+grade. Release 1.3's figures (runs R21 and R22) are given beside them.
+
+====================================  ========================  ========================
+Figure                                Release 1.3               Release 2.0
+====================================  ========================  ========================
+``clk`` period                        8.503 ns                  8.000 ns
+setup, partition / top / flat         +0.385 / +0.738 / +0.738  +0.187 / +0.387 / +0.387
+hold at fast, partition / top / flat  +0.041 / +0.067 / +0.067  +0.058 / +0.054 / +0.054
+clock slew, top / partition (slow)    143 / 89 ps               139 / 93 ps
+packet throughput                     64.918 Gb/s               69.0 Gb/s
+MBIST, RTL bench, APB / TAP           7,232 / 7,697 cycles      7,240 / 7,708 cycles
+MBIST, final netlist, APB / TAP       7,224 / 7,462 cycles      7,238 / 7,959 cycles
+power in the workload (sign-off)      200.3 mW                  212.0 mW
+IR drop, levels added, worst rail     1.24%                     1.33%
+partition cells / utilization         354,661 um2 / 53.5%       358,007 um2 / 53.7%
+top cells                             402,350 um2               404,022 um2
+placed cells without fill, block      98,710                    99,535
+spare groups, partition / top         29 / 50                   35 / 62
+spare cells, share                    2.80% / 4.73%             3.31% / 5.91%
+worst distance to a group             265.2 / 298.3 um          173.0 / 268.8 um
+scan chains                           1,010 to 1,019 flops      1,012 to 1,014 flops
+partition die, top die                as release 1.0            the same
+====================================  ========================  ========================
+
+The gate-level TAP run at 8.000 ns takes longer than on the RTL, since the
+final netlist's runs use the grade's drifting ``pclk`` and ``tck`` and the
+TAP's status cadence counts in ``tck`` periods; both stay far within the
+12,000 cycles. The block's worst path at 8.000 ns is the spill store's read
+into its capture registers at the top, and the partition's lockup latches
+into ``scan_out`` (+0.187 ns) in the partition (the design review, DR-78).

@@ -558,3 +558,158 @@ fail. None of them is detected, so the count fails.
 
 The figures come from the final netlists of run R15, where the 340 faulty
 runs took 919 s four at a time.
+
+12 The 125 MHz grade (release 2.0)
+==================================
+
+Release 2.0 is a second part with release 1.3's function, laid out anew at
+both levels for ``clk`` at 8.000 ns (125 MHz). Its test features, TAP
+instructions, MBIST algorithm and expected values are those of release 1.3.
+What changes for test is the ``clk`` period of capture and MBIST, and the
+chains, which are stitched again on the grade's own placement. The grade is
+described in the specification, section 19.
+
+12.1 Clocks and resets
+----------------------
+
+The tester's clocks for the grade are given below. Scan shift, ``pclk`` and
+``tck`` keep release 1.3's periods.
+
+=================  ==============  ==============
+Clock and use      Release 1.3     Release 2.0
+=================  ==============  ==============
+``clk`` capture    117.6 MHz       125 MHz
+``clk`` MBIST      117.6 MHz       125 MHz
+``pclk`` capture   50 MHz          50 MHz
+scan shift         25 MHz          25 MHz
+``tck``            10 MHz          10 MHz
+=================  ==============  ==============
+
+The minimum reset lengths stay 400 ns for ``rst_n`` and ``presetn`` and
+1,600 ns for ``trst_n``. The ``clk`` side's bound of 16 cycles is 128 ns at
+8.000 ns, so the 400 ns still govern.
+
+12.2 Scan chains
+----------------
+
+The grade has 16 chains at the same ports, built by the rules of sections 2
+and 3: top chain k runs through chain k mod 4 of partition k div 4, the
+lengths are within 5% of their mean, and a lockup latch sits wherever a
+chain changes clock or crosses a partition boundary. The chains are
+stitched in the placement order of the grade's layout, so their order, and
+with it every scan pattern, differs from release 1.3's, and patterns of
+release 1.3 must not be applied to the grade. The spare groups are placed
+with the logic, and their flops are kept off the chains by name and held in
+reset, as in release 1.2. The figures of the grade's chains are as follows.
+
+===========================  ============================  ========================
+Quantity                     Release 1.3                   Release 2.0
+===========================  ============================  ========================
+chains                       16                            16
+flops per chain              1,010 to 1,019 (0.89%)        1,012 to 1,014 (0.20%, run R25)
+scan flops per partition     3,133                         3,133 (run R25)
+lockup latches               33                            33 (run R25)
+spare flops, on no chain     332                           404 (run R25)
+shift cycles per pattern     1,019                         1,014 (run R25)
+===========================  ============================  ========================
+
+The grade's chain table is generated from the chain report of its top
+layout in the same way as the table of section 2.
+
+12.3 TAP instructions and IDs
+-----------------------------
+
+The instruction register, its codes and lengths are those of section 5. The
+grade returns release 1.3's IDs, IDCODE 0x3048_4001 and APB ID 0x4849_0003,
+because its function is release 1.3's exactly. The tester therefore cannot
+tell the two parts apart by these IDs and takes the part from the chip's
+own ID.
+
+12.4 Scan test sequence
+-----------------------
+
+The sequence of section 6 applies, with the capture pulses of step 6 on
+``clk`` at 125 MHz and on ``pclk`` at 50 MHz for an at-speed pattern. The
+capture paths of the grade are timed at 8.000 ns in its scan capture mode.
+A pattern that writes and reads a macro still takes three ``clk`` pulses,
+and the capture sequences of section 11 are unchanged, since the logic in
+front of the macro pins is release 1.3's. Their registers are found again in
+the grade's netlists by the pattern scripts.
+
+12.5 MBIST sequence and cycle count
+-----------------------------------
+
+The steps and expected values of sections 7 and 8 apply unchanged. A run
+must end within 12,000 ``clk`` cycles, which are 96.0 us at 8.000 ns. The
+run itself is about 7,220 cycles. One ``MBIST_STATUS`` scan of about 69
+``tck`` cycles takes 6.9 us, which is about 860 ``clk`` cycles at 8.000 ns
+against 810 at 8.503 ns, so the TAP count grows by about 50 cycles and
+stays well within the limit. The counts are given below. The first two
+rows are the testbench runs ``mbist_apb`` and ``mbist_tap`` on the RTL, and
+the last two the gate-level run on the grade's final netlist.
+
+==============================================  ==========  ======================
+Start and status path                           8.503 ns    8.000 ns
+==============================================  ==========  ======================
+CONTROL write to the first STATUS with done     7,222       7,240
+TAP update to the first capture of done         7,689       7,708
+CONTROL write, final netlist                    not run     7,238 (run R25)
+TAP update, final netlist                       not run     7,959 (run R25)
+==============================================  ==========  ======================
+
+The 8.503 ns counts are those of the grade's testbench, whose ``pclk`` and
+``tck`` run 0.35% slow (the specification, section 19.2), so they differ
+from section 9 by about ten cycles.
+
+12.6 TAP start latency
+----------------------
+
+A start through the TAP crosses from ``tck`` to ``clk`` by a four-phase
+request. Its latency counts from the falling edge of ``tck`` in Update-DR of
+``MBIST_CTRL`` with 1 shifted in. The request passes a two-flop
+synchronizer and a start flop on ``clk``, which take 2 to 3 cycles by the
+phase of ``clk``. At 8.000 ns the steps are as follows, each given as the
+time after that falling edge.
+
+=======================================================  ===============  ==============
+Step                                                     Time             clk cycles
+=======================================================  ===============  ==============
+``tck`` rises and leaves Update-DR, start pending        50 ns            6.25
+``tck`` rises again, request raised                      150 ns           18.75
+start flop set, the start reaches the ``clk`` domain     166 to 174 ns    20.75 to 21.75
+MBIST hold register set                                  174 to 182 ns    21.75 to 22.75
+``hit_ready`` and ``road_ready`` low                     182 to 190 ns    22.75 to 23.75
+=======================================================  ===============  ==============
+
+The testbench measured 183.7 ns (23 cycles) from the update to
+``hit_ready`` falling at 8.000 ns, and 191.9 ns at 8.503 ns (run R23),
+both inside the derivation. The specification lets the start take 3 ``tck``
+periods to reach ``clk`` and the ports 8 more cycles to fall. At 8.000 ns
+that is 300 ns, or 37.5 cycles, and 364 ns, or 45.5 cycles, to the ports.
+A tester that waits for the hold must therefore allow 46 ``clk`` cycles
+after the update at 125 MHz, against 44 at 117.6 MHz. The reference model
+bounds the crossing by ``TAP_START_CYCLES`` = 36 cycles, three ``tck``
+periods at 8.503 ns (35.3 cycles). At 8.000 ns that bound is 1.5 cycles
+tighter than the specification's, and the design still meets it with 14
+cycles to spare, so the model and testbench are kept unchanged. The
+gate-level runs on the grade's final netlist do not measure the latency;
+their TAP run ends within 7,959 cycles (run R25).
+
+12.7 Gate-level runs
+--------------------
+
+The gate-level runs of sections 9 to 11 are made on the grade's final
+netlists at 8.000 ns with release 1.3's IDs and STATUS values, and their
+bad inputs include release 1.1's IDs, which must fail. They gave the
+following results.
+
+====================================  =============================
+Run                                   Result
+====================================  =============================
+scan flush, all 16 chains             passed (run R25)
+scan capture, BIST pins watched       passed (run R25)
+reset, control outputs known          passed, 404 spare flops at 0
+MBIST from APB and the TAP            passed, 7,238 and 7,959 cycles
+macro pin faults, partition           208 of 212 seen (run R25)
+macro pin faults, spill store         137 of 170 seen (run R25)
+====================================  =============================

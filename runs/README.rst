@@ -11,7 +11,8 @@ flow's own timing of that stage unless the row names the sign-off command.
 Area is standard-cell area without fill. A row of both levels gives the
 worse level's figure, an ECO row is release 1.1's top
 (``hitorg_spill_count``), a spares row is release 1.2's two levels with the
-top's area, and a row of all levels covers every top. A dash means the
+top's area, a grade row is the 125 MHz grade's two levels (at 8.000 ns) with
+the top's area, and a row of all levels covers every top. A dash means the
 figure does not exist at that stage or is not summed over levels.
 
 =====  ==========  =======  ==================  ======  =====  ======  ========  =====  ==========
@@ -37,6 +38,7 @@ R17    ECO         0283589  sign-off PASS       \+0.74  0      \+0.07  0        
 R18    all         409bcd9  release PASS        \+0.39  0      \+0.04  0         0      \-
 R19    spares      f8db3b1  sign-off PASS       \+0.39  0      \+0.04  0         0      402,350 um2
 R20    all         6871377  release PASS        \+0.39  0      \+0.04  0         0      \-
+R25    grade       974c876  sign-off PASS       \+0.19  0      \+0.05  0         0      404,022 um2
 =====  ==========  =======  ==================  ======  =====  ======  ========  =====  ==========
 
 The sign-off results of the last runs of each level are in the records
@@ -68,3 +70,4 @@ below and in the README's target table.
 - Exit run, release 1.3 (R22)
 - Testbench at any period, the 125 MHz grade (R23)
 - Exit run, the 125 MHz grade's testbench step (R24)
+- Layout of the 125 MHz grade, both levels (R25)

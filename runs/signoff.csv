@@ -17,6 +17,24 @@ hitorg,setup_slack_ns,0.738123
 hitorg,synth_cells,11125
 hitorg,timed_endpoints,49570
 hitorg,wire_length_um,4.15881e+06
+hitorg_g125,bench_cycles,8027
+hitorg_g125,bench_mbist_cycles,7240
+hitorg_g125,bench_mbist_tap_cycles,7708
+hitorg_g125,bench_packet_gbps,69
+hitorg_g125,bench_road_latency_cycles,6
+hitorg_g125,cell_area_um2,404022
+hitorg_g125,core_area_um2,1.8509e+07
+hitorg_g125,die_area_um2,1.87801e+07
+hitorg_g125,excepted_endpoints,18083
+hitorg_g125,exceptions,28
+hitorg_g125,hold_slack_ns,0.053858
+hitorg_g125,max_delays_ns,168
+hitorg_g125,period_ns,8
+hitorg_g125,power_mw,212.04
+hitorg_g125,setup_slack_ns,0.386922
+hitorg_g125,synth_cells,11322
+hitorg_g125,timed_endpoints,49954
+hitorg_g125,wire_length_um,4.13765e+06
 hitorg_idle_status,bench_cycles,8006
 hitorg_idle_status,bench_mbist_cycles,7232
 hitorg_idle_status,bench_mbist_tap_cycles,7697
@@ -88,6 +106,23 @@ layer_pair,setup_slack_ns,0.385198
 layer_pair,synth_cells,15846
 layer_pair,timed_endpoints,40252
 layer_pair,wire_length_um,1.279e+06
+layer_pair_g125,bench_cycles,8027
+layer_pair_g125,bench_mbist_cycles,7240
+layer_pair_g125,bench_mbist_tap_cycles,7708
+layer_pair_g125,bench_packet_gbps,69
+layer_pair_g125,bench_road_latency_cycles,6
+layer_pair_g125,cell_area_um2,358007
+layer_pair_g125,core_area_um2,1.78963e+06
+layer_pair_g125,die_area_um2,1.81017e+06
+layer_pair_g125,excepted_endpoints,0
+layer_pair_g125,exceptions,2
+layer_pair_g125,hold_slack_ns,0.057896
+layer_pair_g125,period_ns,8
+layer_pair_g125,power_mw,41.8025
+layer_pair_g125,setup_slack_ns,0.187141
+layer_pair_g125,synth_cells,15911
+layer_pair_g125,timed_endpoints,40252
+layer_pair_g125,wire_length_um,1.28472e+06
 layer_pair_spares,bench_cycles,7990
 layer_pair_spares,bench_mbist_cycles,7233
 layer_pair_spares,bench_mbist_tap_cycles,7698

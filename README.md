@@ -18,38 +18,49 @@ that made the figures below are recorded in runs/.
 
 ## Status
 
-**Release 2.0, the 125 MHz grade, is open.** It is release 1.3's function
-laid out anew at both levels for `clk` at 8.000 ns in the same outline and
-top pins (the specification, section 19). Its first step, a testbench that
-holds at any `clk` period, is closed at commit 59bca1e (run R23). Release
-1.3's testbench hangs at exactly 8.000 ns: 20 ns and 100 ns are 2.5 and
-12.5 `clk` periods there, so every `pclk` and `tck` edge meets two `clk`
-phases only, and the paired-start search of run `mbist_tap` waits for a
-phase that never comes and ends on the watchdog (the design review, DR-68).
-One patch over release 1.3's copy, g125/g125_bench.patch, runs `pclk` and
-`tck` 0.35% slow (20.07 and 100.35 ns, one `tck` period still five `pclk`
-periods), takes the paired-start windows as fractions of the period and
-adds a passive phase monitor; no check is removed or loosened and the model
-is unchanged. `make g125-src` applies it over release 1.3's copy, with
-design files at 8.000 ns for both levels. At that commit `signoff run
---only lock,design,bench,coverage,mutants` passes at `layer_pair_g125`
-and `hitorg_g125` (coverage and mutants as release 1.3's), the patched
-testbench passes at 8.503 ns too, release 1.3's fails at 8.000 ns in
-`mbist_tap` alone, and the phase report (`make g125-phases`, three bad
-inputs in `make g125-phases-bad`) shows the `pclk` and `tck` sampling
-edges reaching all 16 phase bins in the crossing, reset and paired-start
-runs at both periods, against 2 of 16 before. The grade's layout (DR-69 to
-DR-72) is the next step and has not started: the grade has no layout,
-timing, power or hand-off figure, and its configurations serve the checks
-on the sources alone. `make signoff` from a clean clone of commit 59bca1e
-(run R24, 117 minutes) gave SIGNOFF PASS with the release bars and the
-record checks at all six released configurations again, with 62 of 63
-steps passed (the one failure is the listed DR-54 below), and the grade's
-stream passed. No file that releases 1.0 to 1.3 build from or sign off
-with was changed; the Makefile gained the grade's include, CI step and
-sign-off stream, and its stamps are now written through a file of each
-process. The locked pending row of the grade is dropped, since nothing of
-the grade that is run fails.
+**Release 2.0, the 125 MHz grade.** It is release 1.3's function laid out
+anew at both levels for `clk` at 8.000 ns, as a drop-in die in release
+1.3's outline and top pins (the specification, section 19). Both SDCs take
+the period from `CLK_PERIOD` (default 8.503 ns, so the released levels
+rebuild byte-identical); the grade's flow (`make g125-layout`) runs the
+released stages with a settings file per level (g125/layer_pair.tcl,
+g125/hitorg.tcl) that keeps release 1.3's partition die, core and pins and
+the top's die and pins, places the spare groups with the logic ahead of
+legalization, holds the SRAM capture registers in place and stops at -0.4
+ns placed slack. No RTL change was needed (no timing patch) and no
+exception, uncertainty, derate or port delay changed; the partition's port
+budgets were derived again for 8.000 ns (section 19.6). In run R25 the
+sign-off command gave SIGNOFF PASS at `layer_pair_g125` (setup +0.187 ns,
+hold +0.058 ns) and `hitorg_g125` (+0.387 ns, +0.054 ns), which wrote their
+rows in runs/signoff.csv, and every own check of release 1.3 passed on the
+grade's layouts with its bad input failing: flat timing at 8.000 ns (+0.387
+/ +0.054 ns), gate-level scan, reset and MBIST from APB and TAP (7,238 and
+7,959 cycles, IDs 0x4849_0003 and 0x3048_4001), clock slew (139 ps), IR
+(1.33% of 2%), TopMetal2 spacing, channels, chain balance (0.20%), macro
+pin capture, and the spare check at both levels (35 groups within 173 um
+at 3.31%, 62 within 269 um at 5.91%), plus the new period check and the
+outline and pin check against release 1.3. `make handoff-release-2.0`
+writes the grade's views. The exit run, `make signoff` from a clean clone
+with the release bars at all eight configurations, is still to be run, so
+release 2.0 is not yet released. The flow and checks of this step are at
+commit bbe41be; the next commit adds the run record, the rows of
+runs/signoff.csv and the documents.
+
+![The 125 MHz grade's routed top](runs/hitorg_g125.png)
+
+**Release 2.0's testbench step, at commit 59bca1e.** Release 1.3's
+testbench hangs at exactly 8.000 ns: 20 ns and 100 ns are 2.5 and 12.5
+`clk` periods there, so every `pclk` and `tck` edge meets two `clk` phases
+only, and the paired-start search of run `mbist_tap` ends on the watchdog
+(the design review, DR-68). One patch over release 1.3's copy,
+g125/g125_bench.patch (now locked), runs `pclk` and `tck` 0.35% slow (20.07
+and 100.35 ns, one `tck` period still five `pclk` periods), takes the
+paired-start windows as fractions of the period and adds a passive phase
+monitor; no check is removed or loosened and the model is unchanged. The
+phase report (`make g125-phases`, three bad inputs in `make
+g125-phases-bad`) shows the sampling edges reaching all 16 phase bins in
+the crossing, reset and paired-start runs at both periods, against 2 of 16
+before (runs R23 and R24).
 
 **Release 1.3, at commit 11a1b78.** Release 1.3 adds STATUS bit 6
 (`idle`, read only: the event sequencer's idle flag, the condition on which
@@ -128,18 +139,39 @@ stuck-at count; flat timing, clock-tree slew at every pin, TopMetal2
 spacing and IR drop with the levels added, on all four tops; the hand-off
 views and their checks.
 
-Closed for the 125 MHz grade (release 2.0): its locked limits copied, the
-testbench patch for any `clk` period with its phase monitor, both levels'
-design files at 8.000 ns, the configurations `layer_pair_g125` and
-`hitorg_g125` for the checks on the sources, the phase report with its bad
-inputs, and finding DR-68.
+Closed for the 125 MHz grade (release 2.0): its locked limits and
+testbench patch copied, the testbench for any `clk` period with its phase
+monitor and phase report, both levels' design files at 8.000 ns, the period
+as an SDC variable with its check, the fixed outline and pins with their
+check, the spare groups placed with the logic, both layouts to GDS and
+views with the sign-off command's PASS at both levels, every own check of
+release 1.3 on the grade with its bad input, the hand-off target, and
+findings DR-68 to DR-78.
 
 Open, with the reason:
 
-- The 125 MHz grade's layout: synthesis and both layouts at 8.000 ns, the
-  period as an SDC variable, the floorplans held to release 1.0's outline
-  and pins, the spares placed with the logic, the area band, and every own
-  check at the grade (the design review, DR-69 to DR-72). Not started.
+- Release 2.0's exit run: `make signoff` from a clean clone with the
+  release bars and the record checks at the six released and the two grade
+  configurations has not been run at the commit above; the grade's sign-off
+  runs of R25 were made without the release bars, in the working build.
+- The grade's partition has +0.187 ns at its lockup latches into
+  `scan_out` outside scan shift (DR-78), its least margin. In one earlier
+  build the top's hit paths needed 5.27 ns of the 5.4 ns hit budget, under
+  the 0.2 ns margin that release 1.0 kept; in R25 they need 5.01 ns.
+- The grade's spare groups are placed among the placed logic ahead of
+  legalization, and at the top the clock tree and global route stages add a
+  group beside any cell that their repair leaves more than 290 um from one
+  (one group each in R25); those groups come after the logic's placement.
+  The top's share, 5.91%, is close to its 6% bound.
+- Cell area by kind is reported as instance counts (`make cell-count-g125`)
+  and as the floorplan check's total; the top's area against release 1.2's
+  plus 3% is stated here and in the specification but bounded by no own
+  check. The chain balance check reads the chain reports (the gate-level
+  flush confirms the lengths), and the channel check measures widths only.
+- In the grade's gate-level benches a falling `pclk` or `tck` edge meets a
+  rising `clk` edge every 16.056 us, so a cycle count can be off by one;
+  the hand-off's SDC check allows 2% of relative slack difference, which at
+  the grade's small slacks is a few picoseconds.
 - The grade's testbench keeps `pclk` and `tck` locked to each other (one
   `tck` period is five `pclk` periods), since the paired-start test places
   an APB write in `pclk` periods from a TAP update; their mutual phase is
@@ -220,39 +252,40 @@ Open, with the reason:
 ## Targets and results
 
 The table gives each target of the requirements against the figure
-measured for release 1.3, with the run that made it (runs/README.rst).
+measured for release 1.3 and for the 125 MHz grade, with the run that made
+it (runs/README.rst). The grade's targets are the same but for the clock
+(8.000 ns) and the throughput (69.0 Gb/s).
 Release 1.3's sign-off figures come from R21 and were the same in R22;
 release 1.2's come from R19, release 1.1's from R17 and release 1.0's from
 R15, where they differ.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at slow corner, 5% OCV, 250 ps uncertainty | 117.6 MHz (8.503 ns) | +0.385 ns partition, +0.738 ns top, +0.738 ns flat (1.0 to 1.2: the same) | R21 |
-| Hold at fast corner, 50 ps uncertainty | >= 0 | +0.041 ns partition, +0.067 ns top, +0.067 ns flat (1.1 and 1.2: the same; 1.0: +0.063 ns top and flat) | R21 |
-| pclk, tck, scan shift | 50 MHz, 10 MHz, 25 MHz | met in all four modes | R21 |
-| Clock slew at every tree pin, each corner and mode | <= 150 ps | 143 ps top, 89 ps partition (slow corner, sign-off extraction), in all three releases | R19 |
-| Packet throughput | >= 64.9 Gb/s | 64.918 Gb/s | testbench run `workload`, R21 |
-| Road to packet, no backpressure | <= 9 cycles | 6 cycles | testbench run `workload`, R21 |
-| MBIST, all 17 macros, start to done | <= 12,000 cycles | 7,232 (APB), 7,697 (TAP) on release 1.3's RTL (1.0 to 1.2: 7,233 and 7,698); 7,224 (APB) and 7,462 (TAP) on all four final netlists | R21 |
-| IDCODE through the TAP, final netlist | returned | 0x30484001 (1.3), 0x20484001 (1.1 and 1.2), 0x10484001 (1.0); APB ID 0x48490003 (1.3) | R21, R19, R15 |
-| STATUS.idle, release 1.3 | 1 at rest after `rst_n`, 0 within traffic, a start after a read of 1 not rejected | as specified in the testbench runs `apb`, `resets`, `mbist_apb` and `mbist_tap`; on the final netlist 0x40 at rest, 0x46 after each MBIST run, 0x06 under traffic | R21 |
-| SPILL_COUNT at 0x068 | exact at idle, within the port bounds, cleared by `rst_n` only, wraps at 2^32 | as specified, in the testbench runs `spill`, `resets`, `mbist_apb`, `apb`, `reset_all` and the wrap run | R17 |
-| Static IR drop per rail, levels added | <= 2% at 1.25 x max(full load, MBIST) | 1.24% worst sum (VDD, full load scaled to 353 mW: partition 0.06% + top 1.18%); 0.64% VSS at MBIST load, as in release 1.2 | R21 |
-| Size | about 86,000 placed + 17 macros | 98,710 placed (4 x 19,659 + 20,074, no fill or decap) and 3,154 spare cells (4 x 551 + 950), 17 macros | R19 |
-| Partition utilization | 53% | 53.5% with the spares (53.49% sign-off; 1.0: 53.04%) | R19 |
-| Channels between partitions | <= 40 um | 39.84 um | R15 |
-| Scan chains | 16, within 5% | 16 of 1,010 to 1,019 flops (0.89%), 33 lockup latches, no spare flop on a chain, unchanged by release 1.3 (1.0: 1,010 to 1,012) | R19 |
-| TopMetal2 spacing (TM2.bR) | >= 5 um | 20 um narrowest beside a wide line | R19 |
-| Superstrips per layer | 128 to 256 | 168 | R01 |
-| Partition die | 1,811,000 um2 at most | 1,491.84 x 1,213.38 um (1,810,169 um2) | R15 |
-| Block die, 2:1 with the north-east quarter notched | 18,790,000 um2 at most (bounding box) | 6,128.64 x 3,064.32 um (18,780,114 um2), unchanged by the ECO, the spares and the metal-only fix | R21 |
-| ECO against release 1.0 | no start cell moved | 819 cells added, 445 removed, 0 resized, 0 moved, 2,085 nets rerouted | R17 |
-| Spare groups, partition | complete group within 200 um of every logic cell, at most 3.5% | 29 groups, 551 cells, 2.80%; worst 265.2 um, 3 buffers over the bound (listed above) | R19 |
-| Spare groups, top | complete group within 300 um of every logic cell, at most 6% | 50 groups, 950 cells, 4.73%; worst 298.3 um in release 1.2; after release 1.3 48 groups whole, worst 554.3 um to a whole group (listed above) | R19, R21 |
-| Spares against releases 1.0 and 1.1 | no start cell moved, resized or removed, no start wire changed | 464 and 800 cells added, 0 moved, 0 resized, 0 removed, 29 and 50 nets rerouted (the tie nets), every routing layer's wires and vias kept | R19 |
-| Metal-only fix against release 1.2 (1.3) | base layers kept, no cell removed, moved or resized | 0 cells added, moved, resized or removed, 17 nets rerouted, 6 spare cells in service; every layer below Metal1 identical, 9 of 13 wiring masks changed | R21 |
-| 125 MHz grade, testbench at 8.000 ns (2.0) | every run passes at any clk period, pclk and tck within 1% | 12 of 12 runs at 8.000 and 8.503 ns (release 1.3's bench: 11 of 12 at 8.000 ns); pclk 20.07 ns, tck 100.35 ns; sampling edges in 16 of 16 phase bins in each class of runs (1.3's bench: 2 of 16) | R23 |
-| 125 MHz grade, throughput and MBIST on the RTL (2.0) | >= 69.0 Gb/s; <= 12,000 cycles | 69.0 Gb/s; 7,240 (APB), 7,708 (TAP) cycles at 8.000 ns; layout not built | R23 |
+| Target | Specification | Measured, release 1.3 | Run | Measured, 125 MHz grade (2.0) | Run |
+|---|---|---|---|---|---|
+| Core clock, setup at slow corner, 5% OCV, 250 ps uncertainty | 117.6 MHz (8.503 ns) | +0.385 ns partition, +0.738 ns top, +0.738 ns flat (1.0 to 1.2: the same) | R21 | 125 MHz (8.000 ns): +0.187 ns partition, +0.387 ns top, +0.387 ns flat | R25 |
+| Hold at fast corner, 50 ps uncertainty | >= 0 | +0.041 ns partition, +0.067 ns top, +0.067 ns flat (1.1 and 1.2: the same; 1.0: +0.063 ns top and flat) | R21 | +0.058 ns partition, +0.054 ns top, +0.054 ns flat | R25 |
+| pclk, tck, scan shift | 50 MHz, 10 MHz, 25 MHz | met in all four modes | R21 | met in all four modes | R25 |
+| Clock slew at every tree pin, each corner and mode | <= 150 ps | 143 ps top, 89 ps partition (slow corner, sign-off extraction), in all three releases | R19 | 139 ps top, 93 ps partition | R25 |
+| Packet throughput | >= 64.9 Gb/s | 64.918 Gb/s | testbench run `workload`, R21 | 69.0 Gb/s (at least 69.0) | R25 |
+| Road to packet, no backpressure | <= 9 cycles | 6 cycles | testbench run `workload`, R21 | 6 cycles | R25 |
+| MBIST, all 17 macros, start to done | <= 12,000 cycles | 7,232 (APB), 7,697 (TAP) on release 1.3's RTL (1.0 to 1.2: 7,233 and 7,698); 7,224 (APB) and 7,462 (TAP) on all four final netlists | R21 | 7,240 (APB), 7,708 (TAP) on the RTL; 7,238 (APB), 7,959 (TAP) on the final netlist | R25 |
+| IDCODE through the TAP, final netlist | returned | 0x30484001 (1.3), 0x20484001 (1.1 and 1.2), 0x10484001 (1.0); APB ID 0x48490003 (1.3) | R21, R19, R15 | 0x30484001; APB ID 0x48490003 | R25 |
+| STATUS.idle, release 1.3 | 1 at rest after `rst_n`, 0 within traffic, a start after a read of 1 not rejected | as specified in the testbench runs `apb`, `resets`, `mbist_apb` and `mbist_tap`; on the final netlist 0x40 at rest, 0x46 after each MBIST run, 0x06 under traffic | R21 | as release 1.3 (same RTL) | R23 |
+| SPILL_COUNT at 0x068 | exact at idle, within the port bounds, cleared by `rst_n` only, wraps at 2^32 | as specified, in the testbench runs `spill`, `resets`, `mbist_apb`, `apb`, `reset_all` and the wrap run | R17 | wrap run at 8.000 ns passes, bad input fails | R25 |
+| Static IR drop per rail, levels added | <= 2% at 1.25 x max(full load, MBIST) | 1.24% worst sum (VDD, full load scaled to 353 mW: partition 0.06% + top 1.18%); 0.64% VSS at MBIST load, as in release 1.2 | R21 | 1.33% worst sum (VDD, full load at 125 MHz) | R25 |
+| Size | about 86,000 placed + 17 macros | 98,710 placed (4 x 19,659 + 20,074, no fill or decap) and 3,154 spare cells (4 x 551 + 950), 17 macros | R19 | 99,535 placed (4 x 19,902 + 19,927) and 3,838 spare cells (4 x 665 + 1,178), 17 macros | R25 |
+| Partition utilization | 53% | 53.5% with the spares (53.49% sign-off; 1.0: 53.04%) | R19 | 53.7% with the spares (358,007 um2, at most 363,800) | R25 |
+| Top cell area with the spares | the grade: within release 1.2's plus 3% (414,420 um2) | 402,350 um2 (1.2 and 1.3) | R19 | 404,022 um2 (release 1.2 + 0.4%) | R25 |
+| Channels between partitions | <= 40 um | 39.84 um | R15 | 39.84 um | R25 |
+| Scan chains | 16, within 5% | 16 of 1,010 to 1,019 flops (0.89%), 33 lockup latches, no spare flop on a chain, unchanged by release 1.3 (1.0: 1,010 to 1,012) | R19 | 16 of 1,012 to 1,014 flops (0.20%), no spare flop on a chain | R25 |
+| TopMetal2 spacing (TM2.bR) | >= 5 um | 20 um narrowest beside a wide line | R19 | 20 um | R25 |
+| Superstrips per layer | 128 to 256 | 168 | R01 | 168 | R01 |
+| Partition die | 1,811,000 um2 at most | 1,491.84 x 1,213.38 um (1,810,169 um2) | R15 | the same, held by the outline check | R25 |
+| Block die, 2:1 with the north-east quarter notched | 18,790,000 um2 at most (bounding box) | 6,128.64 x 3,064.32 um (18,780,114 um2), unchanged by the ECO, the spares and the metal-only fix | R21 | the same, with release 1.3's pins and pin order | R25 |
+| ECO against release 1.0 | no start cell moved | 819 cells added, 445 removed, 0 resized, 0 moved, 2,085 nets rerouted | R17 | - | - |
+| Spare groups, partition | complete group within 200 um of every logic cell, at most 3.5% | 29 groups, 551 cells, 2.80%; worst 265.2 um, 3 buffers over the bound (listed above) | R19 | 35 groups, 665 cells, 3.31%; worst 173.0 um | R25 |
+| Spare groups, top | complete group within 300 um of every logic cell, at most 6% | 50 groups, 950 cells, 4.73%; worst 298.3 um in release 1.2; after release 1.3 48 groups whole, worst 554.3 um to a whole group (listed above) | R19, R21 | 62 groups, 1,178 cells, 5.91%; worst 268.8 um | R25 |
+| Spares against releases 1.0 and 1.1 | no start cell moved, resized or removed, no start wire changed | 464 and 800 cells added, 0 moved, 0 resized, 0 removed, 29 and 50 nets rerouted (the tie nets), every routing layer's wires and vias kept | R19 | - | - |
+| Metal-only fix against release 1.2 (1.3) | base layers kept, no cell removed, moved or resized | 0 cells added, moved, resized or removed, 17 nets rerouted, 6 spare cells in service; every layer below Metal1 identical, 9 of 13 wiring masks changed | R21 | - | - |
 
 The size counts every standard-cell instance of the routed layouts except
 fill and decap cells, as the sign-off command counts placed cells: logic,
@@ -277,8 +310,10 @@ It runs the sign-off command's lock, design, bench, coverage and mutants
 checks on the RTL, its lock, design and bench checks on release 1.1's and
 release 1.3's patched copies, with the counter's wrap run and its bad
 input, its lock and design checks of release 1.2's two configurations,
-and its lock, design and bench checks of the 125 MHz grade's two
-configurations (the grade's testbench at 8.000 ns); runs the spare check
+its lock, design and bench checks of the 125 MHz grade's two
+configurations (the grade's testbench at 8.000 ns), and its early checks of
+the grade's placed partition and stitched top with the grade's period check
+and its bad inputs; runs the spare check
 on a small generated layout and its two bad copies; takes the partition
 through placement and proves the placed netlist equal to the RTL, holds the
 placed partition to the floorplan and scan targets, and runs the sign-off
@@ -295,8 +330,13 @@ the grade's testbench step).
 | `make g125-src` | release 2.0: the grade's patched testbench and design files at 8.000 ns, over release 1.3's copy |
 | `make g125-phases`, `make g125-phases-bad` | the grade's phase report: five bench runs (grade and release 1.3 at 8.000 and 8.503 ns) and `build/g125/phases.rst`, and its three bad inputs |
 | `make signoff-hitorg_g125-function`, `make signoff-layer_pair_g125-function` | the sign-off command's lock, design, bench, coverage and mutants checks of the grade at each level |
+| `make g125-layout` | release 2.0: both grade levels from synthesis to GDS, abstract, Liberty views and the top's views at 8.000 ns, in `build/g125/layout/` (`G125_STAGES=...` for some stages) |
+| `make signoff-layer_pair_g125`, `make signoff-hitorg_g125` | the sign-off command on the grade's levels, with the release bars while the grade has no row in tb/pending |
+| `make g125-period-check`, `make g125-outline-check` | the grade's period check of every sign-off mode and its outline, pin and pin order check against release 1.3 (`-bad` for the bad inputs) |
+| `make flat-timing-g125`, `make gates-g125` and the rest of `OWN_CHECKS_G125` | release 1.3's own checks on the grade's layouts (g125/own_checks.mk), each with its `-bad` target |
+| `make handoff-release-2.0` | after the grade's sign-off: the grade's views, SDCs at 8.000 ns and spare tables in `build/handoff_2.0/`, with their checks |
 | `make idle-status` | release 1.3: the patched copy, its synthesis and cone list, and the metal-only gate edit of release 1.2's routed top to GDS, LEF and the spare table |
-| `make signoff` | every level from the checkout, the ECO, the spare stage and the gate edit, the sign-off command on `layer_pair`, `hitorg`, `hitorg_spill_count`, `layer_pair_spares`, `hitorg_spares` and `hitorg_idle_status` (with the release bars while nothing is pending), the spare checks, the mask list and the own checks on all four tops with their bad inputs, in three streams (1.0 and 1.1, 1.2, 1.3), and in a fourth the grade's checks on its sources and its phase report; a summary in `build/signoff/summary.txt` |
+| `make signoff` | every level from the checkout, the ECO, the spare stage, the gate edit and the grade's layouts, the sign-off command on `layer_pair`, `hitorg`, `hitorg_spill_count`, `layer_pair_spares`, `hitorg_spares`, `hitorg_idle_status`, `layer_pair_g125` and `hitorg_g125` (with the release bars while nothing is pending), the spare checks, the mask list and the own checks on all five tops with their bad inputs, in four streams (1.0 and 1.1, 1.2, 1.3, the grade with its phase report and hand-off) and three of gate-level runs; a summary in `build/signoff/summary.txt` |
 | `make handoff` | after `make signoff`: release 1.3's hand-off views, spare table with the cells in service and mask list in `build/handoff/` and their checks (`make handoff-release-1.2`, `-1.1` and `-1.0` for the earlier releases') |
 | `make gates`, `make gates-eco`, `make gates-spares`, `make gates-idle` | gate-level scan flush, scan capture, reset and MBIST simulations of release 1.0's, 1.1's, 1.2's and 1.3's final netlists (macro pin campaigns on 1.0 to 1.2) |
 | `make spare-check-layer_pair`, `make spare-check-hitorg` | the spare check of release 1.2's levels (`-bad` for the bad inputs, `spare-check-fixture` on a generated layout) |
