@@ -315,16 +315,16 @@ endef
 
 # Releases 1.0 and 1.1 in one stream, release 1.2 in a second and release
 # 1.3 in a third, which starts once the 1.2 partition's run has ended, since
-# the 1.3 top reads it. The gate-level runs and the 125 MHz grade's checks on
-# its sources go beside them in the background, and the summary lists every
-# step.
+# the 1.3 top reads it. The 125 MHz grade's stream signs off its partition at
+# once and its top once the first stream has ended, and the gate-level runs
+# go beside them in the background; the summary lists every step.
 SIGNOFF_STEPS_1_1      := signoff-layer_pair signoff-hitorg signoff-hitorg_spill_count $(OWN_CHECKS) $(OWN_CHECKS_ECO)
 SIGNOFF_STEPS_1_2_PART := signoff-layer_pair_spares
 SIGNOFF_STEPS_1_2      := signoff-hitorg_spares $(SPARE_CHECKS) $(OWN_CHECKS_SPARES)
 SIGNOFF_STEPS_1_3      := signoff-hitorg_idle_status $(OWN_CHECKS_IDLE) $(SPARE_CHECKS_IDLE)
 SIGNOFF_ALL_STEPS      := $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_1_2_PART) $(SIGNOFF_STEPS_1_2) $(SIGNOFF_STEPS_1_3) \
-                          $(GATE_CHECKS) $(GATE_CHECKS_SPARES) $(GATE_CHECKS_IDLE) $(SIGNOFF_STEPS_G125) \
-                          $(GATE_CHECKS_G125)
+                          $(GATE_CHECKS) $(GATE_CHECKS_SPARES) $(GATE_CHECKS_IDLE) $(SIGNOFF_STEPS_G125_PART) \
+                          $(SIGNOFF_STEPS_G125) $(GATE_CHECKS_G125)
 
 signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status g125-src g125-layout g125-spares
 	@start=$$(date +%s); mkdir -p $(BUILD)/signoff; \
@@ -337,7 +337,11 @@ signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status g
 	( $(call signoff_steps,$(GATE_CHECKS_SPARES) $(GATE_CHECKS_IDLE),$(BUILD)/signoff/gates_spares_summary.txt) ) \
 	    > $(BUILD)/signoff/gates_spares.log 2>&1 & \
 	gates_spares=$$!; \
-	( $(call signoff_steps,$(SIGNOFF_STEPS_G125),$(BUILD)/signoff/summary_g125.txt) ) > $(BUILD)/signoff/g125.log 2>&1 & \
+	rm -f $(BUILD)/signoff/stream_1_1.done; \
+	( $(call signoff_steps,$(SIGNOFF_STEPS_G125_PART),$(BUILD)/signoff/summary_g125.txt); \
+	  while [ ! -e $(BUILD)/signoff/stream_1_1.done ]; do sleep 30; done; \
+	  $(call signoff_steps,$(SIGNOFF_STEPS_G125),$(BUILD)/signoff/summary_g125.txt) ) \
+	    > $(BUILD)/signoff/g125.log 2>&1 & \
 	grade=$$!; \
 	( $(call signoff_steps,$(GATE_CHECKS_G125),$(BUILD)/signoff/gates_g125_summary.txt) ) \
 	    > $(BUILD)/signoff/gates_g125.log 2>&1 & \
@@ -350,6 +354,7 @@ signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status g
 	  wait $$release_1_3 ) > $(BUILD)/signoff/release_1_2.log 2>&1 & \
 	release_1_2=$$!; \
 	$(call signoff_steps,$(SIGNOFF_STEPS_1_1),$(BUILD)/signoff/summary_1_1.txt); \
+	touch $(BUILD)/signoff/stream_1_1.done; \
 	wait $$release_1_2 $$gates $$gates_spares $$grade $$gates_grade; \
 	cat $(BUILD)/signoff/summary_1_1.txt $(BUILD)/signoff/summary_1_2.txt $(BUILD)/signoff/summary_1_3.txt \
 	    $(BUILD)/signoff/gates_summary.txt $(BUILD)/signoff/gates_spares_summary.txt \

@@ -203,12 +203,16 @@ ci-g125-early: $(G125_SOURCES)
 	    --out $(CI)/hitorg_g125_early
 	$(MAKE) --no-print-directory g125-period-check g125-period-check-bad
 
-# The grade's stream in make signoff: both levels' sign-off, the own checks
-# of the grade's layouts with their bad inputs, the period and outline
-# checks, the phase report and the hand-off. The gate-level runs go in a
-# stream of their own. The lists of own checks come from the includes below,
-# so this one is expanded late.
-SIGNOFF_STEPS_G125 = signoff-layer_pair_g125 signoff-hitorg_g125 g125-period-check g125-period-check-bad \
+# The grade's stream in make signoff: the partition's sign-off at once, then,
+# once the stream of releases 1.0 and 1.1 has ended, the top's sign-off, the
+# own checks of the grade's layouts with their bad inputs, the period and
+# outline checks, the wrap run, the phase report and the hand-off. Four
+# top-level sign-off runs side by side, with CI running beside them, overran
+# the machine's 47 GB, so no more than three run at once. The gate-level runs go in a stream of their
+# own. The lists of own checks come from the includes below, so this one is
+# expanded late.
+SIGNOFF_STEPS_G125_PART := signoff-layer_pair_g125
+SIGNOFF_STEPS_G125 = signoff-hitorg_g125 g125-period-check g125-period-check-bad \
                      g125-outline-check g125-outline-check-bad $(OWN_CHECKS_G125) \
                      spill-wrap-g125 spill-wrap-g125-bad g125-phases g125-phases-bad handoff-release-2.0
 
