@@ -885,7 +885,7 @@ and flow scripts, the own checks and the sign-off command's help. Its
 findings are listed below in the same form. The grade's sign-off
 configurations are ``layer_pair_g125`` and ``hitorg_g125``. The first step
 of the grade, the testbench, closes DR-68 (run R23); the grade's layout
-closes DR-69 to DR-72 (run R25) and adds DR-73 to DR-78.
+closes DR-69 to DR-72 (run R25) and adds DR-73 to DR-80.
 
 .. list-table::
    :header-rows: 1
@@ -985,7 +985,7 @@ closes DR-69 to DR-72 (run R25) and adds DR-73 to DR-78.
      - the floorplan check's area item on the grade's placed and routed
        partition, ``cell-count-g125`` by kind, run R25
 
-Found in the grade's layout, run R25, and fixed there:
+Found in the grade's layout and its first exit run, runs R25 and R26:
 
 .. list-table::
    :header-rows: 1
@@ -1044,6 +1044,22 @@ Found in the grade's layout, run R25, and fixed there:
      - None needed: the budget is met, and in scan shift the path has 40
        ns. Listed as the partition's least margin.
      - ``layer_pair_g125`` slack, run R25
+   * - DR-79
+     - ``make signoff`` ran four top-level sign-off runs side by side once
+       the grade's top joined them; with CI beside it the machine's 47 GB
+       ran out and release 1.3's top run was killed (run R26).
+     - serious
+     - The grade's top sign-off and what follows it wait for the stream of
+       releases 1.0 and 1.1, so at most three top-level runs go at once.
+     - open: the next exit run
+   * - DR-80
+     - The grade's top did not repeat between the working build and a
+       clean clone (setup +0.387 against +0.441 ns, 62 against 60 spare
+       groups), while the partition did, at the same thread count.
+     - minor
+     - None yet; both pass sign-off and the record check's bounds. The
+       cause is not known.
+     - runs R25 and R26
 
 Minor points fixed in the plan, for the grade's layout: the partition
 spare distance miss (DR-54) would recur unless cells are kept out of the

@@ -40,11 +40,17 @@ grade's layouts with its bad input failing: flat timing at 8.000 ns (+0.387
 pin capture, and the spare check at both levels (35 groups within 173 um
 at 3.31%, 62 within 269 um at 5.91%), plus the new period check and the
 outline and pin check against release 1.3. `make handoff-release-2.0`
-writes the grade's views. The exit run, `make signoff` from a clean clone
-with the release bars at all eight configurations, is still to be run, so
-release 2.0 is not yet released. The flow and checks of this step are at
-commit bbe41be; the next commit adds the run record, the rows of
-runs/signoff.csv and the documents.
+writes the grade's views. A first exit run, `make signoff` from a clean
+clone of commit 06d5e24 (run R26), gave SIGNOFF PASS with the release bars
+and the record checks at `layer_pair_g125` (the same figures) and
+`hitorg_g125` (setup +0.441 ns, hold +0.060 ns), and every grade step and
+gate-level run that ended passed; but with CI beside it, four top-level
+sign-off runs at once ran the machine out of memory and release 1.3's
+`signoff-hitorg_idle_status` was killed, so it is not a clean exit run and
+release 2.0 is not yet released. Commit fff73d0 keeps the top-level runs
+of `make signoff` to three at a time; the exit run is to be repeated on it.
+The flow and checks are at commit fff73d0; later commits change documents
+and run records only.
 
 ![The 125 MHz grade's routed top](runs/hitorg_g125.png)
 
@@ -146,14 +152,19 @@ as an SDC variable with its check, the fixed outline and pins with their
 check, the spare groups placed with the logic, both layouts to GDS and
 views with the sign-off command's PASS at both levels, every own check of
 release 1.3 on the grade with its bad input, the hand-off target, and
-findings DR-68 to DR-78.
+findings DR-68 to DR-78 (DR-79 and DR-80 open).
 
 Open, with the reason:
 
-- Release 2.0's exit run: `make signoff` from a clean clone with the
-  release bars and the record checks at the six released and the two grade
-  configurations has not been run at the commit above; the grade's sign-off
-  runs of R25 were made without the release bars, in the working build.
+- Release 2.0's exit run: the first attempt (run R26, a clean clone of
+  06d5e24) lost `signoff-hitorg_idle_status` to the machine's memory, since
+  four top-level sign-off runs went side by side with CI beside them. The
+  Makefile now waits with the grade's top (commit fff73d0); a clean `make
+  signoff` at that commit has not been run.
+- The grade's top did not repeat between the working build (R25: +0.387
+  ns, 404,022 um2, 62 spare groups) and the clean clone (R26: +0.441 ns,
+  401,387 um2, 60 groups), within the record check's bounds; the partition
+  repeated exactly. The cause was not found.
 - The grade's partition has +0.187 ns at its lockup latches into
   `scan_out` outside scan shift (DR-78), its least margin. In one earlier
   build the top's hit paths needed 5.27 ns of the 5.4 ns hit budget, under
