@@ -38,12 +38,12 @@ release bars and the record checks against the rows of run R25:
    SIGNOFF PASS layer_pair_g125: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS hitorg_g125: 31 passed; not applicable: frozen, rebuilt, faults
 
-Every step of the grade's stream that had ended passed: the period check
-and the outline check with their bad inputs, the floorplan, flat timing,
-TopMetal2, IR, clock slew, cell count, spare, channel and chain checks
-with their bad inputs, the grade's wrap run and its bad input, the phase
-report and its bad inputs; and the grade's gate-level runs and their bad
-inputs in their own stream.
+All 29 steps of the grade's stream passed: both sign-off runs, the period
+check and the outline check with their bad inputs, the floorplan, flat
+timing, TopMetal2, IR, clock slew, cell count, spare, channel and chain
+checks with their bad inputs, the grade's wrap run and its bad input, the
+phase report and its bad inputs, and ``handoff-release-2.0``; and the
+grade's gate-level runs and their bad inputs in their own stream (2 of 2).
 
 The partition repeated run R25 exactly (setup +0.187 ns, hold +0.058 ns,
 358,007 um2). The top did not: setup +0.441 ns against +0.387 ns, hold
@@ -68,5 +68,9 @@ spare groups, share            35, 3.34%           60, 5.76%
 
 Of the released streams, the sign-off runs of ``layer_pair``, ``hitorg``,
 ``hitorg_spill_count``, ``layer_pair_spares`` and ``hitorg_spares`` passed
-with the release bars, and every own check that had ended passed but
-release 1.2's listed partition spare check (DR-54), as in run R24.
+with the release bars. The streams of releases 1.2 and 1.3 ended with 27
+of 29 steps passed: release 1.2's listed partition spare check (DR-54), as
+in run R24, and the killed ``signoff-hitorg_idle_status`` failed. The four
+released gate-level pairs passed. The stream of releases 1.0 and 1.1 was
+in its ECO checks, with 16 steps passed and none failed, when this record
+was written at 04:40, three hours after the start.
