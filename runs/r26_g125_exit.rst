@@ -3,11 +3,14 @@ R26 Exit run of the 125 MHz grade, first attempt
 =================================================
 
 ``make signoff`` from a clean clone of commit 06d5e24 (the record of run
-R25), with the locked copy beside it, started at 01:38 and was still in its
-last steps when this record was written; CI ran beside it on a fresh clone
-of the same commit for its first 88 minutes. The figures below are those of
-the steps that had ended. It is not a clean exit run, for the reason in
-section 1.
+R25), with the locked copy beside it, took 190 minutes with the builds and
+9,972 s of sign-off steps, and ended with 88 of its 90 steps passed; CI ran
+beside it on a fresh clone of the same commit for its first 88 minutes. It
+is not a clean exit run, for the reason in section 1.
+
+.. code-block:: text
+
+   [signoff] 88 steps passed, 2 failed, in 9972 s
 
 1 A step killed for memory
 ==========================
@@ -71,6 +74,5 @@ Of the released streams, the sign-off runs of ``layer_pair``, ``hitorg``,
 with the release bars. The streams of releases 1.2 and 1.3 ended with 27
 of 29 steps passed: release 1.2's listed partition spare check (DR-54), as
 in run R24, and the killed ``signoff-hitorg_idle_status`` failed. The four
-released gate-level pairs passed. The stream of releases 1.0 and 1.1 was
-in its ECO checks, with 16 steps passed and none failed, when this record
-was written at 04:40, three hours after the start.
+released gate-level pairs passed. The stream of releases 1.0 and 1.1
+passed all 22 of its steps.

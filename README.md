@@ -46,8 +46,9 @@ and the record checks at `layer_pair_g125` (the same figures) and
 `hitorg_g125` (setup +0.441 ns, hold +0.060 ns), and every grade step and
 gate-level run that ended passed; but with CI beside it, four top-level
 sign-off runs at once ran the machine out of memory and release 1.3's
-`signoff-hitorg_idle_status` was killed, so it is not a clean exit run and
-release 2.0 is not yet released. Commit fff73d0 keeps the top-level runs
+`signoff-hitorg_idle_status` was killed, so it is not a clean exit run (88
+of 90 steps passed in 190 minutes, the other failure being the listed
+DR-54) and release 2.0 is not yet released. Commit fff73d0 keeps the top-level runs
 of `make signoff` to three at a time; the exit run is to be repeated on it.
 The flow and checks are at commit fff73d0; later commits change documents
 and run records only.
