@@ -29,13 +29,13 @@ G125_CLOCK_SLEW = CLOCK_SLEW_TOP=$(G125_TOP) CLOCK_SLEW_TOP_RUN=hitorg_g125 \
 # follows the check whose outputs it reads.
 OWN_CHECKS_G125  := check-floorplan-layer_pair-g125 check-floorplan-layer_pair-g125-bad \
                     flat-timing-g125 flat-timing-g125-bad tm2-spacing-g125 ir-load-g125 ir-load-g125-bad \
-                    clock-slew-g125 clock-slew-g125-bad cell-count-g125 \
+                    clock-slew-g125 clock-slew-g125-bad cell-count-g125 cell-area-g125 cell-area-g125-bad \
                     spare-check-layer_pair-g125 spare-check-layer_pair-g125-bad \
                     spare-check-hitorg-g125 spare-check-hitorg-g125-bad \
                     channel-width-g125 channel-width-g125-bad chain-balance-g125 chain-balance-g125-bad
 GATE_CHECKS_G125 := gates-g125 gates-g125-bad
 
-.PHONY: $(OWN_CHECKS_G125) $(GATE_CHECKS_G125) flat-timing-period-bad
+.PHONY: $(OWN_CHECKS_G125) $(GATE_CHECKS_G125) flat-timing-period-bad cell-area-g125-placed cell-area-g125-final
 
 # ------------------------------------------------------------------------------
 # Timing, layout and power
@@ -90,6 +90,44 @@ clock-slew-g125-bad:
 cell-count-g125:
 	$(MAKE) --no-print-directory cell-count CELL_COUNT_PART=$(G125_PART) CELL_COUNT_TOP=$(G125_TOP) \
 	    CELL_COUNT_OUT=$(G125_CHECKS_OUT)/cell_count.txt CELL_COUNT_FLAGS=--spares CELL_COUNT_BUILD=
+
+# Cell area by kind at placement and at the end, bounded as the grade asks:
+# the partition's cells and macros within 54.0% of its core, the top's cells
+# within release 1.2's top plus 3%, spare cells included at both levels.
+G125_AREA_LEFS  = --lef $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                  --lef $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+                  --lef $(G125_PART)/layer_pair.lef
+G125_AREA_TOP_REF  = $(SP)/hitorg/final.def
+G125_AREA_BOUNDS   = --utilization layer_pair=54.0 --within hitorg=$(G125_AREA_TOP_REF):1.03
+G125_AREA_OUT      = $(G125_CHECKS_OUT)/cell_area
+G125_AREA          = python3 flow/checks/cell_count.py --copies layer_pair=4 --spares $(G125_AREA_LEFS) $(G125_AREA_BOUNDS)
+
+cell-area-g125: cell-area-g125-placed cell-area-g125-final
+cell-area-g125-placed:
+	$(call need_files,$(G125_PART)/4_place.def $(G125_TOP)/4_place.def $(G125_PART)/layer_pair.lef $(G125_AREA_TOP_REF))
+	@mkdir -p $(G125_AREA_OUT)
+	$(G125_AREA) --stage placed layer_pair=$(G125_PART)/4_place.def hitorg=$(G125_TOP)/4_place.def \
+	    | tee $(G125_AREA_OUT)/placed.txt
+cell-area-g125-final:
+	$(call need_files,$(G125_PART)/layer_pair.def $(G125_TOP)/final.def $(G125_PART)/layer_pair.lef $(G125_AREA_TOP_REF))
+	@mkdir -p $(G125_AREA_OUT)
+	$(G125_AREA) --stage final layer_pair=$(G125_PART)/layer_pair.def hitorg=$(G125_TOP)/final.def \
+	    | tee $(G125_AREA_OUT)/final.txt
+
+# Bad input: both final layouts with every spare cell written twice must
+# fail both bounds.
+cell-area-g125-bad:
+	$(call need_files,$(G125_PART)/layer_pair.def $(G125_TOP)/final.def $(G125_PART)/layer_pair.lef $(G125_AREA_TOP_REF))
+	@mkdir -p $(G125_AREA_OUT)
+	python3 flow/checks/area_bad.py $(G125_PART)/layer_pair.def $(G125_AREA_OUT)/layer_pair_bad.def
+	python3 flow/checks/area_bad.py $(G125_TOP)/final.def $(G125_AREA_OUT)/hitorg_bad.def
+	@if $(G125_AREA) --stage bad layer_pair=$(G125_AREA_OUT)/layer_pair_bad.def hitorg=$(G125_AREA_OUT)/hitorg_bad.def \
+	    > $(G125_AREA_OUT)/bad.txt 2>&1; then \
+	    cat $(G125_AREA_OUT)/bad.txt; echo "FAIL cell area passed with the spare cells twice"; exit 1; fi
+	@grep -q "^FAIL cell area layer_pair bad" $(G125_AREA_OUT)/bad.txt && grep -q "^FAIL cell area hitorg bad" $(G125_AREA_OUT)/bad.txt \
+	    || { cat $(G125_AREA_OUT)/bad.txt; echo "FAIL cell area did not fail both bounds on the bad input"; exit 1; }
+	@grep "^FAIL cell area" $(G125_AREA_OUT)/bad.txt
+	@echo "PASS cell area fails at both levels with the spare cells twice"
 
 # ------------------------------------------------------------------------------
 # Partition floorplan and scan
