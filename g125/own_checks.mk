@@ -73,6 +73,12 @@ flat-timing-period-bad:
 	    || { echo "FAIL flat timing did not fail on the clk period, see $(G125_FIXED_OUT)/func_slow.log"; exit 1; }; \
 	echo "PASS flat timing fails on a clk period other than the design file's"
 
+# The port budgets against the grade's paths on both sides of the edge (a
+# report, outside make signoff)
+.PHONY: budget-split-g125
+budget-split-g125:
+	$(MAKE) --no-print-directory budget-split $(G125_CHECKS)
+
 tm2-spacing-g125:
 	$(MAKE) --no-print-directory tm2-spacing $(G125_CHECKS)
 

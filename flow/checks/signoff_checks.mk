@@ -39,7 +39,7 @@ CHECKS_SLOW    := slow_1p08V_125C
 CHECKS_FAST    := fast_1p32V_m40C
 CHECKS_TYP     := typ_1p20V_25C
 
-.PHONY: flat-timing flat-timing-bad tm2-spacing ir-load ir-load-bad signoff-checks
+.PHONY: flat-timing flat-timing-bad tm2-spacing ir-load ir-load-bad signoff-checks budget-split
 
 signoff-checks: flat-timing tm2-spacing ir-load
 
@@ -217,3 +217,37 @@ ir-load-bad:
 	cat $(IR_OUT)_bad/verdict.log; \
 	grep -q -E '^FAIL ir load' $(IR_OUT)_bad/verdict.log || { echo "FAIL no verdict"; exit 1; }; \
 	echo "PASS ir load fails on the bad input"
+
+# ------------------------------------------------------------------------------
+# Port budgets against both sides of the edge
+# ------------------------------------------------------------------------------
+
+# A report, not a check: for each of the partition's port groups, its budget,
+# the partition's worst setup slack alone (its sign-off extraction, its own
+# constraints) and across the edge in the flat design, the top's margin
+# against the budget and the window of budgets that both levels would meet
+# (func mode, slow corner). It stops on a missing file, a port in no group or
+# a port without slack. Two sessions of one thread, five minutes or so.
+SPLIT_OUT   = $(CHECKS_OUT)/budget_split
+SPLIT_NEEDS = $(CHECKS_TOP)/final.v $(CHECKS_PART)/layer_pair.v $(CHECKS_DESIGN) \
+              $(call signoff_spef,$(CHECKS_TOP_RUN),$(CHECKS_SLOW)) $(call signoff_spef,$(CHECKS_PART_RUN),$(CHECKS_SLOW))
+SPLIT_ENV   = SPLIT_PARTITION_NETLIST=$(CHECKS_PART)/layer_pair.v \
+              SPLIT_PARTITION_SPEF=$(call signoff_spef,$(CHECKS_PART_RUN),$(CHECKS_SLOW)) \
+              SPLIT_TOP_NETLIST=$(CHECKS_TOP)/final.v SPLIT_TOP_SPEF=$(call signoff_spef,$(CHECKS_TOP_RUN),$(CHECKS_SLOW))
+
+budget-split:
+	$(call need_files,$(SPLIT_NEEDS))
+	@rm -rf $(SPLIT_OUT); mkdir -p $(SPLIT_OUT)
+	@period=$$($(DESIGN_PERIOD) $(CHECKS_DESIGN)); \
+	export $(SPLIT_ENV) SPLIT_CLK_PERIOD=$$period; \
+	for level in partition flat; do \
+	    SPLIT_LEVEL=$$level SPLIT_OUT=$(SPLIT_OUT)/$$level.txt $(STA_RUN) flow/checks/budget_split.tcl \
+	        > $(SPLIT_OUT)/$$level.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for level in partition flat; do \
+	    grep -q "^budget split: $$level table" $(SPLIT_OUT)/$$level.log \
+	        || { tail -n 5 $(SPLIT_OUT)/$$level.log; echo "budget split: the $$level session failed"; status=1; }; \
+	done; \
+	[ $$status = 0 ] && { echo "$(CHECKS_TOP_RUN) and $(CHECKS_PART_RUN), clk $$period ns"; \
+	    python3 flow/checks/budget_split.py $(SPLIT_OUT)/partition.txt $(SPLIT_OUT)/flat.txt $(SPLIT_OUT)/split.txt; }
