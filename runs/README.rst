@@ -40,6 +40,7 @@ R19    spares      f8db3b1  sign-off PASS       \+0.39  0      \+0.04  0        
 R20    all         6871377  release PASS        \+0.39  0      \+0.04  0         0      \-
 R25    grade       974c876  sign-off PASS       \+0.19  0      \+0.05  0         0      404,022 um2
 R26    all         06d5e24  exit run, one kill  \+0.19  0      \+0.06  0         0      401,387 um2
+R27    all         5e1210e  exit run            \+0.19  0      \+0.06  0         0      401,387 um2
 =====  ==========  =======  ==================  ======  =====  ======  ========  =====  ==========
 
 The sign-off results of the last runs of each level are in the records
@@ -73,3 +74,4 @@ below and in the README's target table.
 - Exit run, the 125 MHz grade's testbench step (R24)
 - Layout of the 125 MHz grade, both levels (R25)
 - Exit run of the 125 MHz grade, first attempt (R26)
+- Exit run of the 125 MHz grade (R27)

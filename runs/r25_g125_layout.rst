@@ -149,3 +149,17 @@ and 3,838 spare cells (4 x 665 + 1,178).
 The exit run with the release bars and the record checks, and the own
 checks of the grade's top, ran after this record's builds and are given in
 their own records.
+
+8 Note added after run R27
+==========================
+
+The top of this record was built in the working build folder between
+00:03 and 00:10, from files that were edited again before they were
+committed as 8df796a to 974c876, and it was not rebuilt after those
+commits (the design review, DR-80). Its figures (setup +0.387 ns, hold
++0.054 ns, 404,022 um2, 62 spare groups) are therefore not those of any
+commit. Clean clones of 06d5e24 and 5e1210e (runs R26 and R27) gave one
+top, byte for byte: setup +0.441 ns, hold +0.060 ns, 401,387 um2, 60
+groups. The grade top's rows in runs/signoff.csv were recorded again from
+run R27's build. The partition's figures above are those of every commit
+since.

@@ -22,19 +22,19 @@ hitorg_g125,bench_mbist_cycles,7240
 hitorg_g125,bench_mbist_tap_cycles,7708
 hitorg_g125,bench_packet_gbps,69
 hitorg_g125,bench_road_latency_cycles,6
-hitorg_g125,cell_area_um2,404022
+hitorg_g125,cell_area_um2,401387
 hitorg_g125,core_area_um2,1.8509e+07
 hitorg_g125,die_area_um2,1.87801e+07
 hitorg_g125,excepted_endpoints,18083
 hitorg_g125,exceptions,28
-hitorg_g125,hold_slack_ns,0.053858
+hitorg_g125,hold_slack_ns,0.060183
 hitorg_g125,max_delays_ns,168
 hitorg_g125,period_ns,8
-hitorg_g125,power_mw,212.04
-hitorg_g125,setup_slack_ns,0.386922
-hitorg_g125,synth_cells,11322
+hitorg_g125,power_mw,212.273
+hitorg_g125,setup_slack_ns,0.440951
+hitorg_g125,synth_cells,11320
 hitorg_g125,timed_endpoints,49954
-hitorg_g125,wire_length_um,4.13765e+06
+hitorg_g125,wire_length_um,4.14683e+06
 hitorg_idle_status,bench_cycles,8006
 hitorg_idle_status,bench_mbist_cycles,7232
 hitorg_idle_status,bench_mbist_tap_cycles,7697
