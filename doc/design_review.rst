@@ -885,7 +885,7 @@ and flow scripts, the own checks and the sign-off command's help. Its
 findings are listed below in the same form. The grade's sign-off
 configurations are ``layer_pair_g125`` and ``hitorg_g125``. The first step
 of the grade, the testbench, closes DR-68 (run R23); the grade's layout
-closes DR-69 to DR-72 (run R25) and adds DR-73 to DR-80.
+closes DR-69 to DR-72 (run R25) and adds DR-73 to DR-81.
 
 .. list-table::
    :header-rows: 1
@@ -980,10 +980,12 @@ closes DR-69 to DR-72 (run R25) and adds DR-73 to DR-80.
        381,700 um2.
      - serious
      - Closed. The routed partition holds 358,007 um2 of cells with its
-       665 spare cells (53.7%), the top 404,022 um2 (release 1.2 + 0.4%);
-       no RTL or floorplan change was needed for it.
-     - the floorplan check's area item on the grade's placed and routed
-       partition, ``cell-count-g125`` by kind, run R25
+       665 spare cells (53.7%), the top 401,387 um2 (release 1.2 - 0.2%,
+       run R27); no RTL or floorplan change was needed for it.
+     - ``cell-area-g125``: area by kind at placement and at the end of
+       both levels, bounded at 54.0% of the partition's core and release
+       1.2's top plus 3%, with its bad input (every spare cell twice);
+       the floorplan check's area item; ``cell-count-g125``; run R27
 
 Found in the grade's layout and its first exit run, runs R25 and R26:
 
@@ -1049,17 +1051,55 @@ Found in the grade's layout and its first exit run, runs R25 and R26:
        the grade's top joined them; with CI beside it the machine's 47 GB
        ran out and release 1.3's top run was killed (run R26).
      - serious
-     - The grade's top sign-off and what follows it wait for the stream of
-       releases 1.0 and 1.1, so at most three top-level runs go at once.
-     - open: the next exit run
+     - Closed. The grade's top sign-off and what follows it wait for the
+       stream of releases 1.0 and 1.1, so at most three top-level runs go
+       at once. In run R27 no step was killed; used memory peaked at 42.8
+       GB of 47 GB with three top-level runs and the gate-level streams, so
+       CI must not run beside ``make signoff``.
+     - run R27, memory sampled every 30 s
    * - DR-80
      - The grade's top did not repeat between the working build and a
        clean clone (setup +0.387 against +0.441 ns, 62 against 60 spare
        groups), while the partition did, at the same thread count.
      - minor
-     - None yet; both pass sign-off and the record check's bounds. The
-       cause is not known.
-     - runs R25 and R26
+     - Closed, no flow change: the working build's top was last built
+       between 00:03 and 00:10 from files that were edited before they
+       were committed (the synthesis stamp of that build does not match
+       the committed inputs, and its netlist has 11,327 cells against
+       11,325), and it was not rebuilt after the commits. Two clean clones
+       of later commits gave byte-identical netlists, DEFs and GDS of the
+       grade's top (runs R26 and R27). Run R25's figures of the top are
+       therefore not those of any commit; the grade's top figures are
+       R27's, and its rows in runs/signoff.csv were recorded again from
+       R27's build.
+     - runs R26 and R27, every stage's netlist and DEF compared
+   * - DR-81
+     - The partition's port budgets at 8.000 ns were derived from the
+       worst slack of each level, on the premise that the top's side has
+       the larger reserve. Per port group it does not: at ``u_pair3``, the
+       partition farthest from the control and MBIST registers, the top
+       uses more than its budget on six groups (``mbist_cmd`` 5.36 ns of
+       4.0, the sequence inputs 4.78 of 4.0, the bucket outputs 4.62 of
+       4.0, ``rst_n`` 3.17 of 3.0, the spill outputs 4.11 of 4.0,
+       ``stall`` 5.06 of 5.0). Its repair strings ``inv_1`` stages of 0.6
+       to 1.1 ns on these nets, since against the partition's timing views
+       the paths have over 1 ns of slack, and those registers are clocked
+       0.42 to 0.49 ns after ``u_pair3``'s. The partition's own paths
+       leave room for it: every path across the edge meets timing at both
+       levels and flat. Release 1.3's layouts at 8.503 ns show the same on
+       three groups (``mbist_cmd`` by 0.54 ns, the sequence inputs by
+       0.60, ``rst_n`` by 0.15, run R27).
+     - minor
+     - Open. The budgets bound the partition's own closure; the block's
+       timing is judged through the partition's timing views and flat, and
+       both pass. A partition laid out again to use its whole budget could
+       fail the top on these groups. The per-group windows are in the
+       specification, section 19.6; for ``mbist_cmd`` no one budget meets
+       both levels at every copy (5.36 ns needed, 5.31 ns allowed). The fix
+       belongs in the top's flow, which would time its side of each
+       crossing against the budget; it is not made in release 2.0.
+     - ``make budget-split-g125`` on run R27's layouts (a report), and
+       ``make budget-split`` on release 1.3's
 
 Minor points fixed in the plan, for the grade's layout: the partition
 spare distance miss (DR-54) would recur unless cells are kept out of the

@@ -1965,13 +1965,50 @@ give byte-identical DEF, SPEF and Liberty files.
 
 A path across the partition edge has 8.000 - 0.25 = 7.75 ns at the grade,
 0.5 ns less than at 8.503 ns. The partition keeps its released share of
-each path, and the top gives up the 0.5 ns, since the top's side has the
-larger reserve: its worst paths close with +0.36 ns at placement and +0.39
-ns at sign-off (run R25), against the partition's +0.51 and +0.19 ns. The hit budget stays at 5.4 ns, because the
-specification's 4.3 ns at the die edge are the neighbours' delay. The
-routed top's hit paths need 5.01 ns of it (``make budget-hitorg`` on the
-grade), which leaves 0.39 ns, over the 0.2 ns margin that release 1.0
-kept.
+each path, and the top gives up the 0.5 ns, since the top's worst paths
+had the larger reserve: +0.36 ns at placement (run R25) against the
+partition's +0.51 ns, whose worst paths are its SRAM reads, not its ports.
+The hit budget stays at 5.4 ns, because the specification's 4.3 ns at the
+die edge are the neighbours' delay. The routed top's hit paths need 5.17
+ns of it (``make budget-hitorg`` on the grade, run R27; 5.01 ns in run
+R25's working build), which leaves 0.23 ns, over the 0.2 ns margin that
+release 1.0 kept.
+
+Per port group the derivation does not hold everywhere (the design
+review, DR-81). ``make budget-split-g125`` times each partition port alone
+(its sign-off extraction and constraints) and the same pin of every copy
+in the flat design, both at the slow corner in func mode. With s_p the
+partition's slack and s_f the flat slack, the top uses B - (s_f - s_p) of
+a budget B, so each budget from that up to B + s_p meets both levels. On
+run R27's layouts:
+
+=================  =====  ======  =========  =======  =======  ==================
+Group              Ports  Budget  Partition  Flat     Top      Window
+                          (ns)    slack      slack    margin   (ns)
+=================  =====  ======  =========  =======  =======  ==================
+hits in            52     5.4     +0.385     +1.023   +0.554   4.85 to 5.78
+``hit_ready``      2      5.4     +1.520     +1.897   +0.377   5.02 to 6.92
+sequence inputs    4      4.0     +0.788     +1.224   -0.779   4.78 to 4.79
+sequence outputs   17     4.0     +2.076     +3.452   +1.376   2.62 to 6.08
+road inputs        19     4.0     +2.384     +2.909   +0.195   3.80 to 6.38
+bucket outputs     134    4.0     +1.397     +1.202   -0.623   4.62 to 5.40
+``spill_ready``    1      4.0     +0.752     +1.735   +0.982   3.02 to 4.75
+spill outputs      30     4.0     +2.838     +2.836   -0.105   4.11 to 6.84
+``mbist_cmd``      21     4.0     +1.309     +1.076   -1.356   none (5.36, 5.31)
+MBIST outputs      40     4.0     +3.097     +3.560   +0.395   3.61 to 7.10
+``rst_n``          1      3.0     +0.948     +0.775   -0.172   3.17 to 3.95
+``stall``          1      5.0     +1.864     +1.799   -0.065   5.06 to 6.86
+=================  =====  ======  =========  =======  =======  ==================
+
+Each figure is the least over the group's ports and the four copies; the
+top's least margins are all at ``u_pair3``. Six groups lie below their
+window: there the top's side uses more than its budget, and the
+partition's own paths give the time back, so every path across the edge
+meets timing at both levels and flat. ``bucket_valid`` and ``bucket_eoe``
+reach no timed path at the top. At 8.503 ns release 1.3's layouts (run R27)
+show the top over its budget on three groups: ``mbist_cmd`` by 0.54 ns,
+the sequence inputs by 0.60 ns and ``rst_n`` by 0.15 ns. The budgets below are those of the SDC and of the
+grade's sign-off; the windows are the derivation for a next layout.
 
 The budgets below are the partition's input and output delays, counted
 from the mean clock arrival at its registers, as both the SDC and the
@@ -2001,15 +2038,22 @@ The partition sites and orientations follow from the same outline and pins
 and come out as release 1.3's. The macro rows, their positions and the band
 assignment are release 1.3's too, since no path report asked for a move.
 
-The floorplan's sizes are bounded as the table below shows (run R25, the
-routed levels).
+The floorplan's sizes are bounded as the table below shows (run R27). The
+cell area check (``make cell-area-g125``, in ``make signoff``) sums the
+cells' LEF sizes by kind in the placed and the routed DEF of both levels,
+spare cells included, and fails if the partition's cells and macros pass
+54.0% of its core (the rows' bounding box) or the top's cells pass 1.03
+times release 1.2's routed top; its bad input, both routed layouts with
+every spare cell written twice, fails both bounds.
 
 ======================================  ====================  ====================
 Figure                                  Bound                 Grade
 ======================================  ====================  ====================
-partition cells with spares             363,800 um2 (54.0%)   358,007 um2 (53.7%)
-top cells with spares                   414,420 um2           404,022 um2
-                                        (release 1.2 + 3%)    (release 1.2 + 0.4%)
+partition cells with spares, placed     363,800 um2 (54.0%)   341,896 um2 (52.8%)
+partition cells with spares, routed     363,800 um2 (54.0%)   358,007 um2 (53.7%)
+top cells with spares, placed           414,421 um2           365,357 um2
+top cells with spares, routed           (release 1.2 + 3%)    401,387 um2
+                                                              (release 1.2 - 0.2%)
 partition die                           1,811,000 um2         1,810,169 um2
 top die, bounding box                   6,128.64 x 3,064.32   the same
 channels between partitions             40 um at most         39.84 um
@@ -2053,36 +2097,38 @@ one wire, and these registers are fixed once placed, so that the tree and
 hold repair cannot move them away (one moved to 75 um in a first run). With
 propagated clocks the SRAMs' clock branch reaches the macros before the
 capture registers, and the partition closes at +0.13 ns at global route.
-The top closed at +0.36 ns placed and +0.39 ns at global route, its worst
-path being the spill store's read into its capture registers. No RTL
+The top closed at +0.36 ns placed and +0.39 ns at global route in run
+R25's working build, and at +0.28 ns and +0.44 ns in the committed flow
+(run R27; the design review, DR-80), its worst path being the spill
+store's read into its capture registers. No RTL
 change was needed, so the grade has no timing patch, and no exception was
 added.
 
 19.10 Figures of the layout
 ---------------------------
 
-The grade's figures below come from run R25, the sign-off command's runs
-at ``layer_pair_g125`` and ``hitorg_g125`` and the own checks of the
-grade. Release 1.3's figures (runs R21 and R22) are given beside them.
+The grade's figures below come from run R27, the exit run from a clean
+clone: the sign-off command's runs at ``layer_pair_g125`` and
+``hitorg_g125`` and the own checks of the grade. Release 1.3's figures (runs R21 and R22) are given beside them.
 
 ====================================  ========================  ========================
 Figure                                Release 1.3               Release 2.0
 ====================================  ========================  ========================
 ``clk`` period                        8.503 ns                  8.000 ns
-setup, partition / top / flat         +0.385 / +0.738 / +0.738  +0.187 / +0.387 / +0.387
-hold at fast, partition / top / flat  +0.041 / +0.067 / +0.067  +0.058 / +0.054 / +0.054
-clock slew, top / partition (slow)    143 / 89 ps               139 / 93 ps
+setup, partition / top / flat         +0.385 / +0.738 / +0.738  +0.187 / +0.441 / +0.441
+hold at fast, partition / top / flat  +0.041 / +0.067 / +0.067  +0.058 / +0.060 / +0.058
+clock slew, top / partition (slow)    143 / 89 ps               141 / 93 ps
 packet throughput                     64.918 Gb/s               69.0 Gb/s
 MBIST, RTL bench, APB / TAP           7,232 / 7,697 cycles      7,240 / 7,708 cycles
 MBIST, final netlist, APB / TAP       7,224 / 7,462 cycles      7,238 / 7,959 cycles
-power in the workload (sign-off)      200.3 mW                  212.0 mW
-IR drop, levels added, worst rail     1.24%                     1.33%
+power in the workload (sign-off)      200.3 mW                  212.3 mW
+IR drop, levels added, worst rail     1.24%                     1.34%
 partition cells / utilization         354,661 um2 / 53.5%       358,007 um2 / 53.7%
-top cells                             402,350 um2               404,022 um2
-placed cells without fill, block      98,710                    99,535
-spare groups, partition / top         29 / 50                   35 / 62
-spare cells, share                    2.80% / 4.73%             3.31% / 5.91%
-worst distance to a group             265.2 / 298.3 um          173.0 / 268.8 um
+top cells                             402,350 um2               401,387 um2
+placed cells without fill, block      98,710                    99,411
+spare groups, partition / top         29 / 50                   35 / 60
+spare cells, share                    2.80% / 4.73%             3.34% / 5.76%
+worst distance to a group             265.2 / 298.3 um          174.7 / 266.4 um
 scan chains                           1,010 to 1,019 flops      1,012 to 1,014 flops
 partition die, top die                as release 1.0            the same
 ====================================  ========================  ========================

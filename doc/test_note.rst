@@ -606,11 +606,11 @@ reset, as in release 1.2. The figures of the grade's chains are as follows.
 Quantity                     Release 1.3                   Release 2.0
 ===========================  ============================  ========================
 chains                       16                            16
-flops per chain              1,010 to 1,019 (0.89%)        1,012 to 1,014 (0.20%, run R25)
-scan flops per partition     3,133                         3,133 (run R25)
-lockup latches               33                            33 (run R25)
-spare flops, on no chain     332                           404 (run R25)
-shift cycles per pattern     1,019                         1,014 (run R25)
+flops per chain              1,010 to 1,019 (0.89%)        1,012 to 1,014 (0.20%, run R27)
+scan flops per partition     3,133                         3,133 (run R27)
+lockup latches               33                            33 (run R27)
+spare flops, on no chain     332                           400 (run R27)
+shift cycles per pattern     1,019                         1,014 (run R27)
 ===========================  ============================  ========================
 
 The grade's chain table is generated from the chain report of its top
@@ -653,8 +653,8 @@ Start and status path                           8.503 ns    8.000 ns
 ==============================================  ==========  ======================
 CONTROL write to the first STATUS with done     7,222       7,240
 TAP update to the first capture of done         7,689       7,708
-CONTROL write, final netlist                    not run     7,238 (run R25)
-TAP update, final netlist                       not run     7,959 (run R25)
+CONTROL write, final netlist                    not run     7,238 (run R27)
+TAP update, final netlist                       not run     7,959 (run R27)
 ==============================================  ==========  ======================
 
 The 8.503 ns counts are those of the grade's testbench, whose ``pclk`` and
@@ -693,7 +693,7 @@ periods at 8.503 ns (35.3 cycles). At 8.000 ns that bound is 1.5 cycles
 tighter than the specification's, and the design still meets it with 14
 cycles to spare, so the model and testbench are kept unchanged. The
 gate-level runs on the grade's final netlist do not measure the latency;
-their TAP run ends within 7,959 cycles (run R25).
+their TAP run ends within 7,959 cycles (run R27).
 
 12.7 Gate-level runs
 --------------------
@@ -706,10 +706,10 @@ following results.
 ====================================  =============================
 Run                                   Result
 ====================================  =============================
-scan flush, all 16 chains             passed (run R25)
-scan capture, BIST pins watched       passed (run R25)
+scan flush, all 16 chains             passed (run R27)
+scan capture, BIST pins watched       passed (run R27)
 reset, control outputs known          passed, 404 spare flops at 0
 MBIST from APB and the TAP            passed, 7,238 and 7,959 cycles
-macro pin faults, partition           208 of 212 seen (run R25)
-macro pin faults, spill store         137 of 170 seen (run R25)
+macro pin faults, partition           208 of 212 seen (run R27)
+macro pin faults, spill store         137 of 170 seen (run R27)
 ====================================  =============================

@@ -18,40 +18,39 @@ that made the figures below are recorded in runs/.
 
 ## Status
 
-**Release 2.0, the 125 MHz grade.** It is release 1.3's function laid out
-anew at both levels for `clk` at 8.000 ns, as a drop-in die in release
-1.3's outline and top pins (the specification, section 19). Both SDCs take
-the period from `CLK_PERIOD` (default 8.503 ns, so the released levels
-rebuild byte-identical); the grade's flow (`make g125-layout`) runs the
-released stages with a settings file per level (g125/layer_pair.tcl,
-g125/hitorg.tcl) that keeps release 1.3's partition die, core and pins and
-the top's die and pins, places the spare groups with the logic ahead of
-legalization, holds the SRAM capture registers in place and stops at -0.4
-ns placed slack. No RTL change was needed (no timing patch) and no
-exception, uncertainty, derate or port delay changed; the partition's port
-budgets were derived again for 8.000 ns (section 19.6). In run R25 the
-sign-off command gave SIGNOFF PASS at `layer_pair_g125` (setup +0.187 ns,
-hold +0.058 ns) and `hitorg_g125` (+0.387 ns, +0.054 ns), which wrote their
-rows in runs/signoff.csv, and every own check of release 1.3 passed on the
-grade's layouts with its bad input failing: flat timing at 8.000 ns (+0.387
-/ +0.054 ns), gate-level scan, reset and MBIST from APB and TAP (7,238 and
-7,959 cycles, IDs 0x4849_0003 and 0x3048_4001), clock slew (139 ps), IR
-(1.33% of 2%), TopMetal2 spacing, channels, chain balance (0.20%), macro
-pin capture, and the spare check at both levels (35 groups within 173 um
-at 3.31%, 62 within 269 um at 5.91%), plus the new period check and the
-outline and pin check against release 1.3. `make handoff-release-2.0`
-writes the grade's views. A first exit run, `make signoff` from a clean
-clone of commit 06d5e24 (run R26), gave SIGNOFF PASS with the release bars
-and the record checks at `layer_pair_g125` (the same figures) and
-`hitorg_g125` (setup +0.441 ns, hold +0.060 ns), and every grade step and
-gate-level run that ended passed; but with CI beside it, four top-level
-sign-off runs at once ran the machine out of memory and release 1.3's
-`signoff-hitorg_idle_status` was killed, so it is not a clean exit run (88
-of 90 steps passed in 190 minutes, the other failure being the listed
-DR-54) and release 2.0 is not yet released. Commit fff73d0 keeps the top-level runs
-of `make signoff` to three at a time; the exit run is to be repeated on it.
-The flow and checks are at commit fff73d0; later commits change documents
-and run records only.
+**Release 2.0, the 125 MHz grade, at commit 5e1210e.** It is release
+1.3's function laid out anew at both levels for `clk` at 8.000 ns, as a
+drop-in die in release 1.3's outline and top pins (the specification,
+section 19). Both SDCs take the period from `CLK_PERIOD` (default 8.503
+ns, so the released levels rebuild byte-identical); the grade's flow
+(`make g125-layout`) runs the released stages with a settings file per
+level (g125/layer_pair.tcl, g125/hitorg.tcl) that keeps release 1.3's
+partition die, core and pins and the top's die and pins, places the spare
+groups with the logic ahead of legalization, holds the SRAM capture
+registers in place and stops at -0.4 ns placed slack. No RTL change was
+needed (no timing patch) and no exception, uncertainty, derate or port
+delay changed; the partition's port budgets were derived again for 8.000
+ns (section 19.6). `make signoff` from a clean clone of commit 5e1210e
+(run R27, 226 minutes with the builds) gave SIGNOFF PASS with the release
+bars and the record checks at all eight configurations, `layer_pair_g125`
+(setup +0.187 ns, hold +0.058 ns) and `hitorg_g125` (+0.441 ns, +0.060
+ns) among them, and 91 of its 92 steps passed; the one that failed is
+release 1.2's listed partition spare check (DR-54). Every own check of
+release 1.3 passed on the grade's layouts with its bad input failing: flat
+timing at 8.000 ns (+0.441 / +0.058 ns), gate-level scan, reset and MBIST
+from APB and TAP (7,238 and 7,959 cycles, IDs 0x4849_0003 and
+0x3048_4001), clock slew (141 ps), IR (1.34% of 2%), TopMetal2 spacing,
+channels, chain balance (0.20%), macro pin capture, the spare check at
+both levels (35 groups within 174.7 um at 3.34%, 60 within 266.4 um at
+5.76%), the cell area by kind against its bounds (53.68% of 54.0%; the
+top 0.24% under release 1.2's), plus the period check and the outline
+and pin check against release 1.3. `make handoff-release-2.0` wrote and
+checked the grade's views in the same run. The released configurations
+gave the figures of their rows in runs/signoff.csv. Nothing of the
+sign-off command is pending (there is no tb/pending or signoff/pending).
+Later commits add the port budget report (`make budget-split-g125`, a
+report outside `make signoff`), the grade top's rows recorded again from
+R27's build, and documents and run records.
 
 ![The 125 MHz grade's routed top](runs/hitorg_g125.png)
 
@@ -152,34 +151,36 @@ monitor and phase report, both levels' design files at 8.000 ns, the period
 as an SDC variable with its check, the fixed outline and pins with their
 check, the spare groups placed with the logic, both layouts to GDS and
 views with the sign-off command's PASS at both levels, every own check of
-release 1.3 on the grade with its bad input, the hand-off target, and
-findings DR-68 to DR-78 (DR-79 and DR-80 open).
+release 1.3 on the grade with its bad input, the cell area by kind with
+its bounds, the hand-off target, the exit run (R27), and findings DR-68 to
+DR-80 (DR-81 open).
 
 Open, with the reason:
 
-- Release 2.0's exit run: the first attempt (run R26, a clean clone of
-  06d5e24) lost `signoff-hitorg_idle_status` to the machine's memory, since
-  four top-level sign-off runs went side by side with CI beside them. The
-  Makefile now waits with the grade's top (commit fff73d0); a clean `make
-  signoff` at that commit has not been run.
-- The grade's top did not repeat between the working build (R25: +0.387
-  ns, 404,022 um2, 62 spare groups) and the clean clone (R26: +0.441 ns,
-  401,387 um2, 60 groups), within the record check's bounds; the partition
-  repeated exactly. The cause was not found.
+- The partition's port budgets at 8.000 ns were derived from each level's
+  worst slack. Per port group (`make budget-split-g125` on R27's layouts,
+  the specification, section 19.6) the top's side uses more than its
+  budget on six groups at `u_pair3` (`mbist_cmd` 5.36 ns of 4.0, the
+  sequence inputs 4.78 of 4.0, the bucket outputs 4.62 of 4.0, `rst_n`
+  3.17 of 3.0, the spill outputs 4.11 of 4.0, `stall` 5.06 of 5.0), and
+  for `mbist_cmd` no one budget meets both levels at every copy; the
+  partition's own paths give the time back, so every crossing meets timing
+  at both levels and flat. Release 1.3 shows the same on three groups. The
+  top's flow does not time its side against the budgets (DR-81).
+- `make signoff` peaks at 42.8 GB of the machine's 47 GB (R27), so CI
+  cannot run beside it (DR-79).
 - The grade's partition has +0.187 ns at its lockup latches into
   `scan_out` outside scan shift (DR-78), its least margin. In one earlier
   build the top's hit paths needed 5.27 ns of the 5.4 ns hit budget, under
-  the 0.2 ns margin that release 1.0 kept; in R25 they need 5.01 ns.
+  the 0.2 ns margin that release 1.0 kept; in R27 they need 5.17 ns,
+  0.23 ns within it.
 - The grade's spare groups are placed among the placed logic ahead of
   legalization, and at the top the clock tree and global route stages add a
-  group beside any cell that their repair leaves more than 290 um from one
-  (one group each in R25); those groups come after the logic's placement.
-  The top's share, 5.91%, is close to its 6% bound.
-- Cell area by kind is reported as instance counts (`make cell-count-g125`)
-  and as the floorplan check's total; the top's area against release 1.2's
-  plus 3% is stated here and in the specification but bounded by no own
-  check. The chain balance check reads the chain reports (the gate-level
-  flush confirms the lengths), and the channel check measures widths only.
+  group beside any cell that their repair leaves more than 290 um from one;
+  those groups come after the logic's placement. The top's share, 5.76%,
+  is close to its 6% bound.
+- The chain balance check reads the chain reports (the gate-level flush
+  confirms the lengths), and the channel check measures widths only.
 - In the grade's gate-level benches a falling `pclk` or `tck` edge meets a
   rising `clk` edge every 16.056 us, so a cycle count can be off by one;
   the hand-off's SDC check allows 2% of relative slack difference, which at
@@ -273,29 +274,29 @@ R15, where they differ.
 
 | Target | Specification | Measured, release 1.3 | Run | Measured, 125 MHz grade (2.0) | Run |
 |---|---|---|---|---|---|
-| Core clock, setup at slow corner, 5% OCV, 250 ps uncertainty | 117.6 MHz (8.503 ns) | +0.385 ns partition, +0.738 ns top, +0.738 ns flat (1.0 to 1.2: the same) | R21 | 125 MHz (8.000 ns): +0.187 ns partition, +0.387 ns top, +0.387 ns flat | R25 |
-| Hold at fast corner, 50 ps uncertainty | >= 0 | +0.041 ns partition, +0.067 ns top, +0.067 ns flat (1.1 and 1.2: the same; 1.0: +0.063 ns top and flat) | R21 | +0.058 ns partition, +0.054 ns top, +0.054 ns flat | R25 |
-| pclk, tck, scan shift | 50 MHz, 10 MHz, 25 MHz | met in all four modes | R21 | met in all four modes | R25 |
-| Clock slew at every tree pin, each corner and mode | <= 150 ps | 143 ps top, 89 ps partition (slow corner, sign-off extraction), in all three releases | R19 | 139 ps top, 93 ps partition | R25 |
-| Packet throughput | >= 64.9 Gb/s | 64.918 Gb/s | testbench run `workload`, R21 | 69.0 Gb/s (at least 69.0) | R25 |
-| Road to packet, no backpressure | <= 9 cycles | 6 cycles | testbench run `workload`, R21 | 6 cycles | R25 |
-| MBIST, all 17 macros, start to done | <= 12,000 cycles | 7,232 (APB), 7,697 (TAP) on release 1.3's RTL (1.0 to 1.2: 7,233 and 7,698); 7,224 (APB) and 7,462 (TAP) on all four final netlists | R21 | 7,240 (APB), 7,708 (TAP) on the RTL; 7,238 (APB), 7,959 (TAP) on the final netlist | R25 |
-| IDCODE through the TAP, final netlist | returned | 0x30484001 (1.3), 0x20484001 (1.1 and 1.2), 0x10484001 (1.0); APB ID 0x48490003 (1.3) | R21, R19, R15 | 0x30484001; APB ID 0x48490003 | R25 |
+| Core clock, setup at slow corner, 5% OCV, 250 ps uncertainty | 117.6 MHz (8.503 ns) | +0.385 ns partition, +0.738 ns top, +0.738 ns flat (1.0 to 1.2: the same) | R21 | 125 MHz (8.000 ns): +0.187 ns partition, +0.441 ns top, +0.441 ns flat | R27 |
+| Hold at fast corner, 50 ps uncertainty | >= 0 | +0.041 ns partition, +0.067 ns top, +0.067 ns flat (1.1 and 1.2: the same; 1.0: +0.063 ns top and flat) | R21 | +0.058 ns partition, +0.060 ns top, +0.058 ns flat | R27 |
+| pclk, tck, scan shift | 50 MHz, 10 MHz, 25 MHz | met in all four modes | R21 | met in all four modes | R27 |
+| Clock slew at every tree pin, each corner and mode | <= 150 ps | 143 ps top, 89 ps partition (slow corner, sign-off extraction), in all three releases | R19 | 141 ps top, 93 ps partition | R27 |
+| Packet throughput | >= 64.9 Gb/s | 64.918 Gb/s | testbench run `workload`, R21 | 69.0 Gb/s (at least 69.0) | R27 |
+| Road to packet, no backpressure | <= 9 cycles | 6 cycles | testbench run `workload`, R21 | 6 cycles | R27 |
+| MBIST, all 17 macros, start to done | <= 12,000 cycles | 7,232 (APB), 7,697 (TAP) on release 1.3's RTL (1.0 to 1.2: 7,233 and 7,698); 7,224 (APB) and 7,462 (TAP) on all four final netlists | R21 | 7,240 (APB), 7,708 (TAP) on the RTL; 7,238 (APB), 7,959 (TAP) on the final netlist | R27 |
+| IDCODE through the TAP, final netlist | returned | 0x30484001 (1.3), 0x20484001 (1.1 and 1.2), 0x10484001 (1.0); APB ID 0x48490003 (1.3) | R21, R19, R15 | 0x30484001; APB ID 0x48490003 | R27 |
 | STATUS.idle, release 1.3 | 1 at rest after `rst_n`, 0 within traffic, a start after a read of 1 not rejected | as specified in the testbench runs `apb`, `resets`, `mbist_apb` and `mbist_tap`; on the final netlist 0x40 at rest, 0x46 after each MBIST run, 0x06 under traffic | R21 | as release 1.3 (same RTL) | R23 |
-| SPILL_COUNT at 0x068 | exact at idle, within the port bounds, cleared by `rst_n` only, wraps at 2^32 | as specified, in the testbench runs `spill`, `resets`, `mbist_apb`, `apb`, `reset_all` and the wrap run | R17 | wrap run at 8.000 ns passes, bad input fails | R25 |
-| Static IR drop per rail, levels added | <= 2% at 1.25 x max(full load, MBIST) | 1.24% worst sum (VDD, full load scaled to 353 mW: partition 0.06% + top 1.18%); 0.64% VSS at MBIST load, as in release 1.2 | R21 | 1.33% worst sum (VDD, full load at 125 MHz) | R25 |
-| Size | about 86,000 placed + 17 macros | 98,710 placed (4 x 19,659 + 20,074, no fill or decap) and 3,154 spare cells (4 x 551 + 950), 17 macros | R19 | 99,535 placed (4 x 19,902 + 19,927) and 3,838 spare cells (4 x 665 + 1,178), 17 macros | R25 |
-| Partition utilization | 53% | 53.5% with the spares (53.49% sign-off; 1.0: 53.04%) | R19 | 53.7% with the spares (358,007 um2, at most 363,800) | R25 |
-| Top cell area with the spares | the grade: within release 1.2's plus 3% (414,420 um2) | 402,350 um2 (1.2 and 1.3) | R19 | 404,022 um2 (release 1.2 + 0.4%) | R25 |
-| Channels between partitions | <= 40 um | 39.84 um | R15 | 39.84 um | R25 |
-| Scan chains | 16, within 5% | 16 of 1,010 to 1,019 flops (0.89%), 33 lockup latches, no spare flop on a chain, unchanged by release 1.3 (1.0: 1,010 to 1,012) | R19 | 16 of 1,012 to 1,014 flops (0.20%), no spare flop on a chain | R25 |
-| TopMetal2 spacing (TM2.bR) | >= 5 um | 20 um narrowest beside a wide line | R19 | 20 um | R25 |
+| SPILL_COUNT at 0x068 | exact at idle, within the port bounds, cleared by `rst_n` only, wraps at 2^32 | as specified, in the testbench runs `spill`, `resets`, `mbist_apb`, `apb`, `reset_all` and the wrap run | R17 | wrap run at 8.000 ns passes, bad input fails | R27 |
+| Static IR drop per rail, levels added | <= 2% at 1.25 x max(full load, MBIST) | 1.24% worst sum (VDD, full load scaled to 353 mW: partition 0.06% + top 1.18%); 0.64% VSS at MBIST load, as in release 1.2 | R21 | 1.34% worst sum (VDD, full load at 125 MHz; MBIST 300.2 mW, full load 212.3 mW) | R27 |
+| Size | about 86,000 placed + 17 macros | 98,710 placed (4 x 19,659 + 20,074, no fill or decap) and 3,154 spare cells (4 x 551 + 950), 17 macros | R19 | 99,411 placed (4 x 19,902 + 19,803) and 3,800 spare cells (4 x 665 + 1,140), 17 macros | R27 |
+| Partition utilization | 53% | 53.5% with the spares (53.49% sign-off; 1.0: 53.04%) | R19 | 53.68% with the spares (358,007 um2, at most 363,800; 52.78% placed) | R27 |
+| Top cell area with the spares | the grade: within release 1.2's plus 3% (414,421 um2) | 402,350 um2 (1.2 and 1.3) | R19 | 401,387 um2 (release 1.2 - 0.24%; 365,357 um2 placed) | R27 |
+| Channels between partitions | <= 40 um | 39.84 um | R15 | 39.84 um | R27 |
+| Scan chains | 16, within 5% | 16 of 1,010 to 1,019 flops (0.89%), 33 lockup latches, no spare flop on a chain, unchanged by release 1.3 (1.0: 1,010 to 1,012) | R19 | 16 of 1,012 to 1,014 flops (0.20%), no spare flop on a chain | R27 |
+| TopMetal2 spacing (TM2.bR) | >= 5 um | 20 um narrowest beside a wide line | R19 | 20 um | R27 |
 | Superstrips per layer | 128 to 256 | 168 | R01 | 168 | R01 |
-| Partition die | 1,811,000 um2 at most | 1,491.84 x 1,213.38 um (1,810,169 um2) | R15 | the same, held by the outline check | R25 |
-| Block die, 2:1 with the north-east quarter notched | 18,790,000 um2 at most (bounding box) | 6,128.64 x 3,064.32 um (18,780,114 um2), unchanged by the ECO, the spares and the metal-only fix | R21 | the same, with release 1.3's pins and pin order | R25 |
+| Partition die | 1,811,000 um2 at most | 1,491.84 x 1,213.38 um (1,810,169 um2) | R15 | the same, held by the outline check | R27 |
+| Block die, 2:1 with the north-east quarter notched | 18,790,000 um2 at most (bounding box) | 6,128.64 x 3,064.32 um (18,780,114 um2), unchanged by the ECO, the spares and the metal-only fix | R21 | the same, with release 1.3's pins and pin order | R27 |
 | ECO against release 1.0 | no start cell moved | 819 cells added, 445 removed, 0 resized, 0 moved, 2,085 nets rerouted | R17 | - | - |
-| Spare groups, partition | complete group within 200 um of every logic cell, at most 3.5% | 29 groups, 551 cells, 2.80%; worst 265.2 um, 3 buffers over the bound (listed above) | R19 | 35 groups, 665 cells, 3.31%; worst 173.0 um | R25 |
-| Spare groups, top | complete group within 300 um of every logic cell, at most 6% | 50 groups, 950 cells, 4.73%; worst 298.3 um in release 1.2; after release 1.3 48 groups whole, worst 554.3 um to a whole group (listed above) | R19, R21 | 62 groups, 1,178 cells, 5.91%; worst 268.8 um | R25 |
+| Spare groups, partition | complete group within 200 um of every logic cell, at most 3.5% | 29 groups, 551 cells, 2.80%; worst 265.2 um, 3 buffers over the bound (listed above) | R19 | 35 groups, 665 cells, 3.34%; worst 174.7 um | R27 |
+| Spare groups, top | complete group within 300 um of every logic cell, at most 6% | 50 groups, 950 cells, 4.73%; worst 298.3 um in release 1.2; after release 1.3 48 groups whole, worst 554.3 um to a whole group (listed above) | R19, R21 | 60 groups, 1,140 cells, 5.76%; worst 266.4 um | R27 |
 | Spares against releases 1.0 and 1.1 | no start cell moved, resized or removed, no start wire changed | 464 and 800 cells added, 0 moved, 0 resized, 0 removed, 29 and 50 nets rerouted (the tie nets), every routing layer's wires and vias kept | R19 | - | - |
 | Metal-only fix against release 1.2 (1.3) | base layers kept, no cell removed, moved or resized | 0 cells added, moved, resized or removed, 17 nets rerouted, 6 spare cells in service; every layer below Metal1 identical, 9 of 13 wiring masks changed | R21 | - | - |
 
@@ -305,7 +306,9 @@ flops, clock trees, timing and hold buffers, port buffers, antenna diodes,
 tie cells and lockup latches. `make cell-count` gives the split by kind
 (runs/r15_closing_run.rst), `make cell-count-eco` that of release 1.1 and
 `make cell-count-spares` that of release 1.2, with the spare cells as a kind
-of their own.
+of their own. For the grade, `make cell-area-g125` gives the cell area by
+kind at placement and at the end of both levels and bounds it
+(runs/r27_g125_exit.rst).
 
 ## Building and testing
 
@@ -353,6 +356,7 @@ whose two group plans are most of the added time.
 | `make idle-status` | release 1.3: the patched copy, its synthesis and cone list, and the metal-only gate edit of release 1.2's routed top to GDS, LEF and the spare table |
 | `make signoff` | every level from the checkout, the ECO, the spare stage, the gate edit and the grade's layouts, the sign-off command on `layer_pair`, `hitorg`, `hitorg_spill_count`, `layer_pair_spares`, `hitorg_spares`, `hitorg_idle_status`, `layer_pair_g125` and `hitorg_g125` (with the release bars while nothing is pending), the spare checks, the mask list and the own checks on all five tops with their bad inputs, in four streams (1.0 and 1.1, 1.2, 1.3, the grade with its phase report and hand-off) and three of gate-level runs; a summary in `build/signoff/summary.txt` |
 | `make handoff` | after `make signoff`: release 1.3's hand-off views, spare table with the cells in service and mask list in `build/handoff/` and their checks (`make handoff-release-1.2`, `-1.1` and `-1.0` for the earlier releases') |
+| `make budget-split-g125` | after `make signoff`: the report of the grade partition's port budgets against the slack alone and across the edge, per port group (specification, section 19.6); `make budget-split` on release 1.0's levels or, with the `CHECKS_*` variables, any other |
 | `make gates`, `make gates-eco`, `make gates-spares`, `make gates-idle` | gate-level scan flush, scan capture, reset and MBIST simulations of release 1.0's, 1.1's, 1.2's and 1.3's final netlists (macro pin campaigns on 1.0 to 1.2) |
 | `make spare-check-layer_pair`, `make spare-check-hitorg` | the spare check of release 1.2's levels (`-bad` for the bad inputs, `spare-check-fixture` on a generated layout) |
 | `make spare-check-idle`, `make mask-list`, `make idle-timing-signoff` | release 1.3's spare check with the cells in service, its mask list against release 1.2 (`-bad` for the bad inputs) and the endpoints' timing before and after |
