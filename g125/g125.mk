@@ -160,6 +160,15 @@ $(G125_HO)/spares.txt: $(G125_HO)/final.def flow/common/spare_list.py
 .PHONY: g125-spares
 g125-spares: $(G125_LP)/spares.txt $(G125_HO)/spares.txt
 
+# Pictures of both routed grade levels for the records under runs/
+.PHONY: pictures-g125
+pictures-g125: $(G125_HO)/final.def $(G125_LP)/layer_pair.def $(G125_LP)/layer_pair.lef
+	@HITORG_PARTITION_LEF=$(G125_LP)/layer_pair.lef HITORG_IMAGE_DEF=$(G125_HO)/final.def \
+	    HITORG_IMAGE=runs/hitorg_g125 HITORG_IMAGE_WIDTH=900 HITORG_IMAGE_WHOLE=1 \
+	    $(VIEWER_RUN) flow/hitorg/image.tcl > $(G125_HO)/logs/routed_image.log 2>&1
+	@IMAGE_DEF=$(G125_LP)/layer_pair.def IMAGE_OUT=runs/layer_pair_g125.png IMAGE_WIDTH=900 \
+	    $(VIEWER_RUN) flow/common/image.tcl > $(G125_LP)/logs/routed_image.log 2>&1
+
 # ------------------------------------------------------------------------------
 # Sign-off of both levels
 # ------------------------------------------------------------------------------
