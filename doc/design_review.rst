@@ -1077,8 +1077,9 @@ Found in the grade's layout and its first exit run, runs R25 and R26:
      - The partition's port budgets at 8.000 ns were derived from the
        worst slack of each level, on the premise that the top's side has
        the larger reserve. Per port group it does not: at ``u_pair3``, the
-       partition farthest from the control and MBIST registers, the top
-       uses more than its budget on six groups (``mbist_cmd`` 5.36 ns of
+       partition farthest from the control and MBIST registers (the
+       top's logic stands over ``u_pair0`` and ``u_pair1``, as the picture
+       runs/hitorg_g125.png shows), the top uses more than its budget on six groups (``mbist_cmd`` 5.36 ns of
        4.0, the sequence inputs 4.78 of 4.0, the bucket outputs 4.62 of
        4.0, ``rst_n`` 3.17 of 3.0, the spill outputs 4.11 of 4.0,
        ``stall`` 5.06 of 5.0). Its repair strings ``inv_1`` stages of 0.6
