@@ -1089,7 +1089,8 @@ Found in the grade's layout and its first exit run, runs R25 and R26:
        leave room for it: every path across the edge meets timing at both
        levels and flat. Release 1.3's layouts at 8.503 ns show the same on
        three groups (``mbist_cmd`` by 0.54 ns, the sequence inputs by
-       0.60, ``rst_n`` by 0.15, run R27).
+       0.60, ``rst_n`` by 0.15, run R27), and so do release 1.0's (by 0.44,
+       0.59 and 0.14 ns): the condition dates from the first layout.
      - minor
      - Open. The budgets bound the partition's own closure; the block's
        timing is judged through the partition's timing views and flat, and

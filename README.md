@@ -165,7 +165,8 @@ Open, with the reason:
   3.17 of 3.0, the spill outputs 4.11 of 4.0, `stall` 5.06 of 5.0), and
   for `mbist_cmd` no one budget meets both levels at every copy; the
   partition's own paths give the time back, so every crossing meets timing
-  at both levels and flat. Release 1.3 shows the same on three groups. The
+  at both levels and flat. Releases 1.0 and 1.3 show the same on three
+  groups. The
   top's flow does not time its side against the budgets (DR-81).
 - `make signoff` peaks at 42.8 GB of the machine's 47 GB (R27), so CI
   cannot run beside it (DR-79).
