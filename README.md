@@ -333,9 +333,10 @@ and its bad inputs; runs the spare check
 on a small generated layout and its two bad copies; takes the partition
 through placement and proves the placed netlist equal to the RTL, holds the
 placed partition to the floorplan and scan targets, and runs the sign-off
-command's early checks of both levels' constraints. It took 88 minutes
-(5,270 s) on a fresh clone of commit 06d5e24, with `make signoff` running
-beside it on the same machine; it took 17 minutes before the grade's early
+command's early checks of both levels' constraints. It took 40 minutes
+(2,396 s) on a fresh clone of commit 4af9a41 with nothing beside it (88
+minutes at commit 06d5e24 with `make signoff` beside it, which no longer
+fits in the machine's memory, DR-79); it took 17 minutes before the grade's early
 checks, which need release 1.3's partition and top as the grade's
 references, so CI now builds every released layout and the spare stage,
 whose two group plans are most of the added time.
