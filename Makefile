@@ -199,6 +199,7 @@ help:
 -include eco/spares/spares.mk
 -include eco/idle_status/idle.mk
 -include g125/g125.mk
+-include s256/s256.mk
 -include eco/idle_status/checks.mk
 -include flow/checks/idle_checks.mk
 -include eco/spares/checks.mk

@@ -105,7 +105,14 @@ set outside [at_mean_arrival clk]
 # the specification's 4.3 ns at the die edge are the neighbours' and the top's
 # measured share is 5.13 ns; the other budgets give the top 0.5 ns less and
 # keep the partition's share of 8.25 ns, as derived in the specification.
-if {$clk_period_ns == 8.503} {
+# A part that derives its budgets group by group names them in a file of its
+# own (PORT_BUDGETS, a Tcl or environment variable), which sets every group.
+set budget_file ""
+if {[info exists ::env(PORT_BUDGETS)]} { set budget_file $::env(PORT_BUDGETS) }
+if {[info exists ::PORT_BUDGETS]} { set budget_file $::PORT_BUDGETS }
+if {$budget_file ne ""} {
+    source $budget_file
+} elseif {$clk_period_ns == 8.503} {
     set budget_top_registers 4.5
     set budget_reset         3.5
     set budget_stall         5.5
@@ -121,13 +128,29 @@ if {$clk_period_ns == 8.503} {
     error "layer_pair.sdc: no port budgets derived for a clk period of $clk_period_ns ns"
 }
 
+# Released parts give one budget to every input from the top's registers and
+# one to every output toward the top.
+if {$budget_file eq ""} {
+    foreach group {test sequence_in road spill_in mbist_in} {
+        set budget_$group $budget_top_registers
+    }
+    foreach group {sequence_out bucket spill_out mbist_out} {
+        set budget_$group $budget_to_top
+    }
+}
+foreach group {reset test hits sequence_in sequence_out road bucket stall spill_in spill_out mbist_in mbist_out} {
+    if {![info exists budget_$group]} {
+        error "layer_pair.sdc: no budget for the port group $group"
+    }
+}
+
 # Each chain enters from a lockup latch of the top and leaves through one of
 # its own, and both latches pass their bit at the falling edge. In shift
 # (40 ns) scan_in therefore arrives half a period late, and scan_out must be
 # out 5 ns after its latch opens, which leaves the top 15 ns to its next flop.
 # In the other modes the latch opens at 4.25 ns, so the top keeps 3 ns of the
 # second half period for its wire.
-set budget_scan_in  [expr {$mode eq "scan_shift" ? 20.0 : $budget_top_registers}]
+set budget_scan_in  [expr {$mode eq "scan_shift" ? 20.0 : $budget_test}]
 set budget_scan_out [expr {$mode eq "scan_shift" ? 15.0 : 3.0}]
 
 # Reset from the top's synchronizer
@@ -136,7 +159,7 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Test controls, static within a mode
 set test_inputs [get_ports {test_mode scan_en}]
-set_input_delay {*}$outside -max $budget_top_registers $test_inputs
+set_input_delay {*}$outside -max $budget_test $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
 
 # Hits, south edge
@@ -150,17 +173,17 @@ set_output_delay {*}$outside -min 0.0 $hit_outputs
 # Hit hold, state clear and end-of-event hold from the top's sequencer
 set sequence_inputs  [get_ports {hit_hold state_clear eoe_hold[*]}]
 set sequence_outputs [get_ports {layer_eoe[*] layer_open[*] spill_created[*] spill_created_tag[*] range_error[*] busy}]
-set_input_delay  {*}$outside -max $budget_top_registers $sequence_inputs
+set_input_delay  {*}$outside -max $budget_sequence_in $sequence_inputs
 set_input_delay  {*}$outside -min 0.0 $sequence_inputs
-set_output_delay {*}$outside -max $budget_to_top $sequence_outputs
+set_output_delay {*}$outside -max $budget_sequence_out $sequence_outputs
 set_output_delay {*}$outside -min 0.0 $sequence_outputs
 
 # Roads from E0 and buckets to E5
 set road_inputs    [get_ports {road_valid road_eoe road_page road_ssid[*]}]
 set bucket_outputs [get_ports {bucket_valid bucket_eoe bucket_data[*] bucket_count[*]}]
-set_input_delay  {*}$outside -max $budget_top_registers $road_inputs
+set_input_delay  {*}$outside -max $budget_road $road_inputs
 set_input_delay  {*}$outside -min 0.0 $road_inputs
-set_output_delay {*}$outside -max $budget_to_top $bucket_outputs
+set_output_delay {*}$outside -max $budget_bucket $bucket_outputs
 set_output_delay {*}$outside -min 0.0 $bucket_outputs
 
 # Stall from the packet stage, the longest run of the top
@@ -170,17 +193,17 @@ set_input_delay {*}$outside -min 0.0 [get_ports stall]
 # Spill to the top's arbiter
 set spill_inputs  [get_ports spill_ready]
 set spill_outputs [get_ports {spill_valid spill_data[*]}]
-set_input_delay  {*}$outside -max $budget_top_registers $spill_inputs
+set_input_delay  {*}$outside -max $budget_spill_in $spill_inputs
 set_input_delay  {*}$outside -min 0.0 $spill_inputs
-set_output_delay {*}$outside -max $budget_to_top $spill_outputs
+set_output_delay {*}$outside -max $budget_spill_out $spill_outputs
 set_output_delay {*}$outside -min 0.0 $spill_outputs
 
 # MBIST command bus and results
 set mbist_inputs  [get_ports {mbist_cmd[*]}]
 set mbist_outputs [get_ports {mbist_fail[*] mbist_fail_addr[*]}]
-set_input_delay  {*}$outside -max $budget_top_registers $mbist_inputs
+set_input_delay  {*}$outside -max $budget_mbist_in $mbist_inputs
 set_input_delay  {*}$outside -min 0.0 $mbist_inputs
-set_output_delay {*}$outside -max $budget_to_top $mbist_outputs
+set_output_delay {*}$outside -max $budget_mbist_out $mbist_outputs
 set_output_delay {*}$outside -min 0.0 $mbist_outputs
 
 # Scan chains

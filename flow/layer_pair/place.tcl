@@ -29,6 +29,15 @@ set_dont_use $kit(dont_use)
 # take their places on their edges, and the timed pass places everything anew.
 global_placement -skip_io -density $flow(place_density) -random_seed $flow(place_seed)
 
+# A part whose logic bands are full places each SRAM output's capture
+# register beside its pin first, since the timed placement would otherwise
+# push some of them far past the capture reach.
+if {[info exists flow(place_captures)]} {
+    source flow/common/captures.tcl
+    set captures [place_capture_registers $flow(halo_pin_side) $flow(place_captures) $reports/4_place_captures.txt]
+    puts "place: $captures capture registers placed beside their SRAM pins"
+}
+
 # ------------------------------------------------------------------------------
 # Scan enable and reset trees
 # ------------------------------------------------------------------------------
@@ -37,11 +46,19 @@ global_placement -skip_io -density $flow(place_density) -random_seed $flow(place
 # too. Each gets its own tree of buffers, by location and within the fanout
 # limit. They are built on the first placement, ahead of the timed one, whose
 # repairs would otherwise buffer these nets by timing alone, rst_n as a chain.
+set tree_nets {}
 foreach net {scan_en rst_n} {
     set tree [build_buffer_tree $net $flow(tree_fanout) \
         $flow(tree_leaf) $flow(tree_upper) [ord::microns_to_dbu $flow(tree_band)]]
     puts "place: $net tree of [llength $tree] levels,\
         [join [lmap level $tree {llength $level}] { + }] buffers"
+    lappend tree_nets $net {*}[lmap buffer [concat {*}$tree] { string cat $buffer _net }]
+}
+
+# A part may keep the timed placement's own repair off these trees, which it
+# would otherwise rebuild as chains of buffers.
+if {[info exists flow(hold_trees)] && $flow(hold_trees)} {
+    set_dont_touch [get_nets $tree_nets]
 }
 
 # A speed grade keeps the pins of its reference layout.
@@ -52,6 +69,10 @@ if {![info exists flow(reference_def)]} {
 
 global_placement -timing_driven -virtual_cts -routability_driven \
     -density $flow(place_density) -random_seed $flow(place_seed)
+
+if {[info exists flow(hold_trees)] && $flow(hold_trees)} {
+    unset_dont_touch [get_nets $tree_nets]
+}
 
 # ------------------------------------------------------------------------------
 # Port buffers and repair
