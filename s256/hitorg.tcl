@@ -16,3 +16,20 @@ set flow(spare_step)        20.0
 # no group reaches; a group is then added next to each cell over 290 um from
 # the nearest, ahead of that stage's legalization.
 set flow(spare_top_up)      290.0
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The strip's repeaters stay within 100 um of the partitions' north edges, so
+# that one row of spare groups serves them, where two served the whole strip
+# (63 groups, 6.9% of the placed cells on the first trial).
+set flow(strip_band)        100.0
+
+
+# Packet pins stand 1.68 um apart (four tracks, Metal3 and Metal5 in turn)
+# from the notch's height up, so that the packet registers keep to the lower
+# part of the north-west quarter, near the inner corner, and no spare group
+# is needed above them.
+set flow(packet_pitch)      1.68
+

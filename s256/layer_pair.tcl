@@ -37,3 +37,23 @@ set flow(place_captures)    2
 # buffers into the capture rows (2.5 ns late), so it leaves the scan_en and
 # reset trees as built.
 set flow(hold_trees)        1
+
+# ------------------------------------------------------------------------------
+# Budget view for the top
+# ------------------------------------------------------------------------------
+
+# The view is written from the globally routed partition, whose clock tree
+# gives the mean arrival. Uncertainty (hold, setup) and derate (early, late)
+# are the constraints' own; the output driver's slope (delay and slew, ns/pF)
+# is that of release 2.0's routed partition views, from 20 fF on, the
+# constraints' load.
+set flow(budget_view_stage)         7_grt
+set flow(budget_view_uncertainty)   {0.05 0.25}
+set flow(budget_view_derate)        {0.95 1.05}
+set flow(budget_view_load)          0.02
+set flow(budget_view_driver,slow)   {4.37 6.18}
+set flow(budget_view_driver,typ)    {2.80 4.00}
+set flow(budget_view_driver,fast)   {1.79 2.57}
+set flow(budget_view_conditions,slow) {125.0 1.08}
+set flow(budget_view_conditions,typ)  {25.0 1.20}
+set flow(budget_view_conditions,fast) {-40.0 1.32}

@@ -62,8 +62,15 @@ S256_TOP_RTL := $(S256_LP_RTL) $(addprefix $(S256)/src/rtl/,sync_2ff.sv reset_sy
                 tap_controller.sv hitorg.sv)
 S256_SCRIPTS := flow/common/spare_groups.tcl flow/common/captures.tcl $(S256_BUDGETS)
 
+S256_TRIAL   := $(S256_LP)/trial
+
 S256_MAKE = PORT_BUDGETS=$(S256_BUDGETS) LAYER_PAIR_SETTINGS=s256/layer_pair.tcl HITORG_SETTINGS=s256/hitorg.tcl \
     $(MAKE) --no-print-directory BUILD=$(S256_LAYOUT) \
+    HITORG_PARTITION_LEF=$(S256_TRIAL)/layer_pair.lef \
+    HITORG_PARTITION_LIB_SLOW=$(S256_TRIAL)/layer_pair_budget_slow.lib \
+    HITORG_PARTITION_LIB_FAST=$(S256_TRIAL)/layer_pair_budget_fast.lib \
+    HITORG_PARTITION_CHAINS=$(S256_LP)/reports/5_stitch_chains.txt HITORG_PARTITION_NETLIST=$(S256_LP)/4_place.v \
+    HITORG_PARTITION_GDS=$(S256_LP)/layer_pair.gds \
     STAMP_VARS=" PORT_BUDGETS=$(shell sha256sum $(S256_BUDGETS) 2>/dev/null | cut -c1-16)" \
     LAYER_PAIR_RTL="$(S256_LP_RTL)" HITORG_RTL="$(S256_TOP_RTL)" \
     LAYER_PAIR_GRADE_INPUTS="$(S256_SCRIPTS)" HITORG_GRADE_INPUTS="$(S256_SCRIPTS)"
@@ -74,3 +81,74 @@ S256_STAGES ?= place-layer_pair timing-layer_pair
 .PHONY: s256-layout
 s256-layout: s256-src
 	$(S256_MAKE) $(S256_STAGES)
+
+# ------------------------------------------------------------------------------
+# Partition views for the top's trial
+# ------------------------------------------------------------------------------
+
+# The top is laid out against the globally routed partition: a LEF with the
+# partition's outline, pins and supply pins, and a timing view for each
+# corner whose port arcs use the whole budget (s256/budget_view.tcl), so that
+# the top's placement, tree and repair time its side of each crossing
+# against the budget. These rules serve the derivative's own build, which
+# names its budgets in PORT_BUDGETS.
+ifneq ($(PORT_BUDGETS),)
+$(LP)/trial/layer_pair.lef: $(LP)/7_grt.odb s256/trial_lef.tcl
+	@mkdir -p $(dir $@)
+	$(call run_stage,layer_pair,trial_lef,$(PNR_RUN) s256/trial_lef.tcl)
+
+$(LP)/trial/layer_pair_budget_%.lib: $(LP)/7_grt.odb s256/budget_view.tcl $(LAYER_PAIR_TIMED) $(PORT_BUDGETS)
+	@mkdir -p $(dir $@)
+	$(call run_stage,layer_pair,budget_view_$*,FLOW_VIEW=$* $(PNR_RUN) s256/budget_view.tcl)
+endif
+
+# ------------------------------------------------------------------------------
+# Budgets across the partition edge
+# ------------------------------------------------------------------------------
+
+# Each port group's slack at the placed partition under its own constraints,
+# and the top's side of each group at every copy against the budget views,
+# with the window of budgets that both levels meet (S256_SPLIT_STAGE names
+# the stage of both levels). A report, outside make signoff.
+S256_SPLIT_STAGE ?= 4_place
+S256_SPLIT       := $(S256_LAYOUT)/reports/budget_split_$(S256_SPLIT_STAGE)
+
+.PHONY: budget-split-s256
+budget-split-s256: s256-src
+	$(S256_MAKE) $(S256_LP)/$(S256_SPLIT_STAGE).odb $(S256_HO)/$(S256_SPLIT_STAGE).odb
+	@mkdir -p $(dir $(S256_SPLIT))
+	FLOW_BUILD=$(S256_LP) FLOW_LEVEL=partition FLOW_STAGE=$(S256_SPLIT_STAGE) FLOW_OUT=$(S256_SPLIT)_partition.txt \
+	    PORT_BUDGETS=$(S256_BUDGETS) LAYER_PAIR_SETTINGS=s256/layer_pair.tcl \
+	    $(PNR_RUN) s256/budget_report.tcl > $(S256_SPLIT)_partition.log 2>&1 || { tail -n 5 $(S256_SPLIT)_partition.log; exit 1; }
+	FLOW_BUILD=$(S256_HO) FLOW_LEVEL=top FLOW_STAGE=$(S256_SPLIT_STAGE) FLOW_OUT=$(S256_SPLIT)_top.txt \
+	    FLOW_PARTITION_TABLE=$(S256_SPLIT)_partition.txt HITORG_SETTINGS=s256/hitorg.tcl \
+	    HITORG_PARTITION_LEF=$(S256_TRIAL)/layer_pair.lef HITORG_PARTITION_LIB_SLOW=$(S256_TRIAL)/layer_pair_budget_slow.lib \
+	    HITORG_PARTITION_LIB_FAST=$(S256_TRIAL)/layer_pair_budget_fast.lib HITORG_PARTITION_CHAINS= HITORG_PARTITION_NETLIST= \
+	    $(PNR_RUN) s256/budget_report.tcl > $(S256_SPLIT)_top.log 2>&1 || { tail -n 5 $(S256_SPLIT)_top.log; exit 1; }
+	@cat $(S256_SPLIT)_top.txt
+	@! grep -q '  MISS' $(S256_SPLIT)_top.txt
+
+# ------------------------------------------------------------------------------
+# Early sign-off of both levels
+# ------------------------------------------------------------------------------
+
+# The placed partition, and the stitched top with the trial's partition LEF
+# and budget views in place of the routed abstract
+S256_EARLY_VIEWS := -D partition_lef=$(S256_TRIAL)/layer_pair.lef \
+    -D partition_slow=$(S256_TRIAL)/layer_pair_budget_slow.lib \
+    -D partition_typ=$(S256_TRIAL)/layer_pair_budget_typ.lib \
+    -D partition_fast=$(S256_TRIAL)/layer_pair_budget_fast.lib
+
+.PHONY: s256-views early-layer_pair_s256 early-hitorg_s256
+s256-views: s256-src
+	$(S256_MAKE) $(foreach corner,slow typ fast,$(S256_TRIAL)/layer_pair_budget_$(corner).lib) $(S256_TRIAL)/layer_pair.lef
+
+early-layer_pair_s256: s256-src
+	$(S256_MAKE) $(S256_LP)/4_place.odb
+	$(SIGNOFF) run signoff/layer_pair_s256.toml --early $(S256_LP)/4_place.def -j $(SIGNOFF_JOBS) \
+	    --out $(CI)/layer_pair_s256_early
+
+early-hitorg_s256: s256-views
+	$(S256_MAKE) $(S256_HO)/5_stitch.odb
+	$(SIGNOFF) run signoff/hitorg_s256.toml --early $(S256_HO)/5_stitch.def $(S256_EARLY_VIEWS) -j $(SIGNOFF_JOBS) \
+	    --out $(CI)/hitorg_s256_early

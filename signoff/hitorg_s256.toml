@@ -14,6 +14,13 @@ design  = "$design"
 [vars]
 # the derivative's design file; another may be named with -D design=...
 design = "build/s256/src/design.json"
+# the partition's views: the routed abstract; the early check before routing
+# names the trial's LEF and budget views instead (make early-hitorg_s256)
+partition_lef = "build/s256/layout/layer_pair/layer_pair.lef"
+partition_gds = "build/s256/layout/layer_pair/layer_pair.gds"
+partition_slow = "build/s256/layout/layer_pair/layer_pair_slow.lib"
+partition_typ = "build/s256/layout/layer_pair/layer_pair_typ.lib"
+partition_fast = "build/s256/layout/layer_pair/layer_pair_fast.lib"
 
 [files]
 synth = "build/s256/layout/hitorg/1_synth.v"
@@ -32,10 +39,10 @@ model = ["tb/ihp_sram_2p_512x32_model.sv"]
 
 [[macro]]
 name = "layer_pair"
-lef  = "build/s256/layout/layer_pair/layer_pair.lef"
-gds  = "build/s256/layout/layer_pair/layer_pair.gds"
+lef  = "$partition_lef"
+gds  = "$partition_gds"
 report = "build/signoff/layer_pair_s256/report.json"
-lib  = { slow = "build/s256/layout/layer_pair/layer_pair_slow.lib", typical = "build/s256/layout/layer_pair/layer_pair_typ.lib", fast = "build/s256/layout/layer_pair/layer_pair_fast.lib" }
+lib  = { slow = "$partition_slow", typical = "$partition_typ", fast = "$partition_fast" }
 
 # ------------------------------------------------------------------------------
 # Structure

@@ -54,85 +54,85 @@ load_ff = 20
 
 [[timing.port]]
 name = "hit_valid*"
-input_ns = [0.0, 5.4]
+input_ns = [0.0, 5.8]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "hit_data*"
-input_ns = [0.0, 5.4]
+input_ns = [0.0, 5.8]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "hit_ready*"
-output_ns = [0.0, 5.4]
+output_ns = [0.0, 5.8]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 3.5]
+input_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "stall"
-input_ns = [0.0, 5.5]
+input_ns = [0.0, 5.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "hit_hold"
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "state_clear"
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "eoe_hold*"
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "layer_eoe*"
-output_ns = [0.0, 4.5]
+output_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "layer_open*"
-output_ns = [0.0, 4.5]
+output_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "spill_created*"
-output_ns = [0.0, 4.5]
+output_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "range_error*"
-output_ns = [0.0, 4.5]
+output_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "busy"
-output_ns = [0.0, 4.5]
+output_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "road_*"
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 4.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -144,31 +144,31 @@ load_ff = 20
 
 [[timing.port]]
 name = "spill_ready"
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 3.1]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "spill_valid"
-output_ns = [0.0, 4.5]
+output_ns = [0.0, 4.1]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "spill_data*"
-output_ns = [0.0, 4.5]
+output_ns = [0.0, 4.1]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "mbist_cmd*"
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "mbist_fail*"
-output_ns = [0.0, 4.5]
+output_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

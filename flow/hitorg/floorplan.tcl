@@ -188,6 +188,15 @@ note "$channel_rows row pieces taken out of the channels"
 set partition_top [um [lindex $boxes 0 3]]
 create_blockage -soft -region [list $notch_x $partition_top [expr {$die_width - $mx}] [expr {$notch_y - $my}]]
 
+# A part may keep the strip's repeaters in a band along the partitions' north
+# edges, where the bucket wires leave them, so that one row of spare groups
+# serves the strip; a hard blockage keeps cells out above the band.
+if {[info exists flow(strip_band)]} {
+    set band_top [expr {$partition_top + $flow(strip_band)}]
+    create_blockage -region [list $notch_x $band_top [expr {$die_width - $mx}] [expr {$notch_y - $my}]]
+    note [format "strip repeaters within %.1f um of the partitions, up to y = %.2f um" $flow(strip_band) $band_top]
+}
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
@@ -260,13 +269,15 @@ if {[info exists flow(reference_def)]} {
 
     # Packets: spread evenly over the west edge of the north-west quarter in bit
     # order, handshake first, so that the packet register forms a column along
-    # the edge and the 552 wires leave it without crowding.
+    # the edge and the 552 wires leave it without crowding. A part may set the
+    # pitch instead, from the bottom of that edge up.
     set packet_ports [get_ports {pkt_valid pkt_eoe pkt_ready}]
     for {set bit 0} {$bit < 552} {incr bit} {
         lappend packet_ports [get_ports pkt_data\[$bit\]]
     }
     set bottom [expr {$notch_y + $my}]
     set pitch  [expr {($die_height - $my - $bottom) / [llength $packet_ports]}]
+    if {[info exists flow(packet_pitch)]} { set pitch $flow(packet_pitch) }
     set step 0
     foreach port $packet_ports {
         set y [on_track [expr {$bottom + ($step + 0.5) * $pitch}] 0.42]
