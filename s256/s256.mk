@@ -152,3 +152,36 @@ early-hitorg_s256: s256-views
 	$(S256_MAKE) $(S256_HO)/5_stitch.odb
 	$(SIGNOFF) run signoff/hitorg_s256.toml --early $(S256_HO)/5_stitch.def $(S256_EARLY_VIEWS) -j $(SIGNOFF_JOBS) \
 	    --out $(CI)/hitorg_s256_early
+
+# ------------------------------------------------------------------------------
+# Outline check
+# ------------------------------------------------------------------------------
+
+# The partition's LEF and the top's die, partitions, pins and pin order held
+# to the outline derived from the first synthesis (specification, the
+# derivative's sizing) and to the interface's pin order. The trial's LEF and
+# placed top serve until the routed abstract and final DEF exist.
+S256_PART_SIZE     := 1561.92 1334.34
+S256_DIE           := 6410.88 3205.44
+S256_OUTLINE_LEF   ?= $(firstword $(wildcard $(S256_LP)/layer_pair.lef) $(S256_TRIAL)/layer_pair.lef)
+S256_OUTLINE_DEF   ?= $(firstword $(wildcard $(S256_HO)/final.def) $(S256_HO)/4_place.def)
+S256_OUTLINE_OUT   := $(BUILD)/checks/s256
+s256_outline_check  = python3 s256/outline_check.py --part-lef $(1) --top-def $(2) --part-size $(S256_PART_SIZE) \
+                          --die $(S256_DIE) --report $(3)
+
+.PHONY: s256-outline-check s256-outline-check-bad
+s256-outline-check:
+	@echo "[s256] outline check of $(S256_OUTLINE_LEF) and $(S256_OUTLINE_DEF)"
+	@$(call s256_outline_check,$(S256_OUTLINE_LEF),$(S256_OUTLINE_DEF),$(S256_OUTLINE_OUT)/outline.txt)
+
+# A partition LEF one row (3.78 um) taller must fail its size item.
+s256-outline-check-bad:
+	@mkdir -p $(S256_OUTLINE_OUT)
+	@python3 g125/outline_check.py bad-size --row-height 3.78 $(S256_OUTLINE_LEF) $(S256_OUTLINE_OUT)/partition_taller.lef
+	@if $(call s256_outline_check,$(S256_OUTLINE_OUT)/partition_taller.lef,$(S256_OUTLINE_DEF),\
+	        $(S256_OUTLINE_OUT)/outline_bad.txt) > /dev/null; then \
+	    echo "[s256] the outline check passed a partition one row taller"; exit 1; fi
+	@grep -q "^FAIL *part_size" $(S256_OUTLINE_OUT)/outline_bad.txt || \
+	    { echo "[s256] the taller partition failed, but not on its size"; exit 1; }
+	@grep "^FAIL" $(S256_OUTLINE_OUT)/outline_bad.txt
+	@echo "[s256] the partition one row taller fails the outline check"
