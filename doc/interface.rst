@@ -25,19 +25,25 @@ road end-of-event beats before it.
 The function, pipeline, pages and MBIST algorithm are given in the
 specification. Bit ranges are written msb:lsb.
 
-This specification is of release 1.3. The earlier releases differ only in
+This specification is of release 1.3. The other releases differ only in
 the items below, which the ID register and the TAP's IDCODE tell apart.
 Release 1.2 adds spare cells and no function, so its ports and registers are
-those of release 1.1.
+those of release 1.1. Release 2.0, the 125 MHz grade, has release 1.3's
+function and IDs exactly. Release 3.0, the 256-superstrip derivative, has
+release 1.3's function with 256 superstrips per layer, so that no
+superstrip ID is out of range and ERROR_COUNT stays 0.
 
-==============  ===============================  ===============================  ===============================
-Item            Release 1.0                      Releases 1.1 and 1.2             Release 1.3
-==============  ===============================  ===============================  ===============================
-ID (APB 0x000)  0x4849_0001                      0x4849_0002                      0x4849_0003
-IDCODE (TAP)    0x1048_4001, version field 1     0x2048_4001, version field 2     0x3048_4001, version field 3
-APB 0x068       unmapped, pclk side, reads 0     SPILL_COUNT, clk side            SPILL_COUNT, clk side
-STATUS bit 6    reserved, reads 0                reserved, reads 0                idle (section 6)
-==============  ===============================  ===============================  ===============================
+==============  ==============================  ======================  ======================  ==========================
+Item            Release 1.0                     Releases 1.1 and 1.2    Releases 1.3 and 2.0    Release 3.0
+==============  ==============================  ======================  ======================  ==========================
+ID (APB 0x000)  0x4849_0001                     0x4849_0002             0x4849_0003             0x4849_1003
+IDCODE (TAP)    0x1048_4001, version 1          0x2048_4001, version 2  0x3048_4001, version 3  0x1048_5001, part number
+                                                                                                0x0485, version 1
+APB 0x068       unmapped, pclk side, reads 0    SPILL_COUNT, clk side   SPILL_COUNT, clk side   SPILL_COUNT, clk side
+STATUS bit 6    reserved, reads 0               reserved, reads 0       idle (section 6)        idle (section 6)
+superstrips     168 per layer, IDs 168 to       the same                the same                256 per layer, every ID in
+                255 out of range                                                                range
+==============  ==============================  ======================  ======================  ==========================
 
 2 Top ports
 ===========
@@ -461,7 +467,8 @@ Code    Instruction     Length  Capture              Update-DR
 
 The table gives the IDCODE of release 1.3. Release 1.0 captures
 0x1048_4001, and releases 1.1 and 1.2 capture 0x2048_4001, which differ in
-the version field (bits 31:28) only, as section 1 gives.
+the version field (bits 31:28) only, as section 1 gives. Release 3.0
+captures 0x1048_5001: part number 0x0485 (bits 27:12) and version 1.
 
 All other codes select BYPASS. ``test_mode`` is driven by the register cell
 ``u_tap_controller.test_mode_q``. ``tap_tdo`` is 0 after ``trst_n`` and

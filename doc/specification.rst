@@ -2139,3 +2139,216 @@ TAP's status cadence counts in ``tck`` periods; both stay far within the
 12,000 cycles. The block's worst path at 8.000 ns is the spill store's read
 into its capture registers at the top, and the partition's lockup latches
 into ``scan_out`` (+0.187 ns) in the partition (the design review, DR-78).
+
+20 The 256-superstrip derivative
+================================
+
+Release 3.0 is a second part number of the block, for sectors with 256
+superstrips per layer: release 1.3's function with NSS = 256, the size that
+the requirements plan, at 117.6 MHz with every target of release 1.3. Every
+8-bit superstrip ID is in range, and every word of the 16 bucket macros
+holds traffic. It is a new die at both levels, made from synthesis on in an
+outline that the sizing rule of sections 12.2 and 12.3 gives at NSS = 256.
+Releases 1.0 to 2.0 stay built and signed off by the same ``make signoff``.
+The derivative's sign-off configurations are ``layer_pair_s256`` and
+``hitorg_s256``, and its files stand under s256/. The work has two steps.
+This section gives the first: the sources, the testbench, the outline and
+both levels placed and globally routed (run R28). The second routes, signs
+off and hands off the derivative.
+
+20.1 Change
+-----------
+
+The items below change from release 1.3, or stay as stated.
+
+====================================  =========================  =============================================
+Item                                  Release 1.3                Release 3.0
+====================================  =========================  =============================================
+NSS                                   168, IDs 168 to 255 out    256, no ID out of range, ERROR_COUNT stays 0
+                                      of range
+superstrip state per partition        2,016 flops                3,072 flops, 4,189 registers in all
+macros                                17, 336 of 512 words of    the same 17, all 512 words used
+                                      each bucket macro used
+clocks, uncertainty, derate, corners  release 1.3's              the same
+port delays, modes                    release 1.3's              the same
+throughput, road to packet            64.9 Gb/s, at most 9       the same
+                                      cycles
+MBIST                                 March C- over 512 words    the same
+APB ID, TAP IDCODE                    0x4849_0003, 0x3048_4001   0x4849_1003, 0x1048_5001 (part number
+                                                                 0x0485, version 1)
+partition die                         1,491.84 x 1,213.38 um     1,561.92 x 1,334.34 um (section 20.5)
+top die                               6,128.64 x 3,064.32 um     6,410.88 x 3,205.44 um
+top pins                              by edge, interface order   the same edges and order on the new edges
+spare groups                          placed with the logic      the same kinds and bounds
+                                      (release 2.0)
+partition port budgets                two values                 one per port group, derived from the trial
+                                                                 (section 20.7)
+====================================  =========================  =============================================
+
+20.2 Sources and IDs
+--------------------
+
+``make s256-src`` copies release 1.3's patched sources (``make idle-src``)
+and applies one patch, s256/s256.patch. It sets NSS to 256 in
+``hitorg_pkg``, the APB registers' ``REVISION_ID`` to 0x4849_1003, the TAP
+controller's ``REVISION_IDCODE`` to 0x1048_5001 and the reference model's
+``REVISION_*`` to the same, gives the design files of both levels, and
+changes the testbench as section 20.3 gives. No other RTL line changes. The
+package's ``IDCODE`` and ``BLOCK_ID`` have been unused since release 1.1, so
+the IDs that the ports return are the two revision constants (the design
+review, DR-83). The gate-level runs take the derivative's IDs from
+variables of their own.
+
+At NSS = 256 the out-of-range compare of an 8-bit ID is constant, so each
+layer's ``range_error_q`` has a constant input and stays 0, and the top's
+ERROR_COUNT stays 0. Synthesis keeps the register, whose output drives the
+partition's ``range_error`` port, so the structure check finds no constant
+output there, and ``layer_pair_s256`` lists none (the design review,
+DR-84).
+
+20.3 Testbench at NSS = 256
+---------------------------
+
+TESTBENCH
+
+20.4 Synthesis and size
+-----------------------
+
+The first synthesis at NSS = 256 gave the counts below, beside run R01's at
+the same size (run R28).
+
+===========================  ==================  ==================  ==========
+Kind                         Partition, R01      Partition, R28      Top, R28
+===========================  ==================  ==================  ==========
+cells                        22,564              22,593              11,311
+registers                    4,189               4,189               3,800
+clock gates                  \-                  5                   6
+buffers and inverters        \-                  5,456               2,205
+other logic and tie cells    \-                  12,939              5,295
+macros                       4                   4                   5
+area as scan cells           \-                  431,437 um2         \-
+===========================  ==================  ==================  ==========
+
+The partition is within 0.2% of run R01's count, and the top within 0.1% of
+the plan's 11,320 cells, since its logic does not depend on NSS. The
+ceilings are 54,000 and 28,000 placed cells.
+
+20.5 Outline
+------------
+
+The sizing rule of sections 12.2 and 12.3 is applied to the measured
+synthesis. The growth g is release 1.0's measured 1.10 from synthesis to the
+routed partition, times 1.03 for the spare groups placed with the logic
+(release 2.0's partition held 35 groups of about 280 um2 beside 313,568 um2
+of synthesized cells, 3.1%), so g = 1.13. Then
+
+   A = (431,437 x 1.13 + 602,601) / 0.53 = 2,056,839 um2
+
+and the top's arithmetic, h = w - 230 um, gives w = (230 + sqrt(230^2 +
+4A)) / 2 = 1,553.8 um. This exceeds the macro rows' 1,483.94 um, so it sets
+the width, rounded up to the 0.48 um site, and the height is A / w rounded
+up to the 3.78 um row. The die of the top follows with W = 2 x 20 + 4 x
+1,561.92 + 3 x 40 = 6,407.68 um, rounded up to a multiple of 6.72 um, and
+H = W / 2. The figures, which the outline check holds, are as follows.
+
+=========================================  =========================  =========================
+Quantity                                   Plan                       As derived (run R28)
+=========================================  =========================  =========================
+cells at synthesis, as scan cells          about 430,000 um2          431,437 um2
+core area needed at 53%                    about 2.05 mm2             2,056,839 um2
+partition core                             about 1,552 x 1,322 um     1,554.24 x 1,326.78 um
+partition die                              about 1,560 x 1,330 um     1,561.92 x 1,334.34 um
+top die W x H                              about 6,400 x 3,200 um     6,410.88 x 3,205.44 um
+inner corner of the notch (x, y)           \-                         3,205.44, 1,602.72 um
+partitions at (x, 20.16 um)                \-                         21.60, 1,623.36, 3,225.12,
+                                                                      4,826.88 um
+channels                                   at most 40 um              39.84 um each
+strip above the partitions                 at least 200 um            248.4 um
+top's bounding box                         \-                         0 0 6,410.88 3,205.44 um
+=========================================  =========================  =========================
+
+The partition's utilization is 50.1% at synthesis, 51.9% placed and 53.0%
+at global route (run R28).
+
+20.6 Floorplan
+--------------
+
+The structure is the released one. The partition's macros stand in two rows
+of two in its middle, the upper row FS, with layer 0 in the north band and
+layer 1 in the south band; the hit ports are on its south edge and all
+others on its north edge. The four partitions stand along the top's south
+edge in index order, unmirrored, with the top's logic in the north-west
+quarter, the roads on the notch faces from 25 um off the inner corner, the
+packets on the west edge of the north-west quarter, and all else on the
+south edge at the channel mouths. The scripts find every object by query
+and take the outline from the derivation above. Two things change, both
+where the derivative's cells stand.
+
+- At NSS = 256 the partition's bands are full, and the timed placement
+  pushed 95 SRAM outputs' capture registers beyond their 60 um reach (up to
+  191 um). The placement therefore puts each capture register first in the
+  two rows clear of its macro's pin halo, at the free site nearest to its
+  pin, and fixes it: every capture register then stands within 23 um of its
+  pin. The timed placement's own repair then rebuilt the reset tree as a
+  chain of 60 buffers into those rows, 2.5 ns late, so the scan enable and
+  reset trees are held as built through the timed placement.
+- The top's cells would have needed 63 spare groups, 6.9% of its placed
+  cells against the 6% bound, since the larger die spreads them: two rows of
+  groups served the whole strip, and the packet registers followed their
+  pins up the whole west edge. The strip's repeaters now stand within 100 um
+  of the partitions' north edges, where the bucket wires leave them, under
+  a hard blockage above, and the 555 packet pins stand 1.68 um apart (four
+  tracks, Metal3 and Metal5 in turn) from the notch's height up, over the
+  lower 933 um of that edge, so that the packet registers stay near the
+  inner corner. The top then needs 52 groups (section 20.8).
+
+20.7 Port budgets
+-----------------
+
+The partition's port budgets are derived group by group from the trial, not
+from each level's worst slack (the design review, DR-81). The top is laid
+out against a timing view of the partition whose port arcs use the whole
+budget: an input's setup arc is T - U - L - B, its hold arc L, and an
+output's delay (L + T - U - B) divided by the late derate at the slow
+corner, where T is the period, U the setup uncertainty, L the partition's
+mean clock arrival at its registers on the globally routed partition and B
+the budget. The view's clock tree path is L. Timing against this view
+checks the top's side of each crossing against its budget at every copy,
+through placement, clock tree and repair. ``make budget-split-s256`` gives,
+for each group, the top's side at the four copies (the budget less the
+worst slack at the partition pins), the partition's slack under its own
+constraints, and the window of budgets that both levels meet.
+
+The trial started from release 1.3's budgets. Each budget is the most that
+the top needed at any copy plus 1.0 ns for the tree, hold repair and
+routes, where that leaves the partition at least 0.3 ns of its placed
+slack, rounded to 0.1 ns. The hits need the top's hold delay cells at the
+partition's hit pins, which come with the tree, so their budget was set on
+the globally routed trial, and the reset's narrow window was set on both
+stages. The budgets and the trial's figures are given below (the
+partition's slack with release 1.3's budgets, placed).
+
+=====================  =====  ======================================  =========  ======
+Group                  Trial  Top's side at u_pair0 to u_pair3        Partition  Budget
+=====================  =====  ======================================  =========  ======
+``rst_n``              3.5    3.32, 2.98, 2.71, 2.41                  0.536      4.4
+hits, in and out       5.4    4.43 placed, 5.51 to 5.56 routed        0.658      5.8
+sequence inputs        4.5    3.01, 2.57, 2.52, 2.95                  0.992      4.0
+sequence outputs       4.5    2.11, 1.56, 1.60, 3.37                  2.043      4.4
+roads                  4.5    3.00, 1.91, 2.52, 3.24                  2.269      4.2
+buckets                4.5    0.67, 2.12, 3.26, 3.47                  1.567      4.5
+``stall``              5.5    0.88, 1.82, 3.72, 4.16                  1.998      5.2
+``spill_ready``        4.5    1.88, 0.50, 1.06, 2.06                  0.858      3.1
+spill outputs          4.5    2.73, 1.13, 1.97, 3.14                  2.839      4.1
+``mbist_cmd``          4.5    2.77, 2.34, 2.94, 3.38                  1.452      4.4
+MBIST results          4.5    2.50, 1.08, 2.36, 3.44                  3.150      4.4
+``test_mode``,         4.5    static in every sign-off mode           \-         4.5
+``scan_en``
+=====================  =====  ======================================  =========  ======
+
+All times are in ns. The top's side for ``rst_n`` at ``u_pair0``, 3 mm from
+the reset synchronizer at the middle channel, was 3.82 ns with a budget of
+3.7 and 4.29 ns with 4.0 on the placed top, while the globally routed
+partition allows 4.50 ns. The budgets are set in s256/port_budgets.tcl,
+which the partition's constraints read, and in ``layer_pair_s256``.
+

@@ -23,6 +23,7 @@ set_thread_count $flow(threads)
 
 set build  $::env(FLOW_BUILD)
 set corner $::env(FLOW_VIEW)
+set views  [expr {[info exists ::env(FLOW_VIEW_DIR)] ? $::env(FLOW_VIEW_DIR) : "$build/trial"}]
 set stage  $flow(budget_view_stage)
 
 read_kit $corner
@@ -46,7 +47,7 @@ set reference_load $flow(budget_view_load)
 # Budgets as the constraints set them
 # ------------------------------------------------------------------------------
 
-set written $build/trial/layer_pair_budget_$corner.sdc
+set written $views/layer_pair_budget_$corner.sdc
 write_sdc $written
 set file [open $written]
 set budget [dict create]
@@ -78,7 +79,7 @@ proc scalar {kind value} { format "        %s(scalar) { values(\"%.5f\"); }" $ki
 proc by_load {kind values} { format "        %s(budget_load) { values(\"%s\"); }" $kind [join [lmap v $values { format %.5f $v }] ,] }
 
 set loads {0.001 0.02 0.1 0.3}
-set out [open $build/trial/layer_pair_budget_$corner.lib w]
+set out [open $views/layer_pair_budget_$corner.lib w]
 puts $out "/* Budget view of layer_pair at the $corner corner, written by s256/budget_view.tcl from $stage */"
 puts $out "library (layer_pair_budget_$corner) {"
 puts $out {  delay_model : table_lookup;

@@ -35,7 +35,7 @@ s256-src: $(S256)/src/design.json
 # Checks on the sources, at both levels
 # ------------------------------------------------------------------------------
 
-S256_FUNCTION := lock,design,bench,coverage,mutants,equivalence
+S256_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: signoff-hitorg_s256-function signoff-layer_pair_s256-function
 signoff-hitorg_s256-function: s256-src
@@ -80,7 +80,7 @@ S256_STAGES ?= place-layer_pair timing-layer_pair
 
 .PHONY: s256-layout
 s256-layout: s256-src
-	$(S256_MAKE) $(S256_STAGES)
+	@$(S256_MAKE) $(S256_STAGES)
 
 # ------------------------------------------------------------------------------
 # Partition views for the top's trial
@@ -109,13 +109,16 @@ endif
 # Each port group's slack at the placed partition under its own constraints,
 # and the top's side of each group at every copy against the budget views,
 # with the window of budgets that both levels meet (S256_SPLIT_STAGE names
-# the stage of both levels). A report, outside make signoff.
+# the stage of both levels). A report, outside make signoff; a miss fails it
+# at placement, the bar of the derivative's first step, and is reported at
+# the later stages.
 S256_SPLIT_STAGE ?= 4_place
+S256_SPLIT_BAR   ?= $(if $(filter 4_place,$(S256_SPLIT_STAGE)),yes,no)
 S256_SPLIT       := $(S256_LAYOUT)/reports/budget_split_$(S256_SPLIT_STAGE)
 
 .PHONY: budget-split-s256
 budget-split-s256: s256-src
-	$(S256_MAKE) $(S256_LP)/$(S256_SPLIT_STAGE).odb $(S256_HO)/$(S256_SPLIT_STAGE).odb
+	@$(S256_MAKE) $(S256_LP)/$(S256_SPLIT_STAGE).odb $(S256_HO)/$(S256_SPLIT_STAGE).odb
 	@mkdir -p $(dir $(S256_SPLIT))
 	FLOW_BUILD=$(S256_LP) FLOW_LEVEL=partition FLOW_STAGE=$(S256_SPLIT_STAGE) FLOW_OUT=$(S256_SPLIT)_partition.txt \
 	    PORT_BUDGETS=$(S256_BUDGETS) LAYER_PAIR_SETTINGS=s256/layer_pair.tcl \
@@ -126,7 +129,37 @@ budget-split-s256: s256-src
 	    HITORG_PARTITION_LIB_FAST=$(S256_TRIAL)/layer_pair_budget_fast.lib HITORG_PARTITION_CHAINS= HITORG_PARTITION_NETLIST= \
 	    $(PNR_RUN) s256/budget_report.tcl > $(S256_SPLIT)_top.log 2>&1 || { tail -n 5 $(S256_SPLIT)_top.log; exit 1; }
 	@cat $(S256_SPLIT)_top.txt
-	@! grep -q '  MISS' $(S256_SPLIT)_top.txt
+	@if ! grep -q '^# 0 misses' $(S256_SPLIT)_top.txt; then \
+	    if [ "$(S256_SPLIT_BAR)" = yes ]; then echo "[s256] a level misses its budget at $(S256_SPLIT_STAGE)"; exit 1; fi; \
+	    echo "[s256] a level misses its budget at $(S256_SPLIT_STAGE), which is reported and not a bar here"; fi
+
+# Bad input: the reset's budget 2.0 ns short, in the partition's constraints
+# and in the views of the top, which the placed top must then miss.
+S256_SPLIT_BAD := $(S256_LAYOUT)/reports/budget_split_bad
+
+.PHONY: budget-split-s256-bad
+budget-split-s256-bad: s256-src
+	@$(S256_MAKE) $(S256_LP)/7_grt.odb $(S256_HO)/4_place.odb
+	@rm -rf $(S256_SPLIT_BAD); mkdir -p $(S256_SPLIT_BAD)
+	@awk '$$1 == "set" && $$2 == "budget_reset" { $$3 = $$3 - 2.0 } { print }' $(S256_BUDGETS) > $(S256_SPLIT_BAD)/port_budgets.tcl
+	@grep -q "^set budget_reset" $(S256_SPLIT_BAD)/port_budgets.tcl || { echo "[s256] no reset budget to shorten"; exit 1; }
+	@for corner in slow fast; do \
+	    FLOW_BUILD=$(S256_LP) FLOW_VIEW=$$corner FLOW_VIEW_DIR=$(S256_SPLIT_BAD) PORT_BUDGETS=$(S256_SPLIT_BAD)/port_budgets.tcl \
+	        LAYER_PAIR_SETTINGS=s256/layer_pair.tcl $(PNR_RUN) s256/budget_view.tcl > $(S256_SPLIT_BAD)/view_$$corner.log 2>&1 \
+	        || { tail -n 5 $(S256_SPLIT_BAD)/view_$$corner.log; exit 1; }; \
+	done
+	@FLOW_BUILD=$(S256_LP) FLOW_LEVEL=partition FLOW_STAGE=4_place FLOW_OUT=$(S256_SPLIT_BAD)/partition.txt \
+	    PORT_BUDGETS=$(S256_SPLIT_BAD)/port_budgets.tcl LAYER_PAIR_SETTINGS=s256/layer_pair.tcl \
+	    $(PNR_RUN) s256/budget_report.tcl > $(S256_SPLIT_BAD)/partition.log 2>&1 || { tail -n 5 $(S256_SPLIT_BAD)/partition.log; exit 1; }
+	@FLOW_BUILD=$(S256_HO) FLOW_LEVEL=top FLOW_STAGE=4_place FLOW_OUT=$(S256_SPLIT_BAD)/top.txt \
+	    FLOW_PARTITION_TABLE=$(S256_SPLIT_BAD)/partition.txt HITORG_SETTINGS=s256/hitorg.tcl \
+	    HITORG_PARTITION_LEF=$(S256_TRIAL)/layer_pair.lef HITORG_PARTITION_LIB_SLOW=$(S256_SPLIT_BAD)/layer_pair_budget_slow.lib \
+	    HITORG_PARTITION_LIB_FAST=$(S256_SPLIT_BAD)/layer_pair_budget_fast.lib HITORG_PARTITION_CHAINS= HITORG_PARTITION_NETLIST= \
+	    $(PNR_RUN) s256/budget_report.tcl > $(S256_SPLIT_BAD)/top.log 2>&1 || { tail -n 5 $(S256_SPLIT_BAD)/top.log; exit 1; }
+	@grep "^rst_n" $(S256_SPLIT_BAD)/top.txt
+	@if grep -q '^# 0 misses' $(S256_SPLIT_BAD)/top.txt; then echo "[s256] the short reset budget was not missed"; exit 1; fi
+	@grep -Eq '^rst_n .* MISS +ok$$' $(S256_SPLIT_BAD)/top.txt || { echo "[s256] the miss is not the reset's"; exit 1; }
+	@echo "[s256] the placed top misses the shortened reset budget, as it must"
 
 # ------------------------------------------------------------------------------
 # Early sign-off of both levels
@@ -141,15 +174,15 @@ S256_EARLY_VIEWS := -D partition_lef=$(S256_TRIAL)/layer_pair.lef \
 
 .PHONY: s256-views early-layer_pair_s256 early-hitorg_s256
 s256-views: s256-src
-	$(S256_MAKE) $(foreach corner,slow typ fast,$(S256_TRIAL)/layer_pair_budget_$(corner).lib) $(S256_TRIAL)/layer_pair.lef
+	@$(S256_MAKE) $(foreach corner,slow typ fast,$(S256_TRIAL)/layer_pair_budget_$(corner).lib) $(S256_TRIAL)/layer_pair.lef
 
 early-layer_pair_s256: s256-src
-	$(S256_MAKE) $(S256_LP)/4_place.odb
+	@$(S256_MAKE) $(S256_LP)/4_place.odb
 	$(SIGNOFF) run signoff/layer_pair_s256.toml --early $(S256_LP)/4_place.def -j $(SIGNOFF_JOBS) \
 	    --out $(CI)/layer_pair_s256_early
 
 early-hitorg_s256: s256-views
-	$(S256_MAKE) $(S256_HO)/5_stitch.odb
+	@$(S256_MAKE) $(S256_HO)/5_stitch.odb
 	$(SIGNOFF) run signoff/hitorg_s256.toml --early $(S256_HO)/5_stitch.def $(S256_EARLY_VIEWS) -j $(SIGNOFF_JOBS) \
 	    --out $(CI)/hitorg_s256_early
 
@@ -185,3 +218,83 @@ s256-outline-check-bad:
 	    { echo "[s256] the taller partition failed, but not on its size"; exit 1; }
 	@grep "^FAIL" $(S256_OUTLINE_OUT)/outline_bad.txt
 	@echo "[s256] the partition one row taller fails the outline check"
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The lock, design and bench checks of both configurations, side by side
+.PHONY: ci-s256 ci-s256-early
+ci-s256: s256-src
+	@mkdir -p $(CI)
+	@$(SIGNOFF) run signoff/hitorg_s256.toml --only lock,design,bench -j 6 --out $(CI)/hitorg_s256_function \
+	    > $(CI)/hitorg_s256_function.log 2>&1 & a=$$!; \
+	$(SIGNOFF) run signoff/layer_pair_s256.toml --only lock,design,bench -j 6 --out $(CI)/layer_pair_s256_function \
+	    > $(CI)/layer_pair_s256_function.log 2>&1 & b=$$!; \
+	wait $$a; ra=$$?; wait $$b; rb=$$?; \
+	cat $(CI)/hitorg_s256_function.log $(CI)/layer_pair_s256_function.log; \
+	[ $$ra = 0 ] && [ $$rb = 0 ]
+
+# The early sign-off of the placed partition and of the stitched top, the
+# partition's placed netlist proved equal to its RTL, and the outline check
+# with its bad input
+ci-s256-early: early-layer_pair_s256 early-hitorg_s256
+	@$(S256_MAKE) equiv-layer_pair
+	$(MAKE) --no-print-directory s256-outline-check s256-outline-check-bad
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# Both placed levels, for the records under runs/
+.PHONY: pictures-s256
+pictures-s256: s256-views
+	@$(S256_MAKE) $(S256_LP)/4_place.odb $(S256_HO)/4_place.odb
+	@HITORG_PARTITION_LEF=$(S256_TRIAL)/layer_pair.lef HITORG_IMAGE_DEF=$(S256_HO)/4_place.def \
+	    HITORG_IMAGE=runs/hitorg_s256_placed HITORG_IMAGE_WIDTH=900 HITORG_IMAGE_WHOLE=1 \
+	    $(VIEWER_RUN) flow/hitorg/image.tcl > $(S256_HO)/logs/placed_image.log 2>&1
+	@IMAGE_DEF=$(S256_LP)/4_place.def IMAGE_OUT=runs/layer_pair_s256_placed.png IMAGE_WIDTH=900 \
+	    $(VIEWER_RUN) flow/common/image.tcl > $(S256_LP)/logs/placed_image.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Path classes
+# ------------------------------------------------------------------------------
+
+# The worst setup path of each class at both levels, placed and globally
+# routed, for the run record
+S256_PATHS := $(foreach level,layer_pair hitorg,$(foreach stage,4_place 7_grt,$(S256_LAYOUT)/reports/paths_$(level)_$(stage).txt))
+
+.PHONY: paths-s256
+paths-s256: s256-views
+	@$(S256_MAKE) $(S256_LP)/7_grt.odb $(S256_HO)/7_grt.odb
+	@set -e; for stage in 4_place 7_grt; do \
+	    FLOW_BUILD=$(S256_LP) FLOW_LEVEL=layer_pair FLOW_STAGE=$$stage \
+	        FLOW_OUT=$(S256_LAYOUT)/reports/paths_layer_pair_$$stage.txt PORT_BUDGETS=$(S256_BUDGETS) \
+	        LAYER_PAIR_SETTINGS=s256/layer_pair.tcl $(PNR_RUN) s256/path_classes.tcl \
+	        > $(S256_LAYOUT)/reports/paths_layer_pair_$$stage.log 2>&1; \
+	    FLOW_BUILD=$(S256_HO) FLOW_LEVEL=hitorg FLOW_STAGE=$$stage \
+	        FLOW_OUT=$(S256_LAYOUT)/reports/paths_hitorg_$$stage.txt HITORG_SETTINGS=s256/hitorg.tcl \
+	        HITORG_PARTITION_LEF=$(S256_TRIAL)/layer_pair.lef HITORG_PARTITION_LIB_SLOW=$(S256_TRIAL)/layer_pair_budget_slow.lib \
+	        HITORG_PARTITION_LIB_FAST=$(S256_TRIAL)/layer_pair_budget_fast.lib HITORG_PARTITION_CHAINS= \
+	        HITORG_PARTITION_NETLIST= $(PNR_RUN) s256/path_classes.tcl > $(S256_LAYOUT)/reports/paths_hitorg_$$stage.log 2>&1; \
+	done
+	@cat $(S256_PATHS)
+
+# ------------------------------------------------------------------------------
+# The trial
+# ------------------------------------------------------------------------------
+
+# Both levels through global route, the budget reports placed and routed,
+# the early sign-off of both levels, the equivalence proof of the placed
+# partition, the outline check with its bad input, the path classes and the
+# pictures: the figures of the derivative's first step
+S256_TRIAL_STAGES := grt-layer_pair timing-layer_pair grt-hitorg timing-hitorg timing-hitorg-7_grt
+
+.PHONY: s256-trial
+s256-trial: s256-src
+	@$(S256_MAKE) $(S256_TRIAL_STAGES)
+	$(MAKE) --no-print-directory budget-split-s256 S256_SPLIT_STAGE=4_place
+	$(MAKE) --no-print-directory budget-split-s256 S256_SPLIT_STAGE=7_grt
+	$(MAKE) --no-print-directory early-layer_pair_s256 early-hitorg_s256
+	@$(S256_MAKE) equiv-layer_pair
+	$(MAKE) --no-print-directory s256-outline-check s256-outline-check-bad paths-s256 pictures-s256

@@ -21,10 +21,12 @@ partition_gds = "build/s256/layout/layer_pair/layer_pair.gds"
 partition_slow = "build/s256/layout/layer_pair/layer_pair_slow.lib"
 partition_typ = "build/s256/layout/layer_pair/layer_pair_typ.lib"
 partition_fast = "build/s256/layout/layer_pair/layer_pair_fast.lib"
+# the final layout; a trial names an earlier DEF with -D layout_def=...
+layout_def = "build/s256/layout/hitorg/final.def"
 
 [files]
 synth = "build/s256/layout/hitorg/1_synth.v"
-def   = "build/s256/layout/hitorg/final.def"
+def   = "$layout_def"
 gds   = "build/s256/layout/hitorg/final.gds"
 
 # ------------------------------------------------------------------------------

@@ -14,10 +14,12 @@ design  = "$design"
 [vars]
 # the derivative's partition design file
 design = "build/s256/src/layer_pair.json"
+# the final layout; a trial names an earlier DEF with -D layout_def=...
+layout_def = "build/s256/layout/layer_pair/layer_pair.def"
 
 [files]
 synth = "build/s256/layout/layer_pair/1_synth.v"
-def   = "build/s256/layout/layer_pair/layer_pair.def"
+def   = "$layout_def"
 gds   = "build/s256/layout/layer_pair/layer_pair.gds"
 
 # ------------------------------------------------------------------------------
@@ -220,10 +222,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the chains' ends, where the top's chain continues on another clock branch"
 
-[[allow]]
-what = "constant_output"
-names = ["range_error*"]
-reason = "at NSS = 256 every 8-bit superstrip ID is in range, so the out-of-range compare is constant and synthesis ties range_error low"
+# At NSS = 256 every 8-bit superstrip ID is in range, so range_error is 0 in
+# every cycle. Synthesis keeps each layer's range_error_q, whose input is then
+# constant, so the outputs are driven by a register and are no constant
+# output to the structure check; an allowance for them would match nothing
+# and fail the check (run R28).
 
 # ------------------------------------------------------------------------------
 # Modes
