@@ -26,7 +26,10 @@ which makes release 1.3 in the metal and via layers alone, was reviewed in
 the same way, and its findings (DR-57 to DR-61), with four more from the
 work (DR-62 to DR-67), are given in section 7. The plan's section 14, the
 125 MHz grade (release 2.0), was reviewed in the same way, and its findings
-(DR-68 to DR-72) are given in section 8.
+(DR-68 to DR-72) are given in section 8. The plan's section 15, the
+256-superstrip derivative (release 3.0), was reviewed in the same way, and
+its findings (DR-82 to DR-86), with those of the derivative's first step,
+are given in section 9.
 
 2 Findings
 ==========
@@ -1140,3 +1143,161 @@ bench:
   monitor's first version put every phase on a whole nanosecond for that
   reason, and now reads the time into a variable first. The bench itself
   multiplies no ``$realtime``.
+
+9 Release 3.0, the 256-superstrip derivative
+============================================
+
+Release 3.0 is release 1.3's function with NSS = 256, laid out anew at both
+levels in an outline derived from its first synthesis, as the
+specification gives in section 20. The plan was reviewed against the RTL,
+testbench, model, flow, hand-off checks, sign-off configurations, Makefile
+and run records of release 2.0; the review ran nothing. Its findings are
+listed below in the same form. The derivative's sign-off configurations are
+``layer_pair_s256`` and ``hitorg_s256``. Its first step (sources,
+testbench, outline and both levels placed and globally routed, run R28)
+closes DR-82 and DR-84 and adds DR-87 to DR-93; DR-83, DR-85 and DR-86 are
+covered in part and stay open for the second step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 34 15
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-82
+     - Fault runs cannot place a fault at NSS = 256. The testbench's guard
+       fails any ``+sram_fault`` entry whose word holds a superstrip below
+       NSS, and at NSS = 256 every word holds one, so runs ``apb`` and
+       ``mbist_tap`` fail on their own entries.
+     - serious
+     - Closed. DR82FIX
+     - DR82TEST
+   * - DR-83
+     - The new IDs would never reach the ports. The plan changed
+       ``IDCODE`` and ``BLOCK_ID`` in the package, unused since release
+       1.1, while the ports return ``REVISION_ID`` (APB registers) and
+       ``REVISION_IDCODE`` (TAP controller) and the testbench compares
+       with the model's ``REVISION_*``; the derivative would answer with
+       release 1.3's IDs and its RTL testbench would still pass.
+     - serious
+     - The patch sets both revision constants and the model's; the
+       gate-level runs take the derivative's IDs from variables of their
+       own. Open for the gate-level runs, which need the final netlist.
+     - the testbench's ID and IDCODE reads on the RTL (runs ``resets``
+       and ``mbist_tap``, run R28); the gate-level MBIST runs from APB and
+       the TAP with release 1.3's IDs as the bad input, in the second step
+   * - DR-84
+     - Constant range-error outputs were expected to fail the structure
+       check, and the top's ERROR_COUNT path can never be exercised, so
+       its mutants survive.
+     - serious
+     - Closed. At NSS = 256 each layer's ``range_error_q`` has a constant
+       input, but synthesis keeps the register, so the partition's
+       ``range_error`` outputs are register driven and the structure check
+       finds no constant output; the planned allowance would match nothing
+       and fail the check, and is not listed. DR84MUT
+     - the structure check on the globally routed partition, failing with
+       the allowance and passing without it (run R28); DR84TEST
+   * - DR-85
+     - The hand-off LEF check holds the released outline as constants
+       (6,128.64 x 3,064.32 um and the notch corner), so at the
+       derivative's outline every road and packet pin would be reported on
+       no edge or inside the notch.
+     - serious
+     - Open for the second step, which writes the hand-off. The
+       derivative's own outline check reads its figures from the
+       derivation and the top's DEF.
+     - the derivative's outline check with its bad input (run R28); the
+       hand-off LEF check in the second step
+   * - DR-86
+     - A hash manifest cannot stand in for the released levels' sign-off,
+       and CI would grow past its 40 minutes.
+     - serious
+     - The release's exit is one clean ``make signoff`` at all ten
+       configurations, in the second step. DR86FIX
+     - DR86TEST
+
+Found in the derivative's first step, run R28:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 34 15
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-87
+     - At NSS = 256 the partition's logic bands are full, and the timed
+       placement pushed 95 of the 256 SRAM outputs' capture registers past
+       their 60 um reach, up to 191 um, which the macro's read path cannot
+       afford.
+     - serious
+     - Each capture register is placed first, in the two rows clear of
+       its macro's pin halo at the free site nearest to its pin, and fixed;
+       all 256 then stand within 23 um.
+     - the placement's capture check (at most 60 um), run R28
+   * - DR-88
+     - The timed placement's own repair rebuilt the partition's reset tree
+       as a chain of 60 buffers into the capture rows, and reset recovery
+       missed by 1.97 ns at placement.
+     - serious
+     - The scan enable and reset trees are held as built, by location,
+       through the timed placement, and repaired only after it.
+     - the placed partition's timing, +0.226 ns, run R28
+   * - DR-89
+     - The top's spare groups would take 63 groups, 6.9% of its placed
+       cells against the 6% bound, because the larger die spreads its
+       cells: the whole 248 um strip was served by two rows of groups, and
+       the packet registers followed their pins up the whole west edge.
+     - serious
+     - The strip's repeaters keep within 100 um of the partitions' north
+       edges, under a hard blockage above, and the packet pins stand 1.68
+       um apart from the notch up, so the packet registers stay near the
+       inner corner: 52 groups, 4.9% of the top's cells at global route.
+     - the spare groups' reports at placement, tree and global route of
+       both levels, run R28
+   * - DR-90
+     - The top is laid out against a budget view of the partition, not its
+       routed timing view. The view is an estimate: its output slopes are
+       those of release 2.0's routed partition, its input capacitance that
+       of the port buffer, its hold arcs the mean clock arrival, and its
+       mean arrival that of the globally routed partition.
+     - minor
+     - Open for the second step, which times the top on the routed
+       partition's own views and flat, and repeats the budget report
+       there.
+     - flat timing and the budget report on the routed levels, second step
+   * - DR-91
+     - The reset's budget window is narrow. The top's side at ``u_pair0``,
+       3 mm from the reset synchronizer at the middle channel, varied from
+       3.32 to 4.29 ns between placements (its repeaters come at about 1 ns
+       a millimetre), while the globally routed partition allows 4.50 ns.
+     - minor
+     - The reset takes 4.4 ns. Open: a built tree from the synchronizer to
+       the four partitions would give the top a stable margin.
+     - ``make budget-split-s256`` at placement (run R28)
+   * - DR-92
+     - The hits need the top's hold delay cells at the partition's hit pins,
+       which come with the tree, so their budget set on the placed trial
+       (5.4 ns) was missed by up to 0.16 ns at global route.
+     - minor
+     - The hits take 5.8 ns; at global route ``hit_ready`` at ``u_pair3``
+       still needs 5.84 ns (run R28). Open for the second step's routed
+       timing.
+     - ``make budget-split-s256 S256_SPLIT_STAGE=7_grt`` (run R28)
+   * - DR-93
+     - In the layout mode of the constraints, where ``scan_en`` is free, the
+       top's lockup latch into ``u_pair3``'s ``scan_in[1]`` misses by 0.18
+       ns at global route: the latch opens at 4.25 ns and the budget for
+       ``scan_in`` outside shift is 4.5 ns.
+     - minor
+     - None needed in sign-off: in every sign-off mode the path is either
+       held off by case analysis (function, capture, MBIST) or timed at 40
+       ns (shift). Listed, since the flow's own stop reads the layout mode.
+     - the path-class report at global route (run R28)
+

@@ -298,3 +298,35 @@ s256-trial: s256-src
 	$(MAKE) --no-print-directory early-layer_pair_s256 early-hitorg_s256
 	@$(S256_MAKE) equiv-layer_pair
 	$(MAKE) --no-print-directory s256-outline-check s256-outline-check-bad paths-s256 pictures-s256
+
+# ------------------------------------------------------------------------------
+# Released levels unchanged
+# ------------------------------------------------------------------------------
+
+# Every netlist, DEF, SPEF, Liberty, LEF and GDS (apart from its record
+# dates) of the released levels in this build, compared with those of a
+# reference build (SAME_REFERENCE, such as an exit run's), after a change to a
+# shared script. The bad input is a copy of the reference's partition with one
+# DEF coordinate moved by one unit.
+SAME_FOLDERS := layer_pair hitorg eco_spill_count spares idle_status g125/layout
+SAME_OUT     := $(BUILD)/checks/same_build
+
+.PHONY: released-same released-same-bad
+released-same:
+	@test -n "$(SAME_REFERENCE)" || { echo "[same] name the reference build in SAME_REFERENCE"; exit 1; }
+	@mkdir -p $(SAME_OUT)
+	python3 flow/checks/same_build.py $(SAME_REFERENCE) $(BUILD) $(addprefix --folder ,$(SAME_FOLDERS)) \
+	    --report $(SAME_OUT)/released.txt
+
+released-same-bad:
+	@test -n "$(SAME_REFERENCE)" || { echo "[same] name the reference build in SAME_REFERENCE"; exit 1; }
+	@rm -rf $(SAME_OUT)/bad; mkdir -p $(SAME_OUT)/bad/layer_pair
+	@cp $(SAME_REFERENCE)/layer_pair/layer_pair.def $(SAME_REFERENCE)/layer_pair/layer_pair.v $(SAME_OUT)/bad/layer_pair/
+	@python3 -c "import re,sys; p=sys.argv[1]; t=open(p).read(); \
+	    t=re.sub(r'\+ PLACED \( (\d+) ', lambda m: '+ PLACED ( %d ' % (int(m.group(1)) + 1), t, count=1); \
+	    open(p, 'w').write(t)" $(SAME_OUT)/bad/layer_pair/layer_pair.def
+	@mkdir -p $(SAME_OUT)/bad/reference/layer_pair
+	@cp $(SAME_REFERENCE)/layer_pair/layer_pair.def $(SAME_REFERENCE)/layer_pair/layer_pair.v $(SAME_OUT)/bad/reference/layer_pair/
+	@if python3 flow/checks/same_build.py $(SAME_OUT)/bad/reference $(SAME_OUT)/bad --folder layer_pair \
+	        --report $(SAME_OUT)/bad.txt; then echo "[same] the moved coordinate was not found"; exit 1; fi
+	@grep "DIFFERS" $(SAME_OUT)/bad.txt
