@@ -2209,7 +2209,62 @@ DR-84).
 20.3 Testbench at NSS = 256
 ---------------------------
 
-TESTBENCH
+Runs ``apb`` and ``mbist_tap`` inject stuck bits into SRAM words
+(``+sram_fault``), and release 1.3's testbench fails any entry whose word
+holds a superstrip below NSS, so that traffic never reads the bit. At NSS =
+256 every word holds a superstrip (the design review, DR-82). The
+derivative's testbench keeps release 1.3's entries, on the same 11 macros and
+in both halves of the word range, with the same expected fail flags
+(0x02529 and 0x15842) and first failing addresses. At NSS = 256 it records
+each entry's superstrip for its layer, and every hit and road that the two
+runs send is moved off those superstrips to the next one without a fault,
+the same way on every call, so that each road still meets the hits that it
+was drawn from. An assertion fails the run when an accepted hit or road
+names a faulted superstrip of its layer. Below NSS = 256 the guard is
+release 1.3's. The superstrips kept free are as follows.
+
+=============  ===============================================================
+Run            Layer and superstrip (macro and word)
+=============  ===============================================================
+``apb``        0: 169 (``u_pair0.u_sram_l0_0``, 425), 1: 211 (``u_pair0.u_sram_l1_1``, 211),
+               2: 188 (``u_pair1.u_sram_l0_1``, 444), 4: 174 (``u_pair2.u_sram_l0_0``, 174),
+               5: 199 (``u_pair2.u_sram_l1_0``, 455), 6: 251 (``u_pair3.u_sram_l0_1``, 251)
+``mbist_tap``  0: 246 (``u_pair0.u_sram_l0_1``, 246), 3: 229 (``u_pair1.u_sram_l1_0``, 485),
+               5: 185 (``u_pair2.u_sram_l1_1``, 185), 6: 218 (``u_pair3.u_sram_l0_0``, 474),
+               7: 204 (``u_pair3.u_sram_l1_0``, 204); spill store word 496 as before
+=============  ===============================================================
+
+No check, bound or expected value is removed or loosened. At NSS = 256 the
+other ten runs' logs equal those of release 1.3's testbench on the
+derivative's sources, and at NSS = 168 all twelve equal release 1.3's. The
+bad input, a copy of the testbench whose fault runs' traffic is not moved,
+fails both fault runs on the new assertion (``make s256-fault-guard-bad``).
+
+The derivative's function checks at both levels give the figures below
+(run R28). The partition's testbench is the top-level one, judged at
+``dut.u_pair0``.
+
+=====================================  =====================  =====================
+Figure                                 ``hitorg_s256``        ``layer_pair_s256``
+=====================================  =====================  =====================
+testbench runs passed                  BENCHTOP               BENCHPART
+line and branch coverage               COVTOP                 COVPART
+mutants caught, all and control        MUTTOP                 MUTPART
+packet throughput                      GBPS                   GBPS
+road to packet                         LAT cycles             LAT cycles
+MBIST from APB, from the TAP           MBA / MBT cycles       MBA / MBT cycles
+=====================================  =====================  =====================
+
+Each level has one surviving mutant, both known from release 1.0: at the
+top the MBIST collar's ``expect_q`` without a reset, which reaches the
+compare only while a reset flag holds it off (runs R07 and R21), and in the
+partition ``busy_q`` without a reset, whose input is 0 in reset and whose
+only reader is held in the same reset (run R08). No port can show either.
+The draw holds one mutant in the top's ERROR_COUNT path, a bit of the
+sequencer's error total stuck at 1, which run ``buckets`` catches, since
+ERROR_COUNT must stay 0; none of that path's mutants survives, so none is
+listed as unreachable at NSS = 256.
+
 
 20.4 Synthesis and size
 -----------------------

@@ -330,3 +330,25 @@ released-same-bad:
 	@if python3 flow/checks/same_build.py $(SAME_OUT)/bad/reference $(SAME_OUT)/bad --folder layer_pair \
 	        --report $(SAME_OUT)/bad.txt; then echo "[same] the moved coordinate was not found"; exit 1; fi
 	@grep "DIFFERS" $(SAME_OUT)/bad.txt
+# ------------------------------------------------------------------------------
+# Fault runs' bad input
+# ------------------------------------------------------------------------------
+
+# The testbench with the fault runs' traffic no longer kept off the faulted
+# superstrips. Its bench check must fail, and both fault runs must fail on the
+# faulted-superstrip assertion.
+S256_FAULT_BAD := $(S256)/fault_guard_bad
+
+$(S256_FAULT_BAD)/design.json: $(S256)/src/design.json s256/fixtures.py
+	python3 s256/fixtures.py fault-guard $< $(S256_FAULT_BAD)
+
+.PHONY: s256-fault-guard-bad
+s256-fault-guard-bad: $(S256_FAULT_BAD)/design.json
+	@rm -rf $(S256_FAULT_BAD)/signoff
+	@if $(SIGNOFF) run signoff/hitorg_s256.toml -D design=$< --only bench -j 3 --out $(S256_FAULT_BAD)/signoff \
+	    > $(S256_FAULT_BAD)/signoff.log 2>&1; then echo "[s256] the bench passed with traffic on faulted superstrips"; exit 1; fi
+	@for run in apb mbist_tap; do \
+	    grep -m 1 -h "whose bucket words hold an injected fault" $(S256_FAULT_BAD)/signoff/bench/run.test=$$run,*.log \
+	        || { echo "[s256] run $$run did not fail on the faulted-superstrip assertion"; exit 1; }; \
+	done
+	@echo "[s256] the fault runs failed on traffic to a faulted superstrip"
