@@ -2379,7 +2379,9 @@ the top needed at any copy plus 1.0 ns for the tree, hold repair and
 routes, where that leaves the partition at least 0.3 ns of its placed
 slack, rounded to 0.1 ns. The hits need the top's hold delay cells at the
 partition's hit pins, which come with the tree, so their budget was set on
-the globally routed trial, and the reset's narrow window was set on both
+the globally routed trial: 5.51 to 5.56 ns for the inputs with a budget of
+5.4, and 5.84 ns for ``hit_ready`` at ``u_pair3`` with 5.8, against 6.17
+ns that the partition allows. The reset's narrow window was set on both
 stages. The budgets and the trial's figures are given below (the
 partition's slack with release 1.3's budgets, placed).
 
@@ -2387,7 +2389,7 @@ partition's slack with release 1.3's budgets, placed).
 Group                  Trial  Top's side at u_pair0 to u_pair3        Partition  Budget
 =====================  =====  ======================================  =========  ======
 ``rst_n``              3.5    3.32, 2.98, 2.71, 2.41                  0.536      4.4
-hits, in and out       5.4    4.43 placed, 5.51 to 5.56 routed        0.658      5.8
+hits, in and out       5.4    4.43 placed, 5.51 to 5.84 routed        0.658      6.0
 sequence inputs        4.5    3.01, 2.57, 2.52, 2.95                  0.992      4.0
 sequence outputs       4.5    2.11, 1.56, 1.60, 3.37                  2.043      4.4
 roads                  4.5    3.00, 1.91, 2.52, 3.24                  2.269      4.2

@@ -32,4 +32,3 @@ set flow(strip_band)        100.0
 # part of the north-west quarter, near the inner corner, and no spare group
 # is needed above them.
 set flow(packet_pitch)      1.68
-

@@ -15,8 +15,9 @@
 # the partition at least 0.3 ns of its placed slack, rounded to 0.1 ns. Two
 # groups were set again on the globally routed trial. The hits need the top's
 # hold delay cells at the partition's hit pins, which come with the tree: the
-# top's side was 5.51 to 5.56 ns at the four copies against 5.4, and the
-# partition allows 6.17 ns, so they take 5.8 ns. The reset's window is
+# top's side was 5.51 to 5.56 ns at the four copies against 5.4, and 5.84 ns
+# for hit_ready at u_pair3 once the hits had 5.8, while the partition allows
+# 6.17 ns, so they take 6.0 ns. The reset's window is
 # narrow: the top's side at u_pair0 (the reset synchronizer at the middle
 # channel, 3 mm away) was 3.82 and then 4.29 ns on the placed top, and the
 # partition's reset tree allows 4.50 ns once globally routed, so it takes
@@ -25,7 +26,7 @@
 #   group          trial   top's side at the copies     partition  budget
 #                  budget  pair0  pair1  pair2  pair3   slack
 #   reset          3.5     3.32   2.98   2.71   2.41    0.536      4.4
-#   hits, in       5.4     4.42   4.43   4.43   4.43    0.658      5.8
+#   hits, in       5.4     4.42   4.43   4.43   4.43    0.658      6.0
 #   hits, out      5.4     4.38   4.39   4.38   4.39    2.295
 #   sequence, in   4.5     3.01   2.57   2.52   2.95    0.992      4.0
 #   sequence, out  4.5     2.11   1.56   1.60   3.37    2.043      4.4
@@ -41,7 +42,7 @@
 
 set budget_reset         4.4
 set budget_test          4.5
-set budget_hits          5.8
+set budget_hits          6.0
 set budget_sequence_in   4.0
 set budget_sequence_out  4.4
 set budget_road          4.2

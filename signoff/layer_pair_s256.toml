@@ -56,19 +56,19 @@ load_ff = 20
 
 [[timing.port]]
 name = "hit_valid*"
-input_ns = [0.0, 5.8]
+input_ns = [0.0, 6.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "hit_data*"
-input_ns = [0.0, 5.8]
+input_ns = [0.0, 6.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "hit_ready*"
-output_ns = [0.0, 5.8]
+output_ns = [0.0, 6.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
