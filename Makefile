@@ -223,7 +223,10 @@ SIGNOFF      := signoff
 SIGNOFF_JOBS ?= 6
 CI           := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-flow ci-early early-layer_pair early-hitorg signoff-layer_pair signoff-hitorg
+.PHONY: ci ci-function ci-flow ci-early early-layer_pair early-hitorg early-hitorg-reference \
+        signoff-layer_pair signoff-hitorg
+
+include flow/common/reference.mk
 
 ci: ci-function ci-flow ci-early ci-wrap ci-spares ci-g125 ci-g125-early
 
@@ -249,13 +252,20 @@ ci-spares: spare-check-fixture
 # The partition through placement, its proof against the RTL, and its floorplan
 ci-flow: place-layer_pair timing-layer_pair equiv-layer_pair check-floorplan-layer_pair
 
-# Constraints of both levels before routing
-ci-early: early-layer_pair early-hitorg
+# Constraints of both levels before routing. CI places the top on views of
+# release 1.0's partition made from its reference table, so that it routes
+# no partition; early-hitorg takes the routed views instead.
+ci-early: early-layer_pair early-hitorg-reference
 
 early-layer_pair: $(LP)/4_place.odb
 	$(SIGNOFF) run signoff/layer_pair.toml --early $(LP)/4_place.def -j $(SIGNOFF_JOBS) --out $(CI)/layer_pair_early
 
 early-hitorg: $(HO)/5_stitch.odb $(LAYER_PAIR_VIEWS)
+	$(SIGNOFF) run signoff/hitorg.toml --early $(HO)/5_stitch.def -j $(SIGNOFF_JOBS) --out $(CI)/hitorg_early
+
+early-hitorg-reference: $(REFERENCE_LP_VIEWS)/layer_pair.lef
+	$(MAKE) --no-print-directory $(call reference_top_views,$(REFERENCE_LP_VIEWS)) $(HO)/5_stitch.odb
+	$(call reference_install,$(REFERENCE_LP_VIEWS),$(LP))
 	$(SIGNOFF) run signoff/hitorg.toml --early $(HO)/5_stitch.def -j $(SIGNOFF_JOBS) --out $(CI)/hitorg_early
 
 # Pictures of the routed levels for the records under runs/; the top's is the

@@ -201,10 +201,17 @@ ci-g125: g125-src
 	[ $$ra = 0 ] && [ $$rb = 0 ]
 
 # The grade's early sign-off of the placed partition and of the stitched top,
-# and the period check with its bad inputs, for CI
+# and the period check with its bad inputs, for CI. Release 1.3's die and
+# pins, and the grade partition's views for the top, come from reference
+# tables, so CI routes no layout.
+G125_CI_REFERENCE = G125_PART_DEF=$(CI_REFERENCE)/layer_pair_spares.def \
+                    G125_TOP_DEF=$(CI_REFERENCE)/hitorg_idle_status.def $(call reference_top_views,$(REFERENCE_G125_VIEWS))
+
 .PHONY: ci-g125-early
-ci-g125-early: $(G125_SOURCES)
-	$(G125_MAKE) place-layer_pair abstract-layer_pair stitch-hitorg
+ci-g125-early: eco-src idle-src
+	$(MAKE) --no-print-directory $(G125_CI_REFERENCE) $(REFERENCE_G125_VIEWS)/layer_pair.lef g125-layout \
+	    G125_STAGES="place-layer_pair stitch-hitorg"
+	$(call reference_install,$(REFERENCE_G125_VIEWS),$(G125_LP))
 	@mkdir -p $(CI)
 	$(SIGNOFF) run signoff/layer_pair_g125.toml --early $(G125_LP)/4_place.def -j $(SIGNOFF_JOBS) \
 	    --out $(CI)/layer_pair_g125_early
