@@ -231,14 +231,30 @@ include flow/common/reference.mk
 ci: ci-function ci-flow ci-early ci-wrap ci-spares ci-g125 ci-g125-early
 
 # Testbench, design files and mutants on the RTL, and the testbench of
-# release 1.1 on its patched copy
+# release 1.1 on its patched copy. The mutant run keeps few of its jobs busy
+# and takes longest, so the released configurations go beside it, the two
+# streams sharing the six jobs.
+CI_MUTANT_JOBS  ?= 4
+CI_RELEASE_JOBS ?= 2
+
 ci-function: eco-src idle-src
-	$(SIGNOFF) run signoff/hitorg.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/hitorg_function
-	$(SIGNOFF) run signoff/layer_pair.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI)/layer_pair_function
-	$(SIGNOFF) run signoff/hitorg_spill_count.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/hitorg_spill_count_function
-	$(SIGNOFF) run signoff/layer_pair_spares.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI)/layer_pair_spares_function
-	$(SIGNOFF) run signoff/hitorg_spares.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI)/hitorg_spares_function
-	$(SIGNOFF) run signoff/hitorg_idle_status.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/hitorg_idle_status_function
+	@mkdir -p $(CI)
+	@$(SIGNOFF) run signoff/hitorg.toml --only lock,design,bench,coverage,mutants -j $(CI_MUTANT_JOBS) \
+	    --out $(CI)/hitorg_function > $(CI)/hitorg_function.log 2>&1 & mutants=$$!; \
+	function=0; releases=0; \
+	{ $(SIGNOFF) run signoff/layer_pair.toml --only lock,design,bench,coverage -j $(CI_RELEASE_JOBS) \
+	      --out $(CI)/layer_pair_function && \
+	  $(SIGNOFF) run signoff/hitorg_spill_count.toml --only lock,design,bench -j $(CI_RELEASE_JOBS) \
+	      --out $(CI)/hitorg_spill_count_function && \
+	  $(SIGNOFF) run signoff/layer_pair_spares.toml --only lock,design -j $(CI_RELEASE_JOBS) \
+	      --out $(CI)/layer_pair_spares_function && \
+	  $(SIGNOFF) run signoff/hitorg_spares.toml --only lock,design -j $(CI_RELEASE_JOBS) \
+	      --out $(CI)/hitorg_spares_function && \
+	  $(SIGNOFF) run signoff/hitorg_idle_status.toml --only lock,design,bench -j $(CI_RELEASE_JOBS) \
+	      --out $(CI)/hitorg_idle_status_function; } > $(CI)/releases_function.log 2>&1 || releases=1; \
+	wait $$mutants || function=1; \
+	cat $(CI)/hitorg_function.log $(CI)/releases_function.log; \
+	[ $$function = 0 ] && [ $$releases = 0 ]
 
 # Release 1.1's counter across 2^32, which its testbench cannot reach
 .PHONY: ci-wrap
