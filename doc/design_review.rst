@@ -1173,8 +1173,17 @@ covered in part and stay open for the second step.
        NSS, and at NSS = 256 every word holds one, so runs ``apb`` and
        ``mbist_tap`` fail on their own entries.
      - serious
-     - Closed. DR82FIX
-     - DR82TEST
+     - Closed. The derivative's testbench keeps release 1.3's entries (the
+       same 11 macros and word halves, fail flags and first failing
+       addresses), records each entry's superstrip for its layer at NSS =
+       256, moves every hit and road of the two runs off those superstrips
+       the same way on every call, and fails a run whose accepted hit or
+       road names one. No check, bound or expected value is removed or
+       loosened; the other ten runs' logs equal release 1.3's testbench's.
+     - runs ``apb`` and ``mbist_tap`` at NSS = 256 and all twelve runs
+       at both levels (run R28); ``make s256-fault-guard-bad``, the copy
+       whose fault runs' traffic is not moved, failing both runs on the
+       assertion
    * - DR-83
      - The new IDs would never reach the ports. The plan changed
        ``IDCODE`` and ``BLOCK_ID`` in the package, unused since release
@@ -1198,9 +1207,14 @@ covered in part and stay open for the second step.
        input, but synthesis keeps the register, so the partition's
        ``range_error`` outputs are register driven and the structure check
        finds no constant output; the planned allowance would match nothing
-       and fail the check, and is not listed. DR84MUT
+       and fail the check, and is not listed. The mutant draw holds one mutant
+       in the top's ERROR_COUNT path, which the testbench catches, since
+       ERROR_COUNT must read 0; no survivor is in that path, so none is
+       listed as unreachable. The survivors (one a level, known from
+       release 1.0) are listed in the specification, section 20.3.
      - the structure check on the globally routed partition, failing with
-       the allowance and passing without it (run R28); DR84TEST
+       the allowance and passing without it (run R28); the mutant check at both levels, 29 of 30 and 20 of 20
+       caught (run R28)
    * - DR-85
      - The hand-off LEF check holds the released outline as constants
        (6,128.64 x 3,064.32 um and the notch corner), so at the
@@ -1217,8 +1231,18 @@ covered in part and stay open for the second step.
        and CI would grow past its 40 minutes.
      - serious
      - The release's exit is one clean ``make signoff`` at all ten
-       configurations, in the second step. DR86FIX
-     - DR86TEST
+       configurations, in the second step. CI no longer builds the
+       released layouts: the released tops' early checks take the released
+       partitions' views, and the grade's floorplans release 1.2's
+       partition and release 1.3's top die and pins, from committed
+       reference tables that ``make reference-tables`` writes from a routed
+       build (run R27's) and ``make reference-tables-check`` holds to one;
+       the released function checks run beside the mutant run. CI fell
+       from 38.5 to 16.0 minutes on a fresh clone before the derivative's
+       steps were added.
+     - CI's time on a fresh clone with the derivative's steps (run R28);
+       the reference tables against run R27's build, with a bad input; the
+       exit run's record in the second step
 
 Found in the derivative's first step, run R28:
 

@@ -2247,12 +2247,13 @@ The derivative's function checks at both levels give the figures below
 =====================================  =====================  =====================
 Figure                                 ``hitorg_s256``        ``layer_pair_s256``
 =====================================  =====================  =====================
-testbench runs passed                  BENCHTOP               BENCHPART
-line and branch coverage               COVTOP                 COVPART
-mutants caught, all and control        MUTTOP                 MUTPART
-packet throughput                      GBPS                   GBPS
-road to packet                         LAT cycles             LAT cycles
-MBIST from APB, from the TAP           MBA / MBT cycles       MBA / MBT cycles
+testbench runs passed                  all 12 (17 items)      all 12 (15 items)
+line and branch coverage               99.7% and 99.3%        100% and 100%
+mutants caught, all and control draws  29 of 30, 20 of 20     29 of 30, 20 of 20
+packet throughput                      64.918 Gb/s            64.918 Gb/s
+road to packet                         6 cycles               6 cycles
+MBIST from APB, from the TAP           7,232 and 7,697        7,232 and 7,697
+                                       cycles                 cycles
 =====================================  =====================  =====================
 
 Each level has one surviving mutant, both known from release 1.0: at the
@@ -2261,9 +2262,12 @@ compare only while a reset flag holds it off (runs R07 and R21), and in the
 partition ``busy_q`` without a reset, whose input is 0 in reset and whose
 only reader is held in the same reset (run R08). No port can show either.
 The draw holds one mutant in the top's ERROR_COUNT path, a bit of the
-sequencer's error total stuck at 1, which run ``buckets`` catches, since
-ERROR_COUNT must stay 0; none of that path's mutants survives, so none is
-listed as unreachable at NSS = 256.
+sequencer's error total stuck at 1, which the testbench catches (run
+``range`` in run R28), since ERROR_COUNT must stay 0; none of that path's
+mutants survives, so none is listed as unreachable at NSS = 256. The
+testbench compares every APB ID read with 0x4849_1003 and every IDCODE
+read with 0x1048_5001, after reset, through the IDCODE instruction and
+through Pause-DR.
 
 
 20.4 Synthesis and size
@@ -2409,3 +2413,47 @@ the reset synchronizer at the middle channel, was 3.82 ns with a budget of
 partition allows 4.50 ns. The budgets are set in s256/port_budgets.tcl,
 which the partition's constraints read, and in ``layer_pair_s256``.
 
+20.8 Spares and scan
+--------------------
+
+The spare groups are release 1.2's kinds, placed with the logic ahead of
+legalization as in release 2.0: a complete group within 200 um of every
+partition logic cell and 300 um at the top (the flow aims at 172 and 265
+um), at most 3.5% and 6% of the cells. The sample points that no window can
+serve are blocked, so that no cell stands where no group reaches. On the
+globally routed trial the partition holds 43 groups (817 cells, 2.93%) and
+the top 60 (1,140 cells, 5.74%), two of them added where the tree's repair
+left a cell beyond 290 um of a group (run R28). The top's share is close to
+its bound, as in release 2.0 (5.76%). Spare flops are kept off the chains
+by name; the partition's four chains hold 1,047 to 1,048 flops.
+
+20.9 Figures of the trial
+-------------------------
+
+The figures below come from run R28, a clean clone of the derivative's
+first step. Timing is the flow's own at the slow corner, with scan flops,
+clock gates, OCV and uncertainty, and ideal clocks at placement.
+
+====================================  =========================  =========================
+Figure                                ``layer_pair_s256``        ``hitorg_s256``
+====================================  =========================  =========================
+cells at synthesis                    22,593                     11,311
+cells placed, globally routed         26,737, 28,735             16,769, 21,009
+setup, placed                         +0.050 ns                  +0.757 ns
+setup, global route                   +0.343 ns                  -0.255 ns, layout mode
+                                                                 only (DR-93)
+hold at fast, global route            +0.051 ns                  +0.054 ns
+global-route overflow                 none                       none
+budgets, placed and routed            every group within         every group within
+                                      its share                  budget at every copy
+worst path of the count loop, placed  +2.392 ns                  \-
+SRAM read to capture, placed          +1.014 ns                  +0.757 ns (spill store)
+early sign-off                        4 passed                   4 passed
+====================================  =========================  =========================
+
+The count update loop and the flash clear span 256 entries per layer and
+keep over 2.3 ns, and the 256-to-1 count read, registered outside the loop,
+0.92 ns placed. No timing patch was needed, and no exception, uncertainty,
+derate or port delay changed. The strip's busiest cut crosses 556 nets,
+47.0% of its Metal3 and Metal5 tracks, and the global routes take 19.6%
+of the strip's Metal3 and 23.9% of its Metal5 track length.

@@ -12,7 +12,9 @@ Area is standard-cell area without fill. A row of both levels gives the
 worse level's figure, an ECO row is release 1.1's top
 (``hitorg_spill_count``), a spares row is release 1.2's two levels with the
 top's area, a grade row is the 125 MHz grade's two levels (at 8.000 ns) with
-the top's area, and a row of all levels covers every top. A dash means the
+the top's area, a derivative row is the 256-superstrip derivative's two
+levels (placed slack for setup, at global route for hold) with the top's
+area at global route, and a row of all levels covers every top. A dash means the
 figure does not exist at that stage or is not summed over levels.
 
 =====  ==========  =======  ==================  ======  =====  ======  ========  =====  ==========
@@ -41,6 +43,7 @@ R20    all         6871377  release PASS        \+0.39  0      \+0.04  0        
 R25    grade       974c876  sign-off PASS       \+0.19  0      \+0.05  0         0      404,022 um2
 R26    all         06d5e24  exit run, one kill  \+0.19  0      \+0.06  0         0      401,387 um2
 R27    all         5e1210e  exit run            \+0.19  0      \+0.06  0         0      401,387 um2
+R28    derivative  509bdfa  global route        \+0.05  0      \+0.05  0         \-     404,276 um2
 =====  ==========  =======  ==================  ======  =====  ======  ========  =====  ==========
 
 The sign-off results of the last runs of each level are in the records
@@ -75,3 +78,4 @@ below and in the README's target table.
 - Layout of the 125 MHz grade, both levels (R25)
 - Exit run of the 125 MHz grade, first attempt (R26)
 - Exit run of the 125 MHz grade (R27)
+- The 256-superstrip derivative: sources, outline and trial (R28)
