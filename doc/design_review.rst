@@ -1282,7 +1282,8 @@ Found in the derivative's first step, run R28:
      - The strip's repeaters keep within 100 um of the partitions' north
        edges, under a hard blockage above, and the packet pins stand 1.68
        um apart from the notch up, so the packet registers stay near the
-       inner corner: 52 groups, 4.9% of the top's cells at global route.
+       inner corner: 58 groups placed and 60 at global route, 5.74% of
+       the top's cells.
      - the spare groups' reports at placement, tree and global route of
        both levels, run R28
    * - DR-90

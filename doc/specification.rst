@@ -2359,7 +2359,8 @@ where the derivative's cells stand.
   a hard blockage above, and the 555 packet pins stand 1.68 um apart (four
   tracks, Metal3 and Metal5 in turn) from the notch's height up, over the
   lower 933 um of that edge, so that the packet registers stay near the
-  inner corner. The top then needs 52 groups (section 20.8).
+  inner corner. The top then needs 58 groups placed and 60 globally
+  routed (section 20.8).
 
 20.7 Port budgets
 -----------------
