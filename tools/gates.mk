@@ -22,13 +22,17 @@ GATES_PAIR_ORDER   = $(lastword $(GATES_PAIR_CHAINS))
 # release's top, as 8 lower-case hex digits. The MBIST run expects the values
 # of the top under test, and its -bad runs are given the other release's.
 # Releases 1.0 to 1.2 share their STATUS values, so a STATUS -bad run on
-# them is given release 1.3's.
+# them is given release 1.3's. The 256-superstrip derivative has IDs of its
+# own and release 1.3's STATUS values, and its -bad runs take release 1.3's
+# IDs.
 HITORG_ID                 := 48490001
 HITORG_IDCODE             := 10484001
 ECO_SPILL_COUNT_ID        := 48490002
 ECO_SPILL_COUNT_IDCODE    := 20484001
 IDLE_STATUS_ID            := 48490003
 IDLE_STATUS_IDCODE        := 30484001
+S256_ID                   := 48491003
+S256_IDCODE               := 10485001
 HITORG_STATUS_REST        := 00000000
 HITORG_STATUS_PASSED      := 00000006
 IDLE_STATUS_REST          := 00000040
