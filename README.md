@@ -18,6 +18,40 @@ that made the figures below are recorded in runs/.
 
 ## Status
 
+**Release 3.0, the 256-superstrip derivative, is open: its first step is
+done at commit 509bdfa (run R28).** It is release 1.3's function with 256
+superstrips per layer (every 8-bit ID in range, every word of the 16 bucket
+macros in use), at 117.6 MHz with every target of release 1.3, as a new
+die at both levels (the specification, section 20). `make s256-src` applies
+one patch, s256/s256.patch, over release 1.3's copy: NSS = 256, APB ID
+0x4849_1003 and IDCODE 0x1048_5001 in the RTL and the model, the design
+files of both levels, and the testbench's fault runs, whose traffic is
+kept off the superstrips that hold an injected fault (DR-82). All twelve
+testbench runs pass at both levels, with 99.7% / 99.3% of lines and
+branches covered at the top and 100% in the partition, and 29 of 30 and 20
+of 20 mutants caught at both levels (one known survivor each). The first
+synthesis gave 22,593 cells per partition (run R01: 22,564) and 11,311 at
+the top, and the released sizing rule gives a partition of 1,561.92 x
+1,334.34 um and a die of 6,410.88 x 3,205.44 um, held by the derivative's
+outline check. Both levels are placed in that outline (setup +0.050 ns and
++0.757 ns placed, against the -0.43 ns stop) and globally routed with no
+overflow; the top is laid out against partition timing views whose port
+arcs use the whole budget, and the partition's port budgets were derived
+group by group from the trial, so that the top's side of every group is
+within its budget at all four copies, placed and globally routed
+(`make budget-split-s256`). Spares: 43 groups (2.93%) in the partition and
+60 (5.74%) at the top. The early sign-off of both levels passes, and the
+sign-off command's `rtl`, `equiv` and `structure` checks pass on both
+stitched netlists. The derivative's RTL and testbench patch are final for
+the layout: this commit is its RTL freeze. The released levels rebuild
+byte-identical after the step's changes to shared scripts (105 of 105
+files against run R27). Open for the second step: routing, sign-off to
+SIGNOFF PASS with the release bars at `layer_pair_s256` and `hitorg_s256`,
+the own checks, the hand-off and the exit run of all ten configurations.
+Later commits change CI and documents only.
+
+![The derivative's placed top: the larger die, the strip's repeaters along the partitions, the packet logic near the inner corner](runs/hitorg_s256_placed.png)
+
 **Release 2.0, the 125 MHz grade, at commit 5e1210e.** It is release
 1.3's function laid out anew at both levels for `clk` at 8.000 ns, as a
 drop-in die in release 1.3's outline and top pins (the specification,
@@ -155,8 +189,41 @@ release 1.3 on the grade with its bad input, the cell area by kind with
 its bounds, the hand-off target, the exit run (R27), and findings DR-68 to
 DR-80 (DR-81 open).
 
+Closed for the 256-superstrip derivative's first step (release 3.0, run
+R28): its locked limits copied, the patched sources with the new IDs, the
+testbench at NSS = 256 with its fault runs' guard and bad input, the
+function checks at both levels, the outline derived from the first
+synthesis with its check and bad input, both floorplans, placement and
+global route at both levels, the partition budgets derived per group with
+the top timed against them (the budget report and its bad input), the
+early sign-off, the `rtl`, `equiv` and `structure` checks on the stitched
+netlists, the released levels unchanged, and findings DR-82, DR-84,
+DR-87 to DR-89 and DR-92. The die figures for the locked limits' goals are
+the partition's 1,561.92 x 1,334.34 um (2,084,132 um2) and the top's
+6,410.88 x 3,205.44 um bounding box (20,549,691 um2; the notched die is
+15,412,268 um2).
+
 Open, with the reason:
 
+- The derivative (release 3.0) is open: routing, extraction, sign-off with
+  the release bars, the own checks with their bad inputs (gate-level MBIST
+  with the derivative's IDs, DR-83; the hand-off LEF check reading the
+  level's outline, DR-85), the hand-off and one clean `make signoff` at all
+  ten configurations (DR-86) are the second step. Until then the top is
+  laid out against budget views of the partition, an estimate (DR-90).
+- The derivative's reset budget window is narrow: the top's side at
+  `u_pair0` moved between 3.32 and 4.29 ns from one placement to the next,
+  while the partition allows 4.50 ns, and the budget is 4.4 ns (DR-91). The
+  partition's hit inputs keep +0.050 ns placed under the hits' 6.0 ns.
+- The derivative's top uses 5.74% of its cells as spares against the 6%
+  bound, as release 2.0 does, and later repair may add groups.
+- The derivative's top misses by 0.255 ns at global route in the flow's
+  layout mode, its lockup latch into `u_pair3`'s `scan_in`, which no
+  sign-off mode times at one period (DR-93).
+- `make reference-tables-check`, which holds CI's reference tables to a
+  routed build of the released layouts, is not in `make signoff`'s steps; a
+  change that alters a released layout needs `make reference-tables` from a
+  routed build, or CI runs on the old tables.
 - The partition's port budgets at 8.000 ns were derived from each level's
   worst slack. Per port group (`make budget-split-g125` on R27's layouts,
   the specification, section 19.6) the top's side uses more than its
@@ -301,6 +368,25 @@ R15, where they differ.
 | Spares against releases 1.0 and 1.1 | no start cell moved, resized or removed, no start wire changed | 464 and 800 cells added, 0 moved, 0 resized, 0 removed, 29 and 50 nets rerouted (the tie nets), every routing layer's wires and vias kept | R19 | - | - |
 | Metal-only fix against release 1.2 (1.3) | base layers kept, no cell removed, moved or resized | 0 cells added, moved, resized or removed, 17 nets rerouted, 6 spare cells in service; every layer below Metal1 identical, 9 of 13 wiring masks changed | R21 | - | - |
 
+The 256-superstrip derivative (release 3.0) has release 1.3's targets.
+Its first step ends at global route, so the table gives what the trial
+measured (run R28), not sign-off figures.
+
+| Target | Specification | Measured, derivative's trial | Run |
+|---|---|---|---|
+| Superstrips per layer | 128 to 256 | 256 | R28 |
+| Testbench, coverage, mutants | 90% of lines and branches; 85% and 70% of the mutant draws | all 12 runs at both levels; 99.7% / 99.3% top, 100% / 100% partition; 29 of 30 and 20 of 20 at both levels | R28 |
+| Packet throughput, road to packet, MBIST | >= 64.9 Gb/s, <= 9 cycles, <= 12,000 cycles | 64.918 Gb/s, 6 cycles, 7,232 (APB) and 7,697 (TAP) on the RTL | R28 |
+| IDs on the RTL | APB 0x4849_1003, IDCODE 0x1048_5001 | as specified in every read of the testbench | R28 |
+| Placed timing, slow corner, OCV and uncertainty | within about 5% of 8.503 ns (-0.43 ns) | +0.050 ns partition, +0.757 ns top (ideal clocks) | R28 |
+| Global route | no overflow | none at either level | R28 |
+| Partition port budgets | the top's side within its budget at every copy | every group at all four copies, placed and globally routed | R28 |
+| Partition utilization | 53% | 50.1% at synthesis, 51.8% placed, 52.9% globally routed | R28 |
+| Top cell area | within about 5% of release 1.2's (402,350 um2) | 404,276 um2 globally routed (+0.5%) | R28 |
+| Outline | from 53% utilization at the first synthesis | partition 1,561.92 x 1,334.34 um, die 6,410.88 x 3,205.44 um, strip 248.4 um, channels 39.84 um | R28 |
+| Spare groups | 200 / 300 um, at most 3.5% / 6% | 43 groups, 2.93% / 60 groups, 5.74% | R28 |
+| Size | 54,000 and 28,000 placed cells at most | 28,735 and 21,009 cells globally routed with the spares (the block 135,949 and 17 macros) | R28 |
+
 The size counts every standard-cell instance of the routed layouts except
 fill and decap cells, as the sign-off command counts placed cells: logic,
 flops, clock trees, timing and hold buffers, port buffers, antenna diodes,
@@ -323,23 +409,26 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutants
-checks on the RTL, its lock, design and bench checks on release 1.1's and
-release 1.3's patched copies, with the counter's wrap run and its bad
-input, its lock and design checks of release 1.2's two configurations,
-its lock, design and bench checks of the 125 MHz grade's two
-configurations (the grade's testbench at 8.000 ns), and its early checks of
-the grade's placed partition and stitched top with the grade's period check
-and its bad inputs; runs the spare check
-on a small generated layout and its two bad copies; takes the partition
-through placement and proves the placed netlist equal to the RTL, holds the
-placed partition to the floorplan and scan targets, and runs the sign-off
-command's early checks of both levels' constraints. It took 40 minutes
-(2,396 s) on a fresh clone of commit 4af9a41 with nothing beside it (88
-minutes at commit 06d5e24 with `make signoff` beside it, which no longer
-fits in the machine's memory, DR-79); it took 17 minutes before the grade's early
-checks, which need release 1.3's partition and top as the grade's
-references, so CI now builds every released layout and the spare stage,
-whose two group plans are most of the added time.
+checks on the RTL, and beside them its lock, design and bench checks on
+release 1.1's and release 1.3's patched copies and its lock and design
+checks of release 1.2's two configurations, with the counter's wrap run and
+its bad input; its lock, design and bench checks of the 125 MHz grade's and
+of the derivative's two configurations; the spare check on a small
+generated layout and its two bad copies; takes the partition through
+placement, proves the placed netlist equal to the RTL and holds it to the
+floorplan and scan targets; and runs the sign-off command's early checks of
+both levels of release 1.0, of the grade (with its period check and bad
+inputs) and of the derivative (with the derivative's partition proof and
+its outline check and bad input). The released top levels' early checks
+take the released partitions' views, and the grade's floorplans release
+1.2's partition and release 1.3's top die and pins, from committed tables
+under tests/cases/reference/, which `make reference-tables` writes from a
+routed build (run R27's) and `make reference-tables-check` holds to one
+(with `-bad`), so CI routes no released layout. CI took 16 minutes (962 s)
+on a fresh clone of the two commits that made this change, before the
+derivative's steps were added (38.5 minutes before it, and 40 minutes at
+commit 4af9a41). With the derivative's steps it passed in 25 minutes
+(1,525 s) on a fresh clone of commit 7119351, with nothing beside it.
 
 | Command | What it builds |
 |---|---|
@@ -355,6 +444,14 @@ whose two group plans are most of the added time.
 | `make g125-period-check`, `make g125-outline-check` | the grade's period check of every sign-off mode and its outline, pin and pin order check against release 1.3 (`-bad` for the bad inputs) |
 | `make flat-timing-g125`, `make gates-g125` and the rest of `OWN_CHECKS_G125` | release 1.3's own checks on the grade's layouts (g125/own_checks.mk), each with its `-bad` target |
 | `make handoff-release-2.0` | after the grade's sign-off: the grade's views, SDCs at 8.000 ns and spare tables in `build/handoff_2.0/`, with their checks |
+| `make s256-src` | release 3.0: the derivative's patched sources, testbench and design files at NSS = 256, over release 1.3's copy |
+| `make signoff-hitorg_s256-function`, `make signoff-layer_pair_s256-function` | the sign-off command's lock, design, bench, coverage and mutants checks of the derivative at each level |
+| `make s256-layout` | the derivative's levels in `build/s256/layout/` (`S256_STAGES=...` for the stages), the top against the partition's trial LEF and budget views |
+| `make s256-trial` | the derivative's first step: both levels through global route, `budget-split-s256` placed and routed, `early-layer_pair_s256`, `early-hitorg_s256`, the partition's proof, `s256-outline-check` (`-bad`), `paths-s256` and `pictures-s256` |
+| `make budget-split-s256`, `make budget-split-s256-bad` | the derivative's budget report (`S256_SPLIT_STAGE=7_grt` for global route) and its bad input |
+| `make s256-fault-guard-bad` | the derivative's fault runs on a testbench copy whose traffic reaches the faulted superstrips, which must fail |
+| `make released-same SAME_REFERENCE=...` | the released levels' netlists, DEF, SPEF, Liberty, LEF and GDS compared with another build's (`-bad` for the bad input) |
+| `make reference-tables`, `make reference-tables-check` | CI's reference tables written from, or held to, a routed build of the released layouts |
 | `make idle-status` | release 1.3: the patched copy, its synthesis and cone list, and the metal-only gate edit of release 1.2's routed top to GDS, LEF and the spare table |
 | `make signoff` | every level from the checkout, the ECO, the spare stage, the gate edit and the grade's layouts, the sign-off command on `layer_pair`, `hitorg`, `hitorg_spill_count`, `layer_pair_spares`, `hitorg_spares`, `hitorg_idle_status`, `layer_pair_g125` and `hitorg_g125` (with the release bars while nothing is pending), the spare checks, the mask list and the own checks on all five tops with their bad inputs, in four streams (1.0 and 1.1, 1.2, 1.3, the grade with its phase report and hand-off) and three of gate-level runs; a summary in `build/signoff/summary.txt` |
 | `make handoff` | after `make signoff`: release 1.3's hand-off views, spare table with the cells in service and mask list in `build/handoff/` and their checks (`make handoff-release-1.2`, `-1.1` and `-1.0` for the earlier releases') |
