@@ -220,6 +220,47 @@ s256-outline-check-bad:
 	@echo "[s256] the partition one row taller fails the outline check"
 
 # ------------------------------------------------------------------------------
+# Floorplan and scan check
+# ------------------------------------------------------------------------------
+
+# The placed partition and the globally routed one with its chains, read with
+# the derivative's settings, and three bad copies, each of which must fail
+# its item: the clock pin moved to the opposite edge, a macro of the upper
+# row flipped, and a spare flop put on a chain.
+S256_FLOORPLAN     := $(BUILD)/checks/s256/floorplan
+S256_FLOORPLAN_RUN := LAYER_PAIR_SETTINGS=s256/layer_pair.tcl tclsh flow/checks/floorplan_layer_pair.tcl --period 8.503
+
+.PHONY: check-floorplan-layer_pair-s256 check-floorplan-layer_pair-s256-bad
+check-floorplan-layer_pair-s256: s256-src
+	@$(S256_MAKE) $(S256_LP)/7_grt.odb
+	@mkdir -p $(S256_FLOORPLAN)
+	@set -e; for case in placed:4_place: routed:7_grt:--require-chains; do \
+	    name=$${case%%:*}; rest=$${case#*:}; stage=$${rest%%:*}; flags=$${rest#*:}; \
+	    $(S256_FLOORPLAN_RUN) $$flags $(S256_LP)/$$stage.def > $(S256_FLOORPLAN)/$$name.log 2>&1 || true; \
+	    grep -E '^(PASS|FAIL|SKIPPED|floorplan check)' $(S256_FLOORPLAN)/$$name.log; \
+	    grep -q '^floorplan check: passed$$' $(S256_FLOORPLAN)/$$name.log; \
+	done
+
+check-floorplan-layer_pair-s256-bad: s256-src
+	@$(S256_MAKE) $(S256_LP)/7_grt.odb
+	@rm -rf $(S256_FLOORPLAN)_bad; mkdir -p $(S256_FLOORPLAN)_bad
+	@python3 tests/cases/mutate_def.py --move-pin clk $(S256_LP)/4_place.def $(S256_FLOORPLAN)_bad/moved_pin.def
+	@python3 tests/cases/mutate_def.py --flip-macro u_sram_l0_0.u_macro $(S256_LP)/4_place.def \
+	    $(S256_FLOORPLAN)_bad/flipped_macro.def
+	@flop=$$(grep -m 1 -o -E '^ *- spare_g[0-9]+_dff0 ' $(S256_LP)/7_grt.def | awk '{ print $$2 }' || true); \
+	[ -n "$$flop" ] || { echo "[s256] floorplan check: no spare flop in $(S256_LP)/7_grt.def"; exit 1; }; \
+	python3 tests/cases/mutate_def.py --spare-on-chain $$flop $(S256_LP)/7_grt.def $(S256_FLOORPLAN)_bad/spare_on_chain.def
+	@for case in moved_pin:'pin sides': flipped_macro:'macro orientation': spare_on_chain:'scan chains':--require-chains; do \
+	    name=$${case%%:*}; rest=$${case#*:}; item=$${rest%%:*}; flags=$${rest#*:}; \
+	    if $(S256_FLOORPLAN_RUN) $$flags $(S256_FLOORPLAN)_bad/$$name.def > $(S256_FLOORPLAN)_bad/$$name.log 2>&1; then \
+	        echo "[s256] floorplan check: $$name passed, the bad input was not caught"; exit 1; \
+	    fi; \
+	    grep -E "^FAIL +$$item" $(S256_FLOORPLAN)_bad/$$name.log || \
+	        { echo "[s256] floorplan check: $$name did not fail on $$item"; exit 1; }; \
+	done
+	@echo "[s256] the three bad copies fail the floorplan check"
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
@@ -236,11 +277,12 @@ ci-s256: s256-src
 	[ $$ra = 0 ] && [ $$rb = 0 ]
 
 # The early sign-off of the placed partition and of the stitched top, the
-# partition's placed netlist proved equal to its RTL, and the outline check
-# with its bad input
+# partition's placed netlist proved equal to its RTL, and the floorplan and
+# outline checks with their bad inputs
 ci-s256-early: early-layer_pair_s256 early-hitorg_s256
 	@$(S256_MAKE) equiv-layer_pair
-	$(MAKE) --no-print-directory s256-outline-check s256-outline-check-bad
+	$(MAKE) --no-print-directory check-floorplan-layer_pair-s256 check-floorplan-layer_pair-s256-bad \
+	    s256-outline-check s256-outline-check-bad
 
 # ------------------------------------------------------------------------------
 # Pictures
@@ -297,7 +339,8 @@ s256-trial: s256-src
 	$(MAKE) --no-print-directory budget-split-s256 S256_SPLIT_STAGE=7_grt
 	$(MAKE) --no-print-directory early-layer_pair_s256 early-hitorg_s256
 	@$(S256_MAKE) equiv-layer_pair
-	$(MAKE) --no-print-directory s256-outline-check s256-outline-check-bad paths-s256 pictures-s256
+	$(MAKE) --no-print-directory check-floorplan-layer_pair-s256 check-floorplan-layer_pair-s256-bad \
+	    s256-outline-check s256-outline-check-bad paths-s256 pictures-s256
 
 # ------------------------------------------------------------------------------
 # Released levels unchanged
