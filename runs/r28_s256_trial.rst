@@ -301,6 +301,20 @@ dates):
 
    same build: 105 of 105 files the same
 
+The floorplan and scan check (``check-floorplan-layer_pair-s256``) was
+added after the run and run on the working build, whose layouts are
+byte-identical to R28's. It passed placed and globally routed (51.8% and
+52.9% within the 49 to 54% band, the upper macro row FS, the keep-outs, 54
+ports south and 281 north, 4,189 scan flops with the 86 spare flops left
+out, chains of 1,047, 1,047, 1,047 and 1,048 flops), and its three bad
+copies failed their items:
+
+.. code-block:: text
+
+   FAIL     pin sides            1 ports: clk on south, not north
+   FAIL     macro orientation    u_sram_l0_0.u_macro is N
+   FAIL     scan chains          chain 0 passes the spare spare_g10_dff0; 4190 flops on chains of 4189 scan flops
+
 9 Not run
 =========
 

@@ -33,7 +33,8 @@ of 20 mutants caught at both levels (one known survivor each). The first
 synthesis gave 22,593 cells per partition (run R01: 22,564) and 11,311 at
 the top, and the released sizing rule gives a partition of 1,561.92 x
 1,334.34 um and a die of 6,410.88 x 3,205.44 um, held by the derivative's
-outline check. Both levels are placed in that outline (setup +0.050 ns and
+outline check, and the floorplan and scan check passes on the partition.
+Both levels are placed in that outline (setup +0.050 ns and
 +0.757 ns placed, against the -0.43 ns stop) and globally routed with no
 overflow; the top is laid out against partition timing views whose port
 arcs use the whole budget, and the partition's port budgets were derived
