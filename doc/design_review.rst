@@ -1240,8 +1240,8 @@ covered in part and stay open for the second step.
        the released function checks run beside the mutant run. CI fell
        from 38.5 to 16.0 minutes on a fresh clone before the derivative's
        steps were added.
-     - CI with the derivative's steps, 25 minutes (1,525 s) on a fresh
-       clone of commit 7119351;
+     - CI with the derivative's steps, 23 minutes (1,356 s) on a fresh
+       clone of commit 9608a9b;
        the reference tables against run R27's build, with a bad input; the
        exit run's record in the second step
 

@@ -428,8 +428,8 @@ routed build (run R27's) and `make reference-tables-check` holds to one
 (with `-bad`), so CI routes no released layout. CI took 16 minutes (962 s)
 on a fresh clone of the two commits that made this change, before the
 derivative's steps were added (38.5 minutes before it, and 40 minutes at
-commit 4af9a41). With the derivative's steps it passed in 25 minutes
-(1,525 s) on a fresh clone of commit 7119351, with nothing beside it.
+commit 4af9a41). With the derivative's steps it passed in 23 minutes
+(1,356 s) on a fresh clone of commit 9608a9b, with nothing beside it.
 
 | Command | What it builds |
 |---|---|
