@@ -67,10 +67,10 @@ switch $mode {
         set_case_analysis 0 [get_ports scan_en]
     }
     scan_shift {
-        # SCAN_MODE is loaded through the TAP before the first shift.
+        # SCAN_MODE is loaded through the TAP before the first shift. scan_en
+        # stays free, so that its tree to every SE pin, clock gate and macro
+        # enable is timed against its shift budget.
         set_case_analysis 1 $test_mode_pin
-        # Every scan flop takes its scan input while the chains shift.
-        set_case_analysis 1 [get_ports scan_en]
     }
     scan_capture {
         # SCAN_MODE stays loaded through the capture cycles.

@@ -54,9 +54,11 @@ if {$mode ne "layout"} {
     set test_mode_value [expr {$mode in {scan_shift scan_capture} ? 1 : 0}]
     set_case_analysis $test_mode_value [get_ports test_mode]
 
-    # scan_en is static within a mode: 1 only while the chains shift.
-    set scan_en_value [expr {$mode eq "scan_shift" ? 1 : 0}]
-    set_case_analysis $scan_en_value [get_ports scan_en]
+    # scan_en is held low outside scan shift. In shift it stays free, so that
+    # its tree to every SE pin, clock gate and macro enable is timed.
+    if {$mode ne "scan_shift"} {
+        set_case_analysis 0 [get_ports scan_en]
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -153,14 +155,21 @@ foreach group {reset test hits sequence_in sequence_out road bucket stall spill_
 set budget_scan_in  [expr {$mode eq "scan_shift" ? 20.0 : $budget_test}]
 set budget_scan_out [expr {$mode eq "scan_shift" ? 15.0 : 3.0}]
 
+
 # Reset from the top's synchronizer
 set_input_delay {*}$outside -max $budget_reset [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
-# Test controls, static within a mode
+# Test controls
 set test_inputs [get_ports {test_mode scan_en}]
 set_input_delay {*}$outside -max $budget_test $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
+
+# In shift scan_en has the block's 18 ns at the die edge and 2 ns for the
+# top's tree to this pin.
+if {$mode eq "scan_shift"} {
+    set_input_delay {*}$outside -max 20.0 [get_ports scan_en]
+}
 
 # Hits, south edge
 set hit_inputs  [get_ports {hit_valid[*] hit_data[*]}]

@@ -31,10 +31,9 @@ set_timing_derate -late  1.05 -net_delay
 # Test mode and scan enable
 # ------------------------------------------------------------------------------
 
-# SCAN_MODE is loaded through the TAP before the first shift, and every scan
-# flop takes its scan input while the chains shift.
+# SCAN_MODE is loaded through the TAP before the first shift. scan_en stays
+# free, so that its tree is timed against its budget.
 set_case_analysis 1 [get_pins {u_tap_controller.test_mode_q*/Q}]
-set_case_analysis 1 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
 # Port environment
