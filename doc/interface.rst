@@ -471,8 +471,9 @@ the version field (bits 31:28) only, as section 1 gives. Release 3.0
 captures 0x1048_5001: part number 0x0485 (bits 27:12) and version 1.
 
 All other codes select BYPASS. ``test_mode`` is driven by the register cell
-``u_tap_controller.test_mode_q``. ``tap_tdo`` is 0 after ``trst_n`` and
-``tap_tdo_en`` is low outside Shift-IR and Shift-DR.
+``u_tap_controller.test_mode_q``. ``tap_tdo_en`` is low outside Shift-IR
+and Shift-DR. ``tap_tdo`` is 0 from ``trst_n`` until the first Capture-IR or
+Capture-DR, and after that its value is free while ``tap_tdo_en`` is low.
 
 ``MBIST_CTRL`` captures busy, with the meaning of section 6. The 64-bit
 ``MBIST_STATUS`` register is laid out as follows, with bit 0 shifted out
@@ -568,9 +569,11 @@ The cases on the spill path are resolved as follows.
        leave in the transfer order of their hits.
    * - Spill words of events far apart
      - If the i-th delivered word belongs to event e, no later word belongs to
-       an event before e-15. The event of a word is found from its layer's
-       order. A layer's end-of-event beat waits (section 8.1) as long as this
-       would otherwise be broken.
+       an event before e-15. Let n be the number of end-of-event beats
+       transferred on the hit stream of a word's layer before the word
+       leaves. The word belongs to the latest event up to n whose number
+       modulo 16 is the tag. A layer's end-of-event beat waits (section 8.1)
+       as long as this would otherwise be broken.
    * - ``spill_ready`` waiting for packets
      - Not allowed. An event with more than 512 spills would never complete.
    * - SPILL_COUNT read while hits spill
@@ -599,7 +602,8 @@ The cases on the road and packet streams are resolved as follows.
        event without roads gives this beat alone.
    * - ``pkt_ready`` low
      - ``pkt_valid`` and ``pkt_data`` hold. The pipeline holds, and
-       ``road_ready`` falls after at most three more roads, as the
+       ``road_ready`` falls after at most three more roads when the pipeline
+       is streaming, and after at most ten from an empty pipeline, as the
        specification gives in section 4. No
        packet is lost, repeated or reordered, and each packet carries the
        buckets of its road.
@@ -608,8 +612,8 @@ The cases on the road and packet streams are resolved as follows.
 ---------
 
 A start is the completion of a CONTROL write with bit 0 set, or the Update-DR
-state of ``MBIST_CTRL`` with 1 shifted in. The cases around a start are
-resolved as follows.
+state of ``MBIST_CTRL`` with the register holding 1, shifted in or
+captured. The cases around a start are resolved as follows.
 
 .. list-table::
    :header-rows: 1
@@ -619,7 +623,9 @@ resolved as follows.
      - Outcome
    * - Start during traffic
      - ``hit_ready`` and ``road_ready`` fall within 8 ``clk`` cycles of the
-       start reaching the ``clk`` domain: the end of the APB write, or at most
+       start reaching the ``clk`` domain. From APB that is while the write
+       waits for its acknowledge, before ``apb_pready`` rises, so the ready
+       outputs can fall before the write ends. From the TAP it is at most
        3 ``tck`` periods after the falling edge of ``tck`` in Update-DR of
        MBIST_CTRL. Beats
        already transferred are never lost. If the block is not idle at an
@@ -724,8 +730,10 @@ so the outcome depends on when an access meets it.
        asserted
      - Ends with ``apb_pslverr`` = 1 within 16 ``pclk`` cycles of its start,
        unless its acknowledge had already returned, in which case it ends
-       normally and the reset then clears its effect. A start made this way
-       never leads to a run.
+       normally and the reset then clears its effect. An access that ends
+       with the error returns ``apb_prdata`` = 0, except that a STATUS read
+       may return 0x0000_0020 instead. Either value is correct. A start made
+       this way never leads to a run.
    * - APB access to a clk-side field in the first ``pclk`` cycles after
        ``rst_n`` rises
      - One that starts 8 ``pclk`` cycles or more after ``rst_n`` rises ends
