@@ -158,7 +158,8 @@ after a reset. A run from APB takes the following steps.
 3. Read STATUS (0x008). It returns 0x0000_0000, or 0x0000_0040 (idle) in
    release 1.3.
 4. Write 0x0000_0001 to CONTROL (0x004). The cycle count starts.
-5. Read STATUS back to back. It returns 0x0000_0001 (busy) until the run ends.
+5. Read STATUS back to back. It returns 0x0000_0001 (busy) until the run
+   ends, or 0x0000_0041 (busy and idle) in release 1.3 and later.
 6. The first read with busy clear ends the count. A passing block then reads
    as below.
 
