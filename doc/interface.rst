@@ -731,9 +731,8 @@ so the outcome depends on when an access meets it.
      - Ends with ``apb_pslverr`` = 1 within 16 ``pclk`` cycles of its start,
        unless its acknowledge had already returned, in which case it ends
        normally and the reset then clears its effect. An access that ends
-       with the error returns ``apb_prdata`` = 0, except that a STATUS read
-       may return 0x0000_0020 instead. Either value is correct. A start made
-       this way never leads to a run.
+       with the error returns ``apb_prdata`` = 0, or 0x0000_0020 for a STATUS
+       read. A start made this way never leads to a run.
    * - APB access to a clk-side field in the first ``pclk`` cycles after
        ``rst_n`` rises
      - One that starts 8 ``pclk`` cycles or more after ``rst_n`` rises ends

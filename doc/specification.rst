@@ -202,11 +202,11 @@ assertion in the packet stage checks that the store never overflows.
 The bound of three roads is for a streaming pipeline. From an empty
 pipeline the stall rises only when packets reach the packet stage, and no
 packet leaves while ``pkt_ready`` is low, so the roads taken after
-``pkt_ready`` falls are bounded by what the path holds. The packet stage holds three beats, the
-stages E1 to E5 one road each and the road input register with its skid
-buffer two, so the block takes at most ten roads from an empty pipeline and
-fewer from a part-full one. Every road taken is delivered in order once
-``pkt_ready`` rises.
+``pkt_ready`` falls are bounded by what the path holds. The packet stage
+holds three beats, the stages E1 to E5 one road each and the road input
+register with its skid buffer two, so the block takes at most ten roads from
+an empty pipeline and fewer from a part-full one. Every road taken is
+delivered in order once ``pkt_ready`` rises.
 
 5 Event pages
 =============

@@ -155,8 +155,12 @@ $(HO)/hitorg.lef: $(HO)/9_finish.odb $(HO)/final.def flow/hitorg/abstract.tcl fl
 	$(call run_stage,hitorg,11_abstract_lef,FLOW_VIEW=lef $(PNR_RUN) flow/hitorg/abstract.tcl)
 	python3 flow/hitorg/lef_outline.py $(HO)/final.def $@
 
-$(HO)/hitorg_%.lib: $(HO)/9_finish.odb $(HO)/final.spef $(LP)/layer_pair_%.lib flow/hitorg/abstract.tcl $(HITORG_SDC)
-	$(call run_stage,hitorg,11_abstract_$*,FLOW_VIEW=$* HITORG_PARTITION_LIB_VIEW=$(LP)/layer_pair_$*.lib \
+# A top laid out on another build's partition names that partition's views
+# in HITORG_PARTITION_LIB_STEM.
+HITORG_PARTITION_LIB_STEM ?= $(LP)/layer_pair
+
+$(HO)/hitorg_%.lib: $(HO)/9_finish.odb $(HO)/final.spef $(HITORG_PARTITION_LIB_STEM)_%.lib flow/hitorg/abstract.tcl $(HITORG_SDC)
+	$(call run_stage,hitorg,11_abstract_$*,FLOW_VIEW=$* HITORG_PARTITION_LIB_VIEW=$(HITORG_PARTITION_LIB_STEM)_$*.lib \
 	    $(PNR_RUN) flow/hitorg/abstract.tcl)
 
 # The views are collected and checked by flow/handoff/handoff.mk, from the
