@@ -170,7 +170,7 @@ budget-split-s256-bad: s256-src
 S256_EARLY_VIEWS := -D partition_lef=$(S256_TRIAL)/layer_pair.lef \
     -D partition_slow=$(S256_TRIAL)/layer_pair_budget_slow.lib \
     -D partition_typ=$(S256_TRIAL)/layer_pair_budget_typ.lib \
-    -D partition_fast=$(S256_TRIAL)/layer_pair_budget_fast.lib
+    -D partition_fast=$(S256_TRIAL)/layer_pair_budget_fast.lib -D layout_synth=$(S256_HO)/1_synth.v
 
 .PHONY: s256-views early-layer_pair_s256 early-hitorg_s256
 s256-views: s256-src
@@ -197,7 +197,7 @@ early-hitorg_s256: s256-views
 S256_PART_SIZE     := 1561.92 1334.34
 S256_DIE           := 6410.88 3205.44
 S256_OUTLINE_LEF   ?= $(firstword $(wildcard $(S256_LP)/layer_pair.lef) $(S256_TRIAL)/layer_pair.lef)
-S256_OUTLINE_DEF   ?= $(firstword $(wildcard $(S256_HO)/final.def) $(S256_HO)/4_place.def)
+S256_OUTLINE_DEF   ?= $(firstword $(wildcard $(S256_FINAL_HO)/final.def) $(S256_HO)/4_place.def)
 S256_OUTLINE_OUT   := $(BUILD)/checks/s256
 s256_outline_check  = python3 s256/outline_check.py --part-lef $(1) --top-def $(2) --part-size $(S256_PART_SIZE) \
                           --die $(S256_DIE) --report $(3)
@@ -341,6 +341,39 @@ s256-trial: s256-src
 	@$(S256_MAKE) equiv-layer_pair
 	$(MAKE) --no-print-directory check-floorplan-layer_pair-s256 check-floorplan-layer_pair-s256-bad \
 	    s256-outline-check s256-outline-check-bad paths-s256 pictures-s256
+
+# ------------------------------------------------------------------------------
+# The top on the routed partition
+# ------------------------------------------------------------------------------
+
+# The derivative's top for sign-off, laid out in a build of its own against
+# the routed partition's abstract and timing views, with the trial's
+# settings. The trial's top stays in the layout build for the budget reports.
+S256_FINAL    := $(S256)/final
+S256_FINAL_HO := $(S256_FINAL)/hitorg
+
+S256_FINAL_MAKE = LAYER_PAIR_SETTINGS=s256/layer_pair.tcl HITORG_SETTINGS=s256/hitorg.tcl \
+    $(MAKE) --no-print-directory BUILD=$(S256_FINAL) \
+    HITORG_PARTITION_LEF=$(S256_LP)/layer_pair.lef \
+    HITORG_PARTITION_LIB_SLOW=$(S256_LP)/layer_pair_slow.lib \
+    HITORG_PARTITION_LIB_FAST=$(S256_LP)/layer_pair_fast.lib \
+    HITORG_PARTITION_LIB_STEM=$(S256_LP)/layer_pair \
+    HITORG_PARTITION_GDS=$(S256_LP)/layer_pair.gds \
+    HITORG_PARTITION_CHAINS=$(S256_LP)/reports/9_fill_chains.txt HITORG_PARTITION_NETLIST= \
+    HITORG_RTL="$(S256_TOP_RTL)" HITORG_GRADE_INPUTS="$(S256_SCRIPTS)"
+
+S256_PARTITION_FINAL := $(addprefix $(S256_LP)/,layer_pair.lef layer_pair_slow.lib layer_pair_typ.lib \
+                        layer_pair_fast.lib layer_pair.gds reports/9_fill_chains.txt)
+
+# make s256-final S256_FINAL_STAGES="place-hitorg timing-hitorg" runs some stages
+S256_FINAL_STAGES ?= hitorg hitorg-views
+
+.PHONY: s256-partition s256-final
+s256-partition: s256-src
+	@$(S256_MAKE) layer_pair routed-timing-layer_pair
+
+s256-final: s256-partition
+	@$(S256_FINAL_MAKE) $(S256_FINAL_STAGES)
 
 # ------------------------------------------------------------------------------
 # Released levels unchanged

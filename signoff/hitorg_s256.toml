@@ -21,13 +21,15 @@ partition_gds = "build/s256/layout/layer_pair/layer_pair.gds"
 partition_slow = "build/s256/layout/layer_pair/layer_pair_slow.lib"
 partition_typ = "build/s256/layout/layer_pair/layer_pair_typ.lib"
 partition_fast = "build/s256/layout/layer_pair/layer_pair_fast.lib"
-# the final layout; a trial names an earlier DEF with -D layout_def=...
-layout_def = "build/s256/layout/hitorg/final.def"
+# the final layout on the routed partition; a trial names its own DEF and
+# netlist with -D layout_def=... and -D layout_synth=...
+layout_def = "build/s256/final/hitorg/final.def"
+layout_synth = "build/s256/final/hitorg/1_synth.v"
 
 [files]
-synth = "build/s256/layout/hitorg/1_synth.v"
+synth = "$layout_synth"
 def   = "$layout_def"
-gds   = "build/s256/layout/hitorg/final.gds"
+gds   = "build/s256/final/hitorg/final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
