@@ -198,6 +198,7 @@ help:
 -include eco/spill_count/eco.mk
 -include eco/spares/spares.mk
 -include eco/idle_status/idle.mk
+-include r14/r14.mk
 -include g125/g125.mk
 -include s256/s256.mk
 -include eco/idle_status/checks.mk
