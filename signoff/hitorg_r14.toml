@@ -1,0 +1,174 @@
+# ==============================================================================
+# hitorg_r14.toml
+# Sign-off configuration of the 1.4 top
+# ==============================================================================
+
+include = "signoff/hitorg.limits.toml"
+design  = "$design"
+
+[vars]
+# release 1.4's design file; another may be named with -D design=...
+design = "build/r14/src/design.json"
+
+[files]
+synth = "build/r14/layout/hitorg/1_synth.v"
+def   = "build/r14/layout/hitorg/final.def"
+gds   = "build/r14/layout/hitorg/final.gds"
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+# The kit's behaviour, with one stuck bit a macro on request, for the MBIST
+# fail-path runs of the testbench
+model = ["tb/ihp_sram_2p_512x32_model.sv"]
+
+[[macro]]
+name = "layer_pair"
+lef  = "build/spares/layer_pair/layer_pair.lef"
+gds  = "build/spares/layer_pair/layer_pair.gds"
+report = "build/signoff/layer_pair_spares/report.json"
+lib  = { slow = "build/spares/layer_pair/layer_pair_slow.lib", typical = "build/spares/layer_pair/layer_pair_typ.lib", fast = "build/spares/layer_pair/layer_pair_fast.lib" }
+
+# ------------------------------------------------------------------------------
+# Structure and scan
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain enters a partition or changes from pclk to clk"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata"]
+reason = "registers are word aligned, and only CONTROL bit 0 and STATUS bits 3 and 4 are writable"
+
+[[inserted]]
+hold = { scan_en = 0, "layer_pair/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers.ack_q", "u_apb_registers.req_q", "u_tap_controller.flag_q", "u_tap_controller.start_ack_q", "u_tap_controller.start_req_q", "u_tap_controller.taken_q"]
+reason = "request and acknowledge toggles between pclk, tck and clk, each through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["rst_n"]
+to = ["u_rst_sync.stage1_q", "u_rst_sync.stage2_q"]
+reason = "rst_n is asserted asynchronously and released through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["presetn"]
+to = ["u_preset_sync.stage1_q", "u_preset_sync.stage2_q"]
+reason = "presetn is asserted asynchronously and released through the pclk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_registers.clk_up_q", "u_apb_registers.pclk_up_q", "u_tap_controller.clk_up_q", "u_tap_controller.tck_up_q"]
+reason = "each domain's out-of-reset flag reaches the other domains through sync_2ff on both edges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap_controller.held_q"]
+to = ["u_tap_controller.status_q"]
+reason = "MBIST status held in clk flops that rst_n does not clear, loaded only while the tck side cannot copy it, and copied on the synchronized flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers.response_ok_q", "u_apb_registers.read_data_q"]
+to = ["u_apb_registers.prdata_q", "u_apb_registers.pslverr_q"]
+reason = "clk-side answer taken on the synchronized acknowledge and given only after two more pclk edges without a clk reset in view, else replaced by the error"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers.req_wdata_q", "u_apb_registers.req_word_q", "u_apb_registers.req_write_q"]
+to = ["u_apb_registers.clear_ignored_q", "u_apb_registers.clear_rejected_q", "u_apb_registers.read_data_q", "u_apb_registers.start_q"]
+reason = "pclk-side request address and data held until the synchronized request toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 resets the TAP asynchronously on both edges of trst_n; the TAP's clk-side requests pass through sync_2ff"
+
+[[crossing]]
+scheme = "other"
+modes = ["scan_shift", "scan_capture"]
+from = ["presetn", "rst_n", "trst_n"]
+reason = "in test mode the reset ports reach every asynchronous reset directly, so the tester controls them"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/hitorg.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/hitorg.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc  = ["constraints/hitorg.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/hitorg.sdc"]
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra rules take over an hour on this die; a release of over
+# 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
+# Metal-only change against release 1.2
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/spares/hitorg/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# Bounds from the first trial. The edit puts six spare gates into service,
+# all of which were on their group's tie net already, and no diode or tiehi,
+# so no cell is added. It reroutes 17 nets: nine release 1.2 nets whose pins
+# change (three old D nets, four source nets that the new functions read and
+# the two nets of the rewired a22oi input), the six new nets of the spare
+# gates, and the tie nets of groups 11 and 12, which lose the inputs now in
+# service.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 17
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
