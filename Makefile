@@ -201,6 +201,8 @@ help:
 -include r14/r14.mk
 -include g125/g125.mk
 -include s256/s256.mk
+-include r14/layout.mk
+-include r14/own_checks.mk
 -include eco/idle_status/checks.mk
 -include flow/checks/idle_checks.mk
 -include eco/spares/checks.mk

@@ -54,3 +54,24 @@ R14_SIGNOFF_FLAGS ?= --release
 .PHONY: signoff-hitorg_r14
 signoff-hitorg_r14: r14-src
 	$(SIGNOFF) run signoff/hitorg_r14.toml $(R14_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hitorg_r14
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# Release 1.4's views: the new top with release 1.2's partition, the SDC of
+# each mode and the spare tables of both levels. The timing views read the
+# top's flow settings, so they get release 1.4's.
+R14_HANDOFF = HANDOFF_TOP=$(R14_HO) HANDOFF_TOP_RUN=hitorg_r14 \
+    HANDOFF_PARTITION=$(SPL) HANDOFF_PARTITION_RUN=layer_pair_spares \
+    HANDOFF_DESIGN=$(R14)/src/design.json HANDOFF_EXTRA=$(R14)/spares.txt \
+    HANDOFF_OUT=$(BUILD)/handoff_1.4 HANDOFF_CHECKS=$(BUILD)/checks/handoff_1.4
+
+# Both levels' spare tables, the partition's first
+$(R14)/spares.txt: $(SPL)/spares.txt $(R14_HO)/spares.txt
+	{ cat $(SPL)/spares.txt; grep -v '^#' $(R14_HO)/spares.txt; } > $@
+
+.PHONY: handoff-release-1.4
+handoff-release-1.4: $(R14)/spares.txt
+	HITORG_SETTINGS=r14/hitorg.tcl GRADE_TOP_DEF=$(R14_TOP_DEF) $(MAKE) --no-print-directory handoff-views $(R14_HANDOFF)
+	HITORG_SETTINGS=r14/hitorg.tcl GRADE_TOP_DEF=$(R14_TOP_DEF) $(MAKE) --no-print-directory handoff-check $(R14_HANDOFF)

@@ -42,8 +42,15 @@ reason = "lockup latches where a chain enters a partition or changes from pclk t
 
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata"]
-reason = "registers are word aligned, and only CONTROL bit 0 and STATUS bits 3 and 4 are writable"
+names = [
+    "apb_paddr[0]", "apb_paddr[1]",
+    "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]",
+    "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]",
+    "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+    "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
+    "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+]
+reason = "registers are word aligned, and apb_pwdata is read only at CONTROL bit 0 and STATUS bits 3 and 4, the writable bits"
 
 [[inserted]]
 hold = { scan_en = 0, "layer_pair/scan_in*" = 0 }
