@@ -31,8 +31,9 @@ define spill_wrap_run
 	    || { echo "[spill_wrap] the run did not take the period $$period ns of $(2)"; echo 1 > $(1)/status; }
 endef
 
-# $(call spill_wrap_pass,FOLDER,DESIGN FILE) and $(call spill_wrap_fail,FOLDER,DESIGN FILE):
-# the run, and the run on the copy whose counter stops at 2^32 - 1
+# $(call spill_wrap_pass,FOLDER,DESIGN FILE) and $(call spill_wrap_fail,FOLDER,DESIGN FILE,ARBITER):
+# the run, and the run on the copy of the design file's spill arbiter (ARBITER)
+# whose counter stops at 2^32 - 1
 define spill_wrap_pass
 	$(call spill_wrap_run,$(1),$(2))
 	@if [ "$$(cat $(1)/status)" != 0 ] || ! grep -q '^BENCH PASS$$' $(1)/sim.log; then \
@@ -43,10 +44,10 @@ endef
 define spill_wrap_fail
 	@rm -rf $(1)/rtl; mkdir -p $(1)/rtl
 	sed 's/spill_count_q <= spill_count_q + 32.d1;/spill_count_q <= (\&spill_count_q) ? spill_count_q : spill_count_q + 32'"'"'d1;/' \
-	    $(EC)/src/rtl/spill_arbiter.sv > $(1)/rtl/spill_arbiter.sv
-	@if cmp -s $(EC)/src/rtl/spill_arbiter.sv $(1)/rtl/spill_arbiter.sv; then \
+	    $(3) > $(1)/rtl/spill_arbiter.sv
+	@if cmp -s $(3) $(1)/rtl/spill_arbiter.sv; then \
 	    echo "[spill_wrap] the bad input is the same as the good one"; exit 1; fi
-	sed 's|$(EC)/src/rtl/spill_arbiter.sv|$(1)/rtl/spill_arbiter.sv|' $(2) > $(1)/design.json
+	sed 's|$(3)|$(1)/rtl/spill_arbiter.sv|' $(2) > $(1)/design.json
 	@if cmp -s $(2) $(1)/design.json; then \
 	    echo "[spill_wrap] $(2) does not name the counter's RTL"; exit 1; fi
 	$(call spill_wrap_run,$(1)/run,$(1)/design.json)
@@ -63,11 +64,11 @@ spill-wrap: $(EC)/src/design.json
 	$(call spill_wrap_pass,$(SPILL_WRAP),$(EC)/src/design.json)
 
 spill-wrap-bad: $(EC)/src/design.json
-	$(call spill_wrap_fail,$(SPILL_WRAP)_bad,$(EC)/src/design.json)
+	$(call spill_wrap_fail,$(SPILL_WRAP)_bad,$(EC)/src/design.json,$(EC)/src/rtl/spill_arbiter.sv)
 
 # The 125 MHz grade's sources, clk at 8.000 ns from its design file
 spill-wrap-g125: $(G125)/src/design.json
 	$(call spill_wrap_pass,$(SPILL_WRAP)_g125,$(G125)/src/design.json)
 
 spill-wrap-g125-bad: $(G125)/src/design.json
-	$(call spill_wrap_fail,$(SPILL_WRAP)_g125_bad,$(G125)/src/design.json)
+	$(call spill_wrap_fail,$(SPILL_WRAP)_g125_bad,$(G125)/src/design.json,$(R14)/src/rtl/spill_arbiter.sv)
