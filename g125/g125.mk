@@ -12,20 +12,24 @@ G125_JOBS  ?= 6
 # Patched sources
 # ------------------------------------------------------------------------------
 
-# The grade has release 1.3's function: its RTL is the files that release
-# 1.3's design file names (release 1.0's sources with the patches of releases
-# 1.1 and 1.3). The grade's patch changes a copy of release 1.3's testbench and
-# design file: pclk and tck drift against clk, the paired-start windows scale
-# with the period, a phase monitor records the clk phases that their edges
-# reach, and both levels' design files give clk at 8.000 ns.
-$(G125)/src.stamp: $(IS)/src/design.json FORCE
-	$(call stamp,$@,$(G125_PATCH) $(IDLE_PATCH) $(ECO_PATCH) $(ECO_BASE))
+# The grade has release 1.4's function: its RTL is the files that release
+# 1.4's design file names (release 1.3's sources with the mends of release
+# 1.4). The grade's patch changes a copy of release 1.4's testbench and design
+# file: pclk and tck drift against clk, the paired-start windows scale with
+# the period, a phase monitor records the clk phases that their edges reach,
+# and both levels' design files give clk at 8.000 ns. The patch was written on
+# release 1.3's design file, so the mended files take their release 1.3 names
+# while it is applied, and release 1.4's in both design files after it.
+$(G125)/src.stamp: $(R14)/src/design.json FORCE
+	$(call stamp,$@,$(G125_PATCH) $(R14_PATCH) $(IDLE_PATCH) $(ECO_PATCH) $(ECO_BASE))
 
 $(G125)/src/design.json: $(G125)/src.stamp
 	@rm -rf $(G125)/src
 	@mkdir -p $(G125)/src
-	@cp -r $(IS)/src/tb $(IS)/src/design.json $(G125)/src/
+	@cp -r $(R14)/src/tb $(R14)/src/design.json $(G125)/src/
+	@sed -i $(R14_OLD_NAMES) $(G125)/src/design.json
 	patch -s -p1 -d $(G125)/src < $(G125_PATCH)
+	@sed -i $(R14_NEW_NAMES) $(G125)/src/design.json $(G125)/src/layer_pair.json
 	@echo "[g125] patched: $$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(G125_PATCH) | tr '\n' ' ')"
 
 .PHONY: g125-src
@@ -127,8 +131,8 @@ G125_PART_DEF  := $(BUILD)/spares/layer_pair/layer_pair.def
 G125_TOP_DEF   := $(IS)/final.def
 G125_PART_LEF  := $(BUILD)/spares/layer_pair/layer_pair.lef
 G125_TOP_RTL   := $(LAYER_PAIR_RTL) rtl/sync_2ff.sv rtl/reset_sync.sv rtl/road_intake.sv \
-                  rtl/packet_assembly.sv rtl/event_sequencer.sv $(EC)/src/rtl/spill_arbiter.sv \
-                  $(IS)/src/rtl/apb_registers.sv rtl/mbist_controller.sv $(IS)/src/rtl/tap_controller.sv \
+                  rtl/packet_assembly.sv rtl/event_sequencer.sv $(R14)/src/rtl/spill_arbiter.sv \
+                  $(R14)/src/rtl/apb_registers.sv rtl/mbist_controller.sv $(R14)/src/rtl/tap_controller.sv \
                   $(IS)/src/rtl/hitorg.sv
 G125_SCRIPTS   := flow/common/spare_groups.tcl flow/common/reference_pins.tcl
 
@@ -138,7 +142,7 @@ G125_MAKE = CLK_PERIOD=$(G125_PERIOD) LAYER_PAIR_SETTINGS=g125/layer_pair.tcl HI
     LAYER_PAIR_GRADE_INPUTS="$(G125_PART_DEF) $(G125_SCRIPTS)" HITORG_GRADE_INPUTS="$(G125_TOP_DEF) $(G125_SCRIPTS)" \
     HITORG_RTL="$(G125_TOP_RTL)"
 
-G125_SOURCES := eco-src idle-src $(G125_PART_DEF) $(G125_TOP_DEF)
+G125_SOURCES := eco-src idle-src r14-src $(G125_PART_DEF) $(G125_TOP_DEF)
 
 # make g125-layout STAGES="place-layer_pair timing-layer_pair" runs some stages
 G125_STAGES ?= layer_pair hitorg hitorg-views
