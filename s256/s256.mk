@@ -11,20 +11,20 @@ S256_JOBS  ?= 6
 # Patched sources
 # ------------------------------------------------------------------------------
 
-# Release 1.3's patched copy (make idle-src) with the derivative's patch:
+# Release 1.4's patched copy (make r14-src) with the derivative's patch:
 # NSS = 256 in the package, the derivative's IDs in the APB registers, the TAP
 # controller and the model, the design files of both levels, and the
 # testbench lines that NSS = 256 needs. Every source of the derivative is read
 # from this copy, since the package changes for both levels.
 S256_CHANGED := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(S256_PATCH) 2>/dev/null)
 
-$(S256)/src.stamp: $(IS)/src/design.json FORCE
-	$(call stamp,$@,$(S256_PATCH) $(IDLE_PATCH) $(ECO_PATCH) $(ECO_BASE))
+$(S256)/src.stamp: $(R14)/src/design.json FORCE
+	$(call stamp,$@,$(S256_PATCH) $(R14_PATCH) $(IDLE_PATCH) $(ECO_PATCH) $(ECO_BASE))
 
 $(S256)/src/design.json: $(S256)/src.stamp
 	@rm -rf $(S256)/src
 	@mkdir -p $(S256)/src
-	@cp -r $(IS)/src/rtl $(IS)/src/tb $(IS)/src/design.json $(S256)/src/
+	@cp -r $(R14)/src/rtl $(R14)/src/tb $(R14)/src/design.json $(S256)/src/
 	patch -s -p1 -d $(S256)/src < $(S256_PATCH)
 	@echo "[s256] patched: $(S256_CHANGED)"
 
