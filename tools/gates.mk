@@ -385,11 +385,15 @@ define spill_pin_good
 	$(call gates_pass,$(1)/good_$(2),SPILL PINS PASS)
 endef
 
+# What lets the spill store's port B read: the registered spill_ready up to
+# release 1.3, a free output buffer entry from release 1.4 (buffer)
+GATES_SPILL_READ ?= ready
+
 # $(call spill_pin_patterns,RUN,PATTERN OPTIONS)
 define spill_pin_patterns
 	@mkdir -p $(GATES)/$(1)
 	python3 $(GATES_BENCH)/spill_patterns.py $(GATES_TOP) $(GATES_TOP_ORDER) $(GATES_PAIR_ORDER) \
-	    $(GATES)/$(1) --cases $(SPILL_PIN_FAULTS) $(2)
+	    $(GATES)/$(1) --cases $(SPILL_PIN_FAULTS) --read-side $(GATES_SPILL_READ) $(2)
 	$(call spill_pin_good,$(1),0)
 	$(call spill_pin_good,$(1),1)
 endef
