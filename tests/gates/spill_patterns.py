@@ -19,6 +19,9 @@ parser.add_argument("pair_chains", help="stitch order of the partition chains")
 parser.add_argument("output", help="folder for the patterns")
 parser.add_argument("--cases", help="fault case list, whose listed misses must be tied pins")
 parser.add_argument("--no-reads", action="store_true", help="leave out every port B read")
+parser.add_argument("--read-side", choices=("ready", "buffer"), default="ready",
+                    help="what lets port B read: the registered spill_ready (releases 1.1 to 1.3) "
+                         "or a free second output buffer entry (release 1.4 and later)")
 args = parser.parse_args()
 
 MACRO = "u_spill_arbiter.u_store.u_macro"
@@ -56,9 +59,10 @@ SINGLE = {
     "A_DIN": [arbiter(f"write_word_q[{bit}]") for bit in range(DATA_BITS)],
     "B_ADDR": [arbiter(f"read_ptr_q[{bit}]") for bit in range(9)],
 }
+READ_GATE = arbiter("spill_ready_q") if args.read_side == "ready" else arbiter("extra_valid_q")
 ENABLES = {
     "A_MEN": {arbiter("write_valid_q"), TAP_MODE},
-    "B_MEN": {arbiter("spill_ready_q"), arbiter("nonempty_q"), TAP_MODE},
+    "B_MEN": {READ_GATE, arbiter("nonempty_q"), TAP_MODE},
 }
 
 for pin, registers in SINGLE.items():
@@ -181,7 +185,13 @@ summary = []
 hold_differs = []
 for number, step in enumerate(schedule):
     values = dict(idle)
-    values[arbiter("spill_ready_q")] = 1
+    if args.read_side == "ready":
+        values[arbiter("spill_ready_q")] = 1
+    elif args.no_reads:
+        # Both output entries full, with spill_ready low, hold the read side
+        # through every pulse.
+        values[arbiter("out_valid_q")] = 1
+        values[arbiter("extra_valid_q")] = 1
 
     if step[0] == "write":
         _, address, data = step
