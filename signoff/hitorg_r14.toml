@@ -115,6 +115,12 @@ modes = ["scan_shift", "scan_capture"]
 from = ["presetn", "rst_n", "trst_n"]
 reason = "in test mode the reset ports reach every asynchronous reset directly, so the tester controls them"
 
+[[crossing]]
+scheme = "other"
+modes = ["scan_shift"]
+from = ["hit_valid", "hit_data", "spill_ready", "road_valid", "road_eoe", "road_data", "pkt_ready", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata"]
+reason = "while the chains shift the tester holds the data inputs, and it applies them against clk and pclk for each capture, which scan capture mode times"
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
@@ -145,37 +151,10 @@ sdc  = ["constraints/hitorg.sdc"]
 extra_rules = false
 
 # ------------------------------------------------------------------------------
-# Metal-only change against release 1.2
+# Drop-in for release 1.3
 # ------------------------------------------------------------------------------
 
+# The new top keeps release 1.3's ports, pins, pin order and outline.
 [frozen]
-start  = "build/spares/hitorg/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
-# Bounds from the first trial. The edit puts six spare gates into service,
-# all of which were on their group's tie net already, and no diode or tiehi,
-# so no cell is added. It reroutes 17 nets: nine release 1.2 nets whose pins
-# change (three old D nets, four source nets that the new functions read and
-# the two nets of the rewired a22oi input), the six new nets of the spare
-# gates, and the tie nets of groups 11 and 12, which lose the inputs now in
-# service.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 17
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
+start = "build/idle_status/final.def"
+keep  = ["ports", "pins", "pin_order", "outline"]

@@ -136,6 +136,12 @@ modes = ["scan_shift", "scan_capture"]
 from = ["presetn", "rst_n", "trst_n"]
 reason = "in test mode the reset ports reach every asynchronous reset directly, so the tester controls them"
 
+[[crossing]]
+scheme = "other"
+modes = ["scan_shift"]
+from = ["hit_valid", "hit_data", "spill_ready", "road_valid", "road_eoe", "road_data", "pkt_ready", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata"]
+reason = "while the chains shift the tester holds the data inputs, and it applies them against clk and pclk for each capture, which scan capture mode times"
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
