@@ -26,3 +26,12 @@ set flow(spare_step)        20.0
 # A group is added next to each cell that repair in the placement, tree and
 # global-route stages leaves over 295 um from the nearest.
 set flow(spare_top_up)      295.0
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# The sign-off extraction read 308.2 fF on the net from u_pair0/spill_data[6]
+# (at most 300 fF), where the flow's routed estimate was 0.27 pF, so the
+# repair on the global routes keeps a fifth of every limit in hand.
+set flow(cap_margin_routed) 20

@@ -102,7 +102,11 @@ estimate_parasitics -global_routing
 report_clock_arrivals $reports/7_grt_clocks_first.txt
 
 global_route -start_incremental
-repair_design
+if {[info exists flow(cap_margin_routed)]} {
+    repair_design -cap_margin $flow(cap_margin_routed)
+} else {
+    repair_design
+}
 repair_timing -setup -setup_margin $flow(setup_margin)
 repair_timing -hold -hold_margin $flow(hold_margin_routed)
 if {[info exists flow(spare_reach)]} {
