@@ -15,12 +15,14 @@ set flow(reference_def)     $::env(GRADE_TOP_DEF)
 # Placement
 # ------------------------------------------------------------------------------
 
-# Spare groups among the placed logic: every cell within 265 um of a group
-# leaves 35 um of the 300 um bound for legalization and later repair.
-set flow(spare_reach)       265.0
+# Spare groups among the placed logic. With release 1.4's mends a reach of
+# 265 um needed 64 groups (6.06% of the cells, over the 6% bound), so every
+# cell is placed within 285 um of a group.
+set flow(spare_reach)       285.0
 set flow(spare_step)        20.0
 
 # Repair in the placement, tree and global-route stages can put a cell where
-# no group reaches; a group is then added next to each cell over 290 um from
-# the nearest, ahead of that stage's legalization.
-set flow(spare_top_up)      290.0
+# no group reaches; a group is then added next to each cell over 295 um from
+# the nearest, ahead of that stage's legalization, which keeps the 300 um
+# bound.
+set flow(spare_top_up)      295.0
