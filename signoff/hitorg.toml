@@ -87,13 +87,13 @@ reason = "each domain's out-of-reset flag reaches the other domains through sync
 scheme = "qualified"
 from = ["u_tap_controller.held_q"]
 to = ["u_tap_controller.status_q"]
-reason = "MBIST status held in the clk domain, taken into tck only after the synchronized flag"
+reason = "MBIST status held in the clk domain and taken into tck only after the synchronized flag; an rst_n assertion clears it at any time, so one copy taken at that edge can mix two states (release 1.4 mends it)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_registers.response_ok_q", "u_apb_registers.read_data_q"]
 to = ["u_apb_registers.prdata_q", "u_apb_registers.pslverr_q", "u_apb_registers.start_pending_q"]
-reason = "clk-side read data and response held until the synchronized acknowledge"
+reason = "clk-side read data and response held until the synchronized acknowledge; an rst_n assertion clears them at any time, so an answer taken at that edge can be partly cleared (release 1.4 mends it)"
 
 [[crossing]]
 scheme = "qualified"

@@ -101,13 +101,13 @@ reason = "each domain's out-of-reset flag reaches the other domains through sync
 scheme = "qualified"
 from = ["u_tap_controller.held_q"]
 to = ["u_tap_controller.status_q"]
-reason = "MBIST status held in the clk domain, taken into tck only after the synchronized flag"
+reason = "MBIST status held in clk flops that rst_n does not clear, loaded only while the tck side cannot copy it, and copied on the synchronized flag"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_registers.response_ok_q", "u_apb_registers.read_data_q"]
-to = ["u_apb_registers.prdata_q", "u_apb_registers.pslverr_q", "u_apb_registers.start_pending_q"]
-reason = "clk-side read data and response held until the synchronized acknowledge"
+to = ["u_apb_registers.prdata_q", "u_apb_registers.pslverr_q"]
+reason = "clk-side answer taken on the synchronized acknowledge and given only after two more pclk edges without a clk reset in view, else replaced by the error"
 
 [[crossing]]
 scheme = "qualified"
