@@ -231,7 +231,7 @@ CI           := $(BUILD)/ci
 
 include flow/common/reference.mk
 
-ci: ci-function ci-flow ci-early ci-wrap ci-spares ci-g125 ci-g125-early ci-s256 ci-s256-early
+ci: ci-function ci-flow ci-early ci-wrap ci-spares ci-r14 ci-g125 ci-g125-early ci-s256 ci-s256-early
 
 # Testbench, design files and mutants on the RTL, and the testbench of
 # release 1.1 on its patched copy. The mutant run keeps few of its jobs busy

@@ -234,7 +234,7 @@ ci-g125-early: eco-src idle-src
 SIGNOFF_STEPS_G125_PART := signoff-layer_pair_g125
 SIGNOFF_STEPS_G125 = signoff-hitorg_g125 g125-period-check g125-period-check-bad \
                      g125-outline-check g125-outline-check-bad $(OWN_CHECKS_G125) \
-                     spill-wrap-g125 spill-wrap-g125-bad g125-phases g125-phases-bad handoff-release-2.0
+                     spill-wrap-g125 spill-wrap-g125-bad g125-phases g125-phases-bad handoff-release-2.1
 
 -include g125/handoff.mk
 -include g125/checks.mk

@@ -3,7 +3,7 @@
 # Hand-off views of the 125 MHz grade and their checks
 # ==============================================================================
 
-# Release 2.0 hands off both levels of the grade's layout, as release 1.2
+# Release 2.1 hands off both levels of the grade's layout, as release 1.2
 # did, with the SDC of each mode at the design file's clk period and the
 # spare table of both levels. The targets read the grade's final files and
 # sign-off runs and never rebuild them. The other G125_HANDOFF variables can
@@ -13,8 +13,8 @@ G125_HANDOFF_TOP_RUN   ?= hitorg_g125
 G125_HANDOFF_PART_RUN  ?= layer_pair_g125
 G125_HANDOFF_DESIGN    ?= $(G125)/src/design.json
 G125_HANDOFF_TEMPLATES ?= constraints/handoff_g125
-G125_HANDOFF_OUT       ?= $(BUILD)/handoff_2.0
-G125_HANDOFF_CHECKS    ?= $(BUILD)/checks/handoff_2.0
+G125_HANDOFF_OUT       ?= $(BUILD)/handoff_2.1
+G125_HANDOFF_CHECKS    ?= $(BUILD)/checks/handoff_2.1
 G125_HANDOFF_RUN       ?= the current build
 
 # The timing views read each level's flow settings, so they get the grade's.
@@ -39,7 +39,7 @@ G125_HANDOFF_SPARES_HO ?= $(G125_HO)/spares.txt
 G125_HANDOFF_GROUP     := eco/spares/spares.json
 
 # $(call g125_spare_table,PARTITION TABLE,TOP TABLE,REPORT,OPTIONS)
-g125_spare_table = python3 flow/handoff/spare_table.py --group $(G125_HANDOFF_GROUP) --release 2.0 \
+g125_spare_table = python3 flow/handoff/spare_table.py --group $(G125_HANDOFF_GROUP) --release 2.1 \
     --run "$(G125_HANDOFF_RUN)" --level layer_pair $(1) $(G125_LP)/layer_pair.def \
     --level hitorg $(2) $(G125_HO)/final.def --report $(3) $(4)
 
@@ -83,7 +83,7 @@ g125-spare-table-bad:
 	echo "PASS the spare table check fails on the bad input"
 
 # ------------------------------------------------------------------------------
-# Release 2.0
+# Release 2.1
 # ------------------------------------------------------------------------------
 
 # The spare table first, since the views carry it, then the views of both
@@ -91,8 +91,8 @@ g125-spare-table-bad:
 # bad input, and the outline check, which holds the abstracts that the
 # hand-off carries to release 1.3's outline and pins. Each check runs even
 # when one before it fails.
-.PHONY: handoff-release-2.0
-handoff-release-2.0:
+.PHONY: handoff-release-2.1
+handoff-release-2.1:
 	$(MAKE) --no-print-directory g125-spare-table
 	$(G125_HANDOFF_SETTINGS) $(MAKE) --no-print-directory handoff-views $(G125_HANDOFF)
 	@status=0; \

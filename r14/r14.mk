@@ -90,3 +90,20 @@ r14-tests-before-bad: $(R14_FIX)/after.json
 .PHONY: r14-failures-after
 r14-failures-after: $(R14_FIX)/after.json
 	$(call r14_failures,$<,$(R14)/tests_after)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The lock, design and bench checks of release 1.4, beside the new tests on
+# release 1.3's RTL and their bad input
+.PHONY: ci-r14
+ci-r14: r14-src $(R14_FIX)/before.json $(R14_FIX)/after.json
+	@mkdir -p $(CI)
+	@$(SIGNOFF) run signoff/hitorg_r14.toml --only lock,design,bench -j 4 --out $(CI)/hitorg_r14_function \
+	    > $(CI)/hitorg_r14_function.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory r14-tests-before > $(CI)/r14_tests_before.log 2>&1 & before=$$!; \
+	$(MAKE) --no-print-directory r14-tests-before-bad > $(CI)/r14_tests_before_bad.log 2>&1 & bad=$$!; \
+	status=0; wait $$bench || status=1; wait $$before || status=1; wait $$bad || status=1; \
+	cat $(CI)/hitorg_r14_function.log $(CI)/r14_tests_before.log $(CI)/r14_tests_before_bad.log; \
+	exit $$status

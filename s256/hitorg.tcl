@@ -7,15 +7,17 @@
 # Placement
 # ------------------------------------------------------------------------------
 
-# Spare groups among the placed logic: every cell within 265 um of a group
-# leaves 35 um of the 300 um bound for legalization and later repair.
-set flow(spare_reach)       265.0
+# Spare groups among the placed logic. On the routed partition a reach of
+# 265 um needed 63 groups (6.01% of the cells, over the 6% bound), so every
+# cell is placed within 285 um of a group.
+set flow(spare_reach)       285.0
 set flow(spare_step)        20.0
 
 # Repair in the placement, tree and global-route stages can put a cell where
-# no group reaches; a group is then added next to each cell over 290 um from
-# the nearest, ahead of that stage's legalization.
-set flow(spare_top_up)      290.0
+# no group reaches; a group is then added next to each cell over 295 um from
+# the nearest, ahead of that stage's legalization, which keeps the 300 um
+# bound.
+set flow(spare_top_up)      295.0
 
 # ------------------------------------------------------------------------------
 # Floorplan
