@@ -49,7 +49,17 @@ Release  Made from                            Content
          routed top                           (section 17)
 1.3      metal-only fix of release 1.2's      STATUS bit 6 idle, APB ID 0x4849_0003, TAP IDCODE
          routed top                           0x3048_4001 (section 18)
+1.4      new top layout on release 1.2's      release 1.3's function and IDs with three mends:
+         routed partition, in release 1.3's   ``spill_valid`` without ``spill_ready`` (section 6),
+         die and pins                         STATUS busy from the ``clk`` side (section 7.3), the
+                                              APB answer and the TAP's status copy at ``rst_n``
+                                              (section 11)
 =======  ===================================  =====================================================
+
+Release 2.1 is the 125 MHz grade of section 19 with the same three mends. Its
+top is laid out anew in release 2.0's outline and pins, and its partition is
+release 2.0's. Release 3.0, the derivative of section 20, takes the mends
+into its sources. Releases 1.4 and 2.1 keep the IDs of releases 1.3 and 2.0.
 
 2 Function
 ==========
@@ -323,9 +333,14 @@ the layer field, because the four partitions are identical.
 
 The spill store is a 512x32 macro used as a FIFO. An entry is read only in a
 cycle after the one in which it was written, and a full store is not written.
-A two-word output buffer after the read capture keeps one word per cycle moving
-against the registered ``spill_ready``. A held read cycle drives the store's
-``B_MEN`` low and holds its capture register, as on the road side.
+A two-word output buffer follows the read capture. The store is read, and the
+read and capture stages advance, while the buffer's second entry is free
+(``extra_valid_q`` low), whatever ``spill_ready`` does. ``spill_ready`` only
+takes the word at the output. ``spill_valid`` therefore rises 9 cycles after a
+spilling hit even while ``spill_ready`` is low, and holds with its word until
+the transfer, and while ``spill_ready`` is high one word leaves in every
+cycle. A held read cycle drives the store's ``B_MEN`` low and holds its
+capture register through the capture clock gate, as on the road side.
 
 Backpressure moves upstream in three steps. When ``spill_ready`` is low, the
 store fills. When the store is full, the arbiters stop. When a layer's spill
@@ -442,9 +457,11 @@ From release 1.3 the idle flag that step 3 tests can be read as STATUS bit
 A start during a run is ignored and sets ``start_ignored``. A run counts from
 the acceptance of its start to its end, so it includes the wait and the check.
 Starts from APB and the TAP that reach the ``clk`` domain in the same cycle give
-one run. A pclk-side busy flag, set by the start write, keeps a status read
-from returning the previous run's result. Results can be read through APB and
-through the TAP once the run is done.
+one run. The ``clk`` side sets busy in the cycle after it serves a start,
+before the acknowledge of the start write returns, so a STATUS read after a
+start returns busy with done and pass 0 and never the previous run's result.
+Once the run has ended, the first read returns its result with busy 0.
+Results can be read through APB and through the TAP once the run is done.
 
 7.4 Cycle budget
 ----------------
@@ -543,14 +560,21 @@ tck      10 MHz      100 ns    TAP
 
 Timing is closed in four modes.
 
-=============  ==========  ========  =======  =============  ===========
+=============  ==========  ========  =======  =============  ==============
 Mode           clk         pclk      tck      ``test_mode``  ``scan_en``
-=============  ==========  ========  =======  =============  ===========
+=============  ==========  ========  =======  =============  ==============
 func           8.503 ns    20 ns     100 ns   0              0
-scan_shift     40 ns       40 ns     100 ns   1              1
+scan_shift     40 ns       40 ns     100 ns   1              free, 18 ns
 scan_capture   8.503 ns    20 ns     100 ns   1              0
 mbist          8.503 ns    20 ns     100 ns   0              0
-=============  ==========  ========  =======  =============  ===========
+=============  ==========  ========  =======  =============  ==============
+
+In ``scan_shift`` ``scan_en`` is not held by case analysis. It has the scan
+ports' input budget of 18 ns, so its tree to every SE pin, clock gate and
+macro enable is timed in that mode at both levels. The partition's
+``scan_en`` input has 20 ns in shift, the 18 ns at the die edge and 2 ns for
+the top's tree. The tester's settling time follows from this timing and is
+given in the production test note, section 6.
 
 Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and
 fast (1.32 V, -40 C) corners, with extracted parasitics and 5% OCV. Clock
@@ -622,6 +646,31 @@ tck            all       ``test_mode``                                   static
 Each crossing is bounded by a maximum delay of one period of the faster clock.
 ``test_mode`` changes only in production test, while ``clk`` and ``pclk`` are
 stopped, and is held by case analysis in all modes.
+
+The answer of a clk-side APB access (``ack_q``, ``response_ok_q`` and
+``read_data_q``) is held on the ``clk`` side for the ``pclk`` side to take,
+but ``rst_n`` clears it asynchronously. The ``pclk`` side takes the answer at the
+edge at which the synchronized acknowledge first reads 1 and raises
+``apb_pready`` three ``pclk`` edges later. It sees a ``clk`` reset through
+``sync_2ff`` within two edges, so if it sees the ``clk`` domain in reset at
+any of those three edges, the access ends with ``apb_pslverr`` = 1 and the
+error read data instead. A ``rst_n`` that falls while the answer is taken can
+therefore never end an access with partly cleared data. This wait makes
+every clk-side access three ``pclk`` cycles longer than the handshake alone,
+which stays within the 16 ``pclk`` cycles of the interface specification,
+section 6.
+
+The TAP's copy of the MBIST status (``held_q``) is not cleared by ``rst_n``.
+It loads on ``clk`` only one cycle after the ``tck`` side has taken the last
+copy (``load_q``), and ``load_q`` is its only enable, so ``rst_n`` never
+changes it while ``tck`` may copy it and one capture never mixes two states.
+
+In scan shift the functional data inputs (hits, roads, ``spill_ready``,
+``pkt_ready`` and the APB inputs) are bounded by one shift period without a
+clock, and once ``scan_en`` is free the crossing check sees them reach the
+registers' D pins. Every top configuration lists them as crossings in that
+mode, because the tester holds them while the chains shift and applies them
+against ``clk`` and ``pclk`` for each capture, which ``scan_capture`` times.
 
 12 Floorplan
 ============
@@ -887,7 +936,8 @@ follows.
 Partition ports                                                 Budget          Partition share  Top's need
 ==============================================================  ==============  ===============  ==========================================
 ``rst_n``                                                       3.5 ns          4.75 ns          2.0 ns, synchronizer and 3 mm
-``test_mode``, ``scan_en``                                      4.5 ns          3.75 ns          static in a mode
+``test_mode``, ``scan_en`` outside shift                        4.5 ns          3.75 ns          static in a mode
+``scan_en`` in shift                                            20 ns (shift)   \-               18 ns at the die edge and 2 ns of tree
 ``hit_valid``, ``hit_data``, ``hit_ready``                      5.4 ns          2.85 ns          5.4 ns, below
 ``hit_hold``, ``state_clear``, ``eoe_hold``                     4.5 ns          3.75 ns          2.0 ns, top register and 3 mm
 ``road_valid``, ``road_eoe``, ``road_page``, ``road_ssid``      4.5 ns          3.75 ns          2.0 ns, E0 and 3 mm
@@ -1788,6 +1838,11 @@ the first step of the grade, a testbench that holds at any ``clk`` period
 (sections 19.2 to 19.5), and its layout at both levels (sections 19.6 to
 19.10).
 
+Release 2.1 is the grade with release 1.4's three mends (section 1) and the
+IDs of release 2.0. Its top is laid out anew in release 2.0's outline and
+pins on release 2.0's partition, which the mends leave unchanged. The
+figures of this section are those of release 2.0.
+
 19.1 Change
 -----------
 
@@ -1888,11 +1943,13 @@ unchanged, so each released configuration keeps its own bench.
 19.3 Sources, design files and configurations
 ---------------------------------------------
 
-``make g125-src`` builds release 1.3's patched copy (``make idle-src``) and
-applies the grade's patch to a copy of its testbench and design file in
-``build/g125/src/``. The patch gives two design files, both with ``clk`` at
-8.000 ns and ``pclk``, ``tck`` and the twelve runs as release 1.3's:
-``design.json`` for the top and ``layer_pair.json`` for the partition,
+``make g125-src`` builds release 1.4's copy (``make r14-src``), release 1.3's
+sources with the three mends, and applies the grade's patch to a copy of its
+testbench and design file in ``build/g125/src/``. The patch was written on
+release 1.3's design file, so the mended files take their release 1.3 names
+while it is applied and release 1.4's names after it. The patch gives two
+design files, both with ``clk`` at 8.000 ns and ``pclk``, ``tck`` and the
+twelve runs as release 1.3's: ``design.json`` for the top and ``layer_pair.json`` for the partition,
 whose bench is the same top-level bench judged at ``dut.u_pair0``, as
 release 1.0's partition is.
 
@@ -2153,7 +2210,7 @@ into ``scan_out`` (+0.187 ns) in the partition (the design review, DR-78).
 ================================
 
 Release 3.0 is a second part number of the block, for sectors with 256
-superstrips per layer: release 1.3's function with NSS = 256, the size that
+superstrips per layer: release 1.4's function with NSS = 256, the size that
 the requirements plan, at 117.6 MHz with every target of release 1.3. Every
 8-bit superstrip ID is in range, and every word of the 16 bucket macros
 holds traffic. It is a new die at both levels, made from synthesis on in an
@@ -2197,8 +2254,10 @@ partition port budgets                two values                 one per port gr
 20.2 Sources and IDs
 --------------------
 
-``make s256-src`` copies release 1.3's patched sources (``make idle-src``)
-and applies one patch, s256/s256.patch. It sets NSS to 256 in
+``make s256-src`` copies release 1.4's sources (``make r14-src``), which are
+release 1.3's with the three mends of section 1, and applies one patch,
+s256/s256.patch. Run R28's figures were taken with the same patch over
+release 1.3's copy. It sets NSS to 256 in
 ``hitorg_pkg``, the APB registers' ``REVISION_ID`` to 0x4849_1003, the TAP
 controller's ``REVISION_IDCODE`` to 0x1048_5001 and the reference model's
 ``REVISION_*`` to the same, gives the design files of both levels, and
@@ -2413,8 +2472,8 @@ buckets                4.5    0.67, 2.12, 3.26, 3.47                  1.567     
 spill outputs          4.5    2.73, 1.13, 1.97, 3.14                  2.839      4.1
 ``mbist_cmd``          4.5    2.77, 2.34, 2.94, 3.38                  1.452      4.4
 MBIST results          4.5    2.50, 1.08, 2.36, 3.44                  3.150      4.4
-``test_mode``,         4.5    static in every sign-off mode           \-         4.5
-``scan_en``
+``test_mode``,         4.5    static in every sign-off mode but       \-         4.5
+``scan_en``                   scan shift, where ``scan_en`` has 20
 =====================  =====  ======================================  =========  ======
 
 All times are in ns. The top's side for ``rst_n`` at ``u_pair0``, 3 mm from
