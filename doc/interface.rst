@@ -25,25 +25,34 @@ road end-of-event beats before it.
 The function, pipeline, pages and MBIST algorithm are given in the
 specification. Bit ranges are written msb:lsb.
 
-This specification is of release 1.3. The other releases differ only in
-the items below, which the ID register and the TAP's IDCODE tell apart.
-Release 1.2 adds spare cells and no function, so its ports and registers are
-those of release 1.1. Release 2.0, the 125 MHz grade, has release 1.3's
-function and IDs exactly. Release 3.0, the 256-superstrip derivative, has
-release 1.3's function with 256 superstrips per layer, so that no
-superstrip ID is out of range and ERROR_COUNT stays 0.
+This specification is of release 1.4. The other releases differ in the
+items below. Release 1.2 adds spare cells and no function, so its ports and
+registers are those of release 1.1. Release 2.0, the 125 MHz grade, has
+release 1.3's function and IDs exactly, and release 2.1 is the grade with
+release 1.4's function. Release 3.0, the 256-superstrip derivative, has
+release 1.4's function with 256 superstrips per layer, so that no
+superstrip ID is out of range and ERROR_COUNT stays 0. Releases 1.0 to 1.3
+and 2.0 also depart from sections 1, 6, 7, 8.2, 8.4 and 8.6 where the
+integration notes list their errata (section 12.2).
 
-==============  ==============================  ======================  ======================  ==========================
-Item            Release 1.0                     Releases 1.1 and 1.2    Releases 1.3 and 2.0    Release 3.0
-==============  ==============================  ======================  ======================  ==========================
-ID (APB 0x000)  0x4849_0001                     0x4849_0002             0x4849_0003             0x4849_1003
-IDCODE (TAP)    0x1048_4001, version 1          0x2048_4001, version 2  0x3048_4001, version 3  0x1048_5001, part number
-                                                                                                0x0485, version 1
-APB 0x068       unmapped, pclk side, reads 0    SPILL_COUNT, clk side   SPILL_COUNT, clk side   SPILL_COUNT, clk side
-STATUS bit 6    reserved, reads 0               reserved, reads 0       idle (section 6)        idle (section 6)
-superstrips     168 per layer, IDs 168 to       the same                the same                256 per layer, every ID in
-                255 out of range                                                                range
-==============  ==============================  ======================  ======================  ==========================
+==============  ==========================  ==================  ==================  ==================  ======================
+Item            Release 1.0                 Releases 1.1, 1.2   Releases 1.3, 2.0   Releases 1.4, 2.1   Release 3.0
+==============  ==========================  ==================  ==================  ==================  ======================
+ID (APB 0x000)  0x4849_0001                 0x4849_0002         0x4849_0003         0x4849_0003         0x4849_1003
+IDCODE (TAP)    0x1048_4001, version 1      0x2048_4001,        0x3048_4001,        0x3048_4001,        0x1048_5001, part
+                                            version 2           version 3           version 3           number 0x0485,
+                                                                                                        version 1
+APB 0x068       unmapped, pclk side,        SPILL_COUNT, clk    SPILL_COUNT, clk    SPILL_COUNT, clk    SPILL_COUNT, clk side
+                reads 0                     side                side                side
+STATUS bit 6    reserved, reads 0           reserved, reads 0   idle (section 6)    idle (section 6)    idle (section 6)
+superstrips     168 per layer, IDs 168 to   the same            the same            the same            256 per layer, every
+                255 out of range                                                                        ID in range
+errata          integration notes,          the same            the same            none                none
+                section 12.2
+==============  ==========================  ==================  ==================  ==================  ======================
+
+Releases 1.4 and 2.1 keep the IDs of releases 1.3 and 2.0, so neither the
+ID register nor the TAP's IDCODE tells them apart from those releases.
 
 2 Top ports
 ===========
@@ -362,7 +371,7 @@ listed below.
 ======  ===============  ======  ============  ====  ===================================
 Offset  Name             Access  Reset value   Side  Content
 ======  ===============  ======  ============  ====  ===================================
-0x000   ID               RO      0x4849_0003   pclk  block identifier of release 1.3, section 1 for the earlier releases
+0x000   ID               RO      0x4849_0003   pclk  block identifier of releases 1.3 and 1.4, section 1 for the others
 0x004   CONTROL          WO      0x0000_0000   clk   bit 0 MBIST_START, a write of 1 starts MBIST
 0x008   STATUS           RO/W1C  0x0000_0040   clk   MBIST state and idle, table below, 0x0000_0000 before release 1.3
 0x00C   MBIST_FAIL       RO      0x0000_0000   clk   bit n is the fail flag of macro n, bits 31:17 zero
@@ -417,9 +426,11 @@ Bit   Name             Access  Meaning
 31:7  reserved         RO      0
 ====  ===============  ======  ============================================================
 
-busy is set in the ``pclk`` domain by the CONTROL write itself, so a STATUS read
-right after a start never returns the previous result. While busy reads 1,
-done and pass read 0. An accepted or rejected start clears done and pass. A run
+busy is set by the ``clk`` side in the cycle after it serves a start, before
+the acknowledge of the CONTROL write returns, so a STATUS read right after a
+start never returns the previous result. While busy reads 1, done and pass
+read 0, and the first read after a run has ended returns its result with
+busy 0. An accepted or rejected start clears done and pass. A run
 sets done, and pass when all 17 macros passed, as it ends. An ignored start
 changes neither. A W1C write of 1 to bit 3 or 4 clears it, and a hardware set
 in the same cycle wins.
@@ -465,9 +476,10 @@ Code    Instruction     Length  Capture              Update-DR
 1111    BYPASS          1       0                    none
 ======  ==============  ======  ===================  =================================
 
-The table gives the IDCODE of release 1.3. Release 1.0 captures
-0x1048_4001, and releases 1.1 and 1.2 capture 0x2048_4001, which differ in
-the version field (bits 31:28) only, as section 1 gives. Release 3.0
+The table gives the IDCODE of release 1.4, which releases 1.3, 2.0 and 2.1
+capture as well. Release 1.0 captures 0x1048_4001, and releases 1.1 and 1.2
+capture 0x2048_4001, which differ in the version field (bits 31:28) only, as
+section 1 gives. Release 3.0
 captures 0x1048_5001: part number 0x0485 (bits 27:12) and version 1.
 
 All other codes select BYPASS. ``test_mode`` is driven by the register cell
@@ -557,6 +569,13 @@ The cases on the spill path are resolved as follows.
 
    * - Case
      - Outcome
+   * - ``spill_ready`` low when a hit spills
+     - The word is offered whatever ``spill_ready`` does. With the spill path
+       empty, ``spill_valid`` rises 9 cycles after the spilling hit and holds
+       with its word until the transfer. A consumer that raises
+       ``spill_ready`` only once it sees ``spill_valid`` receives every word.
+       While ``spill_ready`` is high, one
+       word leaves in every cycle.
    * - ``spill_ready`` low
      - ``spill_valid`` and ``spill_data`` hold. The store fills (512 words),
        then the arbiters stop, then the spill FIFO of each spilling layer fills
@@ -643,8 +662,9 @@ captured. The cases around a start are resolved as follows.
      - Ignored. start_ignored is set, and the run and its results are
        unaffected.
    * - STATUS read right after a start
-     - busy reads 1, done and pass read 0.
-   * - Start after a STATUS read of idle 1 (release 1.3)
+     - busy reads 1, done and pass read 0. The first read after the run has
+       ended returns done and pass with busy 0.
+   * - Start after a STATUS read of idle 1 (release 1.3 and later)
      - Not rejected if no traffic came in between. Ignored, and
        start_ignored set, if a run is in progress.
    * - TAP capture of ``MBIST_STATUS`` after a change of the run's state
@@ -660,8 +680,8 @@ edge in Update-DR) to the end of the first status access that shows done, with s
 accesses back to back. On APB that is the ``pclk`` edge that ends the first
 STATUS read with done = 1. On the TAP it is the Capture-DR edge of the first
 ``MBIST_STATUS`` scan that captures done = 1. The count must not exceed 12,000.
-A passing run read at rest returns STATUS = 0x0000_0046 in release 1.3
-(0x0000_0006 in earlier releases), MBIST_FAIL = 0 and all MBIST_ADDR = 0.
+A passing run read at rest returns STATUS = 0x0000_0046 (0x0000_0006 before
+release 1.3), MBIST_FAIL = 0 and all MBIST_ADDR = 0.
 
 8.5 Resets
 ----------
@@ -688,8 +708,8 @@ specification, section 10. The outcome of each reset alone is as follows.
        first cycle waits and is then transferred as the first beat of event 0.
        ``road_ready`` stays low until event 0 is complete.
    * - ``presetn`` asserted alone
-     - ``apb_pready`` and ``apb_pslverr`` are low, so no access ends. The
-       pclk-side busy flag clears. A start whose request has already reached
+     - ``apb_pready`` and ``apb_pslverr`` are low, so no access ends. A
+       start whose request has already reached
        ``clk`` runs, and its result is readable later. Otherwise it is
        dropped. Either outcome is correct, and STATUS tells which. The ``clk``
        streams and the TAP are unaffected.
@@ -729,8 +749,10 @@ so the outcome depends on when an access meets it.
    * - APB access to a clk-side field that is pending when ``rst_n`` is
        asserted
      - Ends with ``apb_pslverr`` = 1 within 16 ``pclk`` cycles of its start,
-       unless its acknowledge had already returned, in which case it ends
-       normally and the reset then clears its effect. An access that ends
+       unless the ``pclk`` side had taken its answer and then saw no ``clk``
+       reset at the three ``pclk`` edges before ``apb_pready`` rises (the
+       specification, section 11), in which case it ends normally with that
+       answer and the reset then clears its effect. An access that ends
        with the error returns ``apb_prdata`` = 0, or 0x0000_0020 for a STATUS
        read. A start made this way never leads to a run.
    * - APB access to a clk-side field in the first ``pclk`` cycles after
