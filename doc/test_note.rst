@@ -117,10 +117,15 @@ Release  IDCODE       APB ID
 1.1      0x2048_4001  0x4849_0002
 1.2      0x2048_4001  0x4849_0002
 1.3      0x3048_4001  0x4849_0003
+1.4      0x3048_4001  0x4849_0003
+2.0      0x3048_4001  0x4849_0003
+2.1      0x3048_4001  0x4849_0003
 =======  ===========  ===========
 
 Release 1.2 adds spare cells and no function, so it keeps release 1.1's IDs.
-Release 1.3 adds STATUS bit 6 (idle).
+Release 1.3 adds STATUS bit 6 (idle). Releases 1.4 and 2.1 keep the IDs of
+releases 1.3 and 2.0, so these IDs do not tell them apart, and the tester
+takes the release from the chip's own ID.
 
 6 Scan test sequence
 ====================
@@ -137,13 +142,22 @@ A scan test runs the following steps.
 4. Hold ``rst_n`` and ``presetn`` high unless a pattern tests the resets.
 5. Set ``scan_en`` high and shift all chains for their full length, with ``clk``
    and ``pclk`` pulsed together at 25 MHz. The bits leaving ``scan_out`` are the
-   previous pattern's response.
+   previous pattern's response. ``scan_en`` must rise at least SETTLE_NS ns
+   before the first shift edge of ``clk`` and ``pclk``, and not before the
+   last capture edge.
 6. Set ``scan_en`` low and apply the capture pulses, on ``clk`` at 117.6 MHz and
    on ``pclk`` at 50 MHz for an at-speed pattern. A pattern that writes and
-   reads a macro takes three ``clk`` pulses (section 11).
+   reads a macro takes three ``clk`` pulses (section 11). ``scan_en`` must fall
+   at least SETTLE_NS ns before the first capture edge of ``clk`` and
+   ``pclk``, and not before the last shift edge.
 7. Repeat from step 5 for each pattern.
 8. Leave by asserting ``trst_n`` or loading ``IDCODE``, which lowers
    ``test_mode``, then reset the block as in step 1 before functional use.
+
+The settling time of steps 5 and 6 comes from the sign-off's scan shift
+mode, which times ``scan_en`` against its 18 ns budget in releases 1.4, 2.1
+and 3.0. The sign-off of the earlier releases did not time it (the
+integration notes, section 12.2).
 
 7 MBIST from APB
 ================
@@ -444,10 +458,28 @@ The spill store ``u_spill_arbiter.u_store`` at the top is tested in the same
 way, on the final top netlist with the partition netlist linked in. Port A is
 written from the arbiter's write register, port B is read at the read
 pointer, and each ``B_DOUT`` bit goes only to its capture flop, whose clock
-gate is enabled by ``spill_ready_q`` while ``scan_en`` is low. The registers
-behind each pin, traced through the final top netlist, are as follows. They
-are in ``u_spill_arbiter``, except the TAP's ``test_mode_q``, which is not
-scanned.
+gate opens with the read side while ``scan_en`` is low. What lets the read
+side advance differs between the releases, as follows.
+
+==========================  ======================================  ======================================
+Item                        Releases 1.0 to 1.3 and 2.0             Releases 1.4, 2.1 and 3.0
+==========================  ======================================  ======================================
+read gate register          ``spill_ready_q``, the registered       ``extra_valid_q``, the output
+                            ``spill_ready``                         buffer's second entry
+capture gate enabled        while ``spill_ready_q`` is 1            while ``extra_valid_q`` is 0
+``B_MEN`` from              ``spill_ready_q``, ``nonempty_q``,      ``extra_valid_q``, ``nonempty_q``,
+                            ``test_mode_q``, ``scan_en``            ``test_mode_q``, ``scan_en``
+pattern loads               ``spill_ready_q`` 1                     ``extra_valid_q`` and ``out_valid_q``
+                                                                    0, their reset values
+``spill_ready`` at the      high through pulse 3 of a pattern       need not be high, holds its idle value
+capture pulses              that reads
+bad input, no reads         ``spill_ready`` low through the         ``out_valid_q`` and ``extra_valid_q``
+                            capture                                 loaded 1, ``spill_ready`` low
+==========================  ======================================  ======================================
+
+The registers behind each pin, traced through the final top netlist, are as
+follows. They are in ``u_spill_arbiter``, except the TAP's ``test_mode_q``,
+which is not scanned.
 
 =============  =========================================  ========================
 Pin            Registers                                  Path
@@ -459,7 +491,7 @@ Pin            Registers                                  Path
                ``scan_en``
 ``A_WEN``      tie cell, high                             none
 ``B_ADDR``     ``read_ptr_q[8:0]``                        buffers
-``B_MEN``      ``spill_ready_q``, ``nonempty_q``,         gates
+``B_MEN``      read gate register, ``nonempty_q``,        gates
                ``test_mode_q``, ``scan_en``
 ``B_DOUT[b]``  ``capture_q[b]``                           direct
 =============  =========================================  ========================
@@ -472,8 +504,8 @@ the four partitions loads its reset value, which the synthesized cell name
 gives, so the partitions, the MBIST controller and the collars stay idle. Nine
 top flops reset to 1 (``room_q`` and the request and acknowledge flops of the
 APB and TAP crossings) and all others to 0. The top inputs hold their idle
-values, except that ``spill_ready`` is high during the capture pulses of a
-pattern that reads.
+values, except that in releases 1.0 to 1.3 and 2.0 ``spill_ready`` is high
+during the capture pulses of a pattern that reads.
 
 =====================  ==========================  ==============================
 Register               Value                       Sets
@@ -482,15 +514,16 @@ Register               Value                       Sets
 ``write_ptr_q``        address                     ``A_ADDR``
 ``write_word_q``       data, complement to read    ``A_DIN``
 ``read_ptr_q``         address                     ``B_ADDR``
-``spill_ready_q``      1                           capture gate open at pulse 1
+read gate register     as in the table above       capture gate open at pulse 1
 ``nonempty_q``         0                           no read at pulse 1
 ``store_count_q``      0 to write, 1 to read only  ``nonempty_q`` high at pulse 2
 =====================  ==========================  ==============================
 
 The capture takes three ``clk`` pulses with ``scan_en`` low. The write at
-pulse 1 raises the store count, so ``nonempty_q`` enables the read at pulse 2,
-and ``spill_ready`` keeps ``spill_ready_q`` and the capture gate high through
-pulse 3. No partition offers a spill word, so ``write_valid_q`` loads 0 at
+pulse 1 raises the store count, so ``nonempty_q`` enables the read at pulse 2.
+The capture gate stays open through pulse 3, held by ``spill_ready`` through
+``spill_ready_q`` in releases 1.0 to 1.3 and 2.0, and by ``extra_valid_q``,
+which no word reaches before pulse 3, in the later releases. No partition offers a spill word, so ``write_valid_q`` loads 0 at
 pulse 1. The pulses act as follows.
 
 =====  ============================  ==============================  ==================
@@ -553,9 +586,8 @@ these pins high.
 ``make spill-pins`` runs the good machine with both backgrounds, which must
 pass both pin and read checks, and ``make spill-pin-faults`` then runs the
 170 faulty copies and passes under the rule of section 11.3.
-``make spill-pins-bad`` runs the 18 address faults with patterns that keep
-``spill_ready`` low through the capture, so port B never reads, and must
-fail. None of them is detected, so the count fails.
+``make spill-pins-bad`` runs the 18 address faults with patterns in which
+port B never reads, by the bad input of the table above, and must fail. None of them is detected, so the count fails.
 
 The figures come from the final netlists of run R15, where the 340 faulty
 runs took 919 s four at a time.
@@ -622,9 +654,10 @@ layout in the same way as the table of section 2.
 
 The instruction register, its codes and lengths are those of section 5. The
 grade returns release 1.3's IDs, IDCODE 0x3048_4001 and APB ID 0x4849_0003,
-because its function is release 1.3's exactly. The tester therefore cannot
-tell the two parts apart by these IDs and takes the part from the chip's
-own ID.
+because its function is release 1.3's exactly. Release 2.1, the grade with
+release 1.4's mends, returns the same IDs (section 5). The tester therefore
+cannot tell these parts apart by their IDs and takes the part from the
+chip's own ID.
 
 12.4 Scan test sequence
 -----------------------
