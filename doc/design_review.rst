@@ -29,7 +29,9 @@ work (DR-62 to DR-67), are given in section 7. The plan's section 14, the
 (DR-68 to DR-72) are given in section 8. The plan's section 15, the
 256-superstrip derivative (release 3.0), was reviewed in the same way, and
 its findings (DR-82 to DR-86), with those of the derivative's first step,
-are given in section 9.
+are given in section 9. Three faults of the ports and two eased checks found
+in release 1.3's top, and one more from the first sign-off of their fix
+(DR-94 to DR-99), are given in section 10.
 
 2 Findings
 ==========
@@ -97,8 +99,9 @@ by the variant that undoes the fix (the specification, section 5.2).
      - A start holds the inputs and drains the block, ``MEN`` is low one cycle
        either side of each ``BIST_EN`` change, the datapath state is cleared
        before the ports reopen, a start during a run is ignored and flagged,
-       starts from both sides in one cycle give one run, and a pclk-side busy
-       flag hides the previous result.
+       starts from both sides in one cycle give one run, and busy hides the
+       previous result (a pclk-side flag up to release 1.3, the ``clk``
+       side's own flag from release 1.4, DR-95).
      - testbench runs ``mbist_apb`` and ``mbist_tap``
    * - DR-6
      - ``rst_n`` is held low alone. An APB write to the MBIST start completes
@@ -386,8 +389,8 @@ them.
        and the functional modes.
      - none
      - Checked and found sound. Every gate enable (``stall_q``,
-       ``stall_e1``, the skid pointers, ``head_load``, ``spill_ready_q`` or
-       ``bist_en``, ``~stall_q`` or ``bist_active``) comes from a scan flop
+       ``stall_e1``, the skid pointers, ``head_load``, ``spill_ready_q``
+       (``extra_valid_q`` from release 1.4) or ``bist_en``, ``~stall_q`` or ``bist_active``) comes from a scan flop
        or a port, and none from the TAP or a synchronizer, so capture uses
        controllable enables. The gates are open in shift, and ``scan_en`` is
        held low in ``func`` and ``mbist`` by case analysis and by the
@@ -426,6 +429,7 @@ them.
        STATUS read after the release returns busy = 1.
      - minor
      - Fixed. The flag clears while the ``clk`` domain is seen in reset.
+       Release 1.4 has no such flag (DR-95).
      - testbench run ``resets`` (fails on the earlier RTL)
 
 4 Checked and found sound
@@ -1147,7 +1151,7 @@ bench:
 9 Release 3.0, the 256-superstrip derivative
 ============================================
 
-Release 3.0 is release 1.3's function with NSS = 256, laid out anew at both
+Release 3.0 is release 1.4's function with NSS = 256, laid out anew at both
 levels in an outline derived from its first synthesis, as the
 specification gives in section 20. The plan was reviewed against the RTL,
 testbench, model, flow, hand-off checks, sign-off configurations, Makefile
@@ -1329,3 +1333,105 @@ Found in the derivative's first step, run R28:
        ns (shift). Listed, since the flow's own stop reads the layout mode.
      - the path-class report at global route (run R28)
 
+10 Release 1.4: port behaviour and eased checks
+===============================================
+
+Release 1.4 is release 1.3's function with three mends in the top's RTL,
+laid out anew on release 1.2's partition in release 1.3's die and pins.
+The 125 MHz grade (release 2.1) and the derivative (release 3.0) take the
+same mends. The faults were found in release 1.3's RTL, constraints and
+sign-off configurations, and DR-99 on release 1.4's first sign-off run.
+``make r14-tests-before`` runs the new tests of the ``spill`` and
+``mbist_apb`` runs on release 1.3's RTL, where each must fail with its own
+message. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 34 15
+
+   * - ID
+     - Case
+     - Severity
+     - Resolution
+     - Test
+   * - DR-94
+     - ``spill_valid`` waits for ``spill_ready``. Layer 3 spills its fifth
+       hit to one superstrip with ``spill_ready`` held low. The store is
+       read and the read stages advance only on the registered
+       ``spill_ready``, so ``spill_valid`` stays low for as long as
+       ``spill_ready`` does. A consumer that raises ``spill_ready`` only
+       once it sees ``spill_valid`` never receives a word, and the block
+       stops when the oldest word holds every layer's end-of-event beat.
+     - serious
+     - Fixed. The store is read and the read and capture stages advance
+       while the output buffer's second entry is free, whatever
+       ``spill_ready`` does, and the capture gate is enabled by that or by
+       MBIST. ``spill_ready`` only takes the output word, so ``spill_valid``
+       rises within the spill path's latency and holds until the transfer,
+       with one word per cycle while ``spill_ready`` is high.
+     - testbench run ``spill``: ``spill_ready`` low for 400 cycles after a
+       spill, and a consumer that raises ``spill_ready`` only while
+       ``spill_valid`` is high; both fail on release 1.3's RTL in ``make
+       r14-tests-before``
+   * - DR-95
+     - STATUS busy beside done and pass, or beside start_rejected. The pclk
+       side's pending-start flag is ORed into busy until a STATUS read, so
+       the first read after any start returns busy whatever the ``clk``
+       side reports, for example 0x0000_0047 after a passing run at rest.
+     - medium
+     - Fixed. Busy comes from the ``clk`` side alone, which sets it the
+       cycle after it serves a start, before the write's acknowledge
+       returns. The flag is removed, so a read after a start still returns
+       busy with done and pass 0, and the first read after a finished run
+       returns 0x0000_0046.
+     - testbench run ``mbist_apb``: the first read after a run at rest,
+       after a rejected start and after a late ignored start, and a check
+       on every STATUS read that busy never stands beside done or pass;
+       each fails on release 1.3's RTL in ``make r14-tests-before``
+   * - DR-96
+     - The APB response and the TAP status copy at an ``rst_n`` assertion.
+       A clk-side read has been served, and ``rst_n`` falls at the ``pclk``
+       edge where the synchronized acknowledge first reads 1. The answer is
+       cleared while it is sampled, so the read can end without error and
+       with partly cleared data. The TAP's copy of the MBIST status is
+       cleared by ``rst_n`` while ``tck`` may copy it, so one capture can mix
+       two states.
+     - medium
+     - Fixed. The ``pclk`` side raises ``apb_pready`` three edges after it
+       takes the answer, and ends the access with ``apb_pslverr`` = 1 instead
+       if it sees the ``clk`` domain in reset at any of those edges. The status copy is not cleared by ``rst_n`` and
+       loads only one ``clk`` cycle after the ``tck`` side has taken the
+       last copy. Zero-delay simulation cannot show the case.
+     - the crossing check, which lists the mended crossings with reasons
+       true of the mended RTL
+   * - DR-97
+     - ``scan_en`` is timed in no sign-off mode. The constraints hold it by
+       case analysis in every mode and give it its 18 ns only in scan
+       shift, where it is constant, so its tree to every SE pin, clock gate
+       and macro enable is never timed, and the tester has no settling
+       time.
+     - eased check
+     - Fixed. Scan shift leaves ``scan_en`` free at both levels and in the
+       hand-off scan shift SDCs, with 18 ns at the die edge and 20 ns at the
+       partition's input. The production test note gives the tester's
+       settling time.
+     - the sign-off's scan shift timing at both levels (run R29)
+   * - DR-98
+     - The unread-input allowance on ``apb_pwdata`` names the whole bus, so
+       it also covers bits 0, 3 and 4, which CONTROL and STATUS read. A
+       change that left the start or a W1C bit unconnected would pass the
+       structure check.
+     - eased check
+     - Fixed. Every top configuration names bits 1, 2 and 5 to 31 alone.
+     - the structure check
+   * - DR-99
+     - Scan shift's data inputs appear as unlisted crossings once
+       ``scan_en`` is free. The mode bounds them by one shift period without
+       a clock, and the crossing check sees them reach the registers' D
+       pins: 1,019 crossings on release 1.4's first sign-off run (run R29).
+     - minor
+     - Fixed. Every top configuration lists them for scan shift, with the
+       reason that the tester holds them while the chains shift and applies
+       them against ``clk`` and ``pclk`` for each capture, which scan
+       capture mode times.
+     - the crossing check (run R29)
