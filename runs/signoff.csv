@@ -121,7 +121,7 @@ layer_pair_g125,period_ns,8
 layer_pair_g125,power_mw,41.8025
 layer_pair_g125,setup_slack_ns,0.187141
 layer_pair_g125,synth_cells,15911
-layer_pair_g125,timed_endpoints,40252
+layer_pair_g125,timed_endpoints,43726
 layer_pair_g125,wire_length_um,1.28472e+06
 layer_pair_spares,bench_cycles,7990
 layer_pair_spares,bench_mbist_cycles,7233
@@ -138,5 +138,5 @@ layer_pair_spares,period_ns,8.503
 layer_pair_spares,power_mw,39.3755
 layer_pair_spares,setup_slack_ns,0.38527
 layer_pair_spares,synth_cells,15846
-layer_pair_spares,timed_endpoints,40252
+layer_pair_spares,timed_endpoints,43726
 layer_pair_spares,wire_length_um,1.28541e+06
