@@ -115,6 +115,27 @@ foreach side {max min} {
 puts $channel [format "%-8s %10s %10s %10s %10s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
 puts $channel [format "%-8s %10.3f %10.3f %10.3f %10.3f" $corner {*}$figures]
 puts $channel ""
+
+# In shift scan_en is timed against the scan ports' 18 ns, counted like
+# every budget from the registers' mean clock arrival. Its setup slack gives
+# how long before the next rising edge the tester must change it.
+if {$mode eq "scan_shift"} {
+    set scan_budget 18.0
+    set shift_period [get_property [get_clocks clk] period]
+    foreach side {max min} {
+        set ends [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1]
+        if {![llength $ends]} { fail "no timed path from scan_en in scan shift" }
+        set slack($side) [get_property [lindex $ends 0] slack]
+        set end($side) [get_full_name [get_property [lindex $ends 0] endpoint]]
+    }
+    set settle [expr {$shift_period - $scan_budget - $slack(max)}]
+    puts $channel [format "scan_en setup slack %.3f ns at %s" $slack(max) $end(max)]
+    puts $channel [format "scan_en hold slack %.3f ns at %s" $slack(min) $end(min)]
+    puts $channel [format "scan_en settling time %.3f ns before the next rising edge" $settle]
+    puts $channel ""
+    puts [format "flat timing: scan_en settles %.3f ns before the next edge (setup slack %.3f ns, hold slack %.3f ns)" \
+        $settle $slack(max) $slack(min)]
+}
 close $channel
 
 # ------------------------------------------------------------------------------

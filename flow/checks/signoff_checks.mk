@@ -95,11 +95,12 @@ flat-timing:
 	exit $$status
 
 # The same run in one mode with a setup and hold uncertainty beyond the period
-# must fail, and so must a run whose sign-off SPEF is missing.
+# must fail, and so must a run whose sign-off SPEF is missing and a scan shift
+# run with scan_en held, which leaves no settling time to give.
 flat-timing-bad:
-	$(call need_files,$(FLAT_NEEDS) tests/cases/flat_timing_late.sdc)
+	$(call need_files,$(FLAT_NEEDS) tests/cases/flat_timing_late.sdc tests/cases/scan_en_held.sdc)
 	@rm -rf $(FLAT_OUT)_bad; mkdir -p $(FLAT_OUT)_bad
-	@echo "[checks] flat timing on bad inputs: tests/cases/flat_timing_late.sdc, a missing SPEF"
+	@echo "[checks] flat timing on bad inputs: tests/cases/flat_timing_late.sdc, a missing SPEF, tests/cases/scan_en_held.sdc"
 	@period=$$($(DESIGN_PERIOD) $(CHECKS_DESIGN)); \
 	export $(FLAT_ENV) FLAT_OUT=$(FLAT_OUT)_bad FLAT_MODE=func FLAT_CLK_PERIOD=$$period; \
 	if FLAT_CORNER=slow FLAT_EXTRA_SDC=tests/cases/flat_timing_late.sdc $(STA_RUN) flow/checks/flat_timing.tcl \
@@ -112,7 +113,13 @@ flat-timing-bad:
 	    echo "FAIL flat timing passed without the top's SPEF"; exit 1; \
 	fi; \
 	grep -E '^flat timing:' $(FLAT_OUT)_bad/func_fast.log || { echo "FAIL no message"; exit 1; }; \
-	echo "PASS flat timing fails on both bad inputs"
+	if FLAT_MODE=scan_shift FLAT_CORNER=slow FLAT_EXTRA_SDC=tests/cases/scan_en_held.sdc $(STA_RUN) \
+	        flow/checks/flat_timing.tcl > $(FLAT_OUT)_bad/scan_shift_slow.log 2>&1; then \
+	    echo "FAIL flat timing passed with scan_en held in scan shift"; exit 1; \
+	fi; \
+	grep -E '^flat timing: no timed path from scan_en' $(FLAT_OUT)_bad/scan_shift_slow.log \
+	    || { echo "FAIL flat timing did not fail on the held scan_en"; exit 1; }; \
+	echo "PASS flat timing fails on all three bad inputs"
 
 # ------------------------------------------------------------------------------
 # TopMetal2 spacing
