@@ -343,20 +343,21 @@ for step in $(1); do \
 	done
 endef
 
-# Releases 1.0 and 1.1 in one stream, release 1.2 in a second and release
-# 1.3 in a third, which starts once the 1.2 partition's run has ended, since
-# the 1.3 top reads it. The 125 MHz grade's stream signs off its partition at
+# Releases 1.0 and 1.1 in one stream, release 1.2 in a second and releases
+# 1.3 and 1.4 in a third, which starts once the 1.2 partition's run has
+# ended, since both tops read it. The 125 MHz grade's stream signs off its partition at
 # once and its top once the first stream has ended, and the gate-level runs
 # go beside them in the background; the summary lists every step.
 SIGNOFF_STEPS_1_1      := signoff-layer_pair signoff-hitorg signoff-hitorg_spill_count $(OWN_CHECKS) $(OWN_CHECKS_ECO)
 SIGNOFF_STEPS_1_2_PART := signoff-layer_pair_spares
 SIGNOFF_STEPS_1_2      := signoff-hitorg_spares $(SPARE_CHECKS) $(OWN_CHECKS_SPARES)
-SIGNOFF_STEPS_1_3      := signoff-hitorg_idle_status $(OWN_CHECKS_IDLE) $(SPARE_CHECKS_IDLE)
+SIGNOFF_STEPS_1_3      := signoff-hitorg_idle_status $(OWN_CHECKS_IDLE) $(SPARE_CHECKS_IDLE) \
+                          signoff-hitorg_r14 $(OWN_CHECKS_R14) handoff-release-1.4
 SIGNOFF_ALL_STEPS      := $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_1_2_PART) $(SIGNOFF_STEPS_1_2) $(SIGNOFF_STEPS_1_3) \
-                          $(GATE_CHECKS) $(GATE_CHECKS_SPARES) $(GATE_CHECKS_IDLE) $(SIGNOFF_STEPS_G125_PART) \
+                          $(GATE_CHECKS) $(GATE_CHECKS_SPARES) $(GATE_CHECKS_IDLE) $(GATE_CHECKS_R14) $(SIGNOFF_STEPS_G125_PART) \
                           $(SIGNOFF_STEPS_G125) $(GATE_CHECKS_G125)
 
-signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status g125-src g125-layout g125-spares
+signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status r14-layout g125-src g125-layout g125-spares
 	@start=$$(date +%s); mkdir -p $(BUILD)/signoff; \
 	for part in summary_1_1 summary_1_2 summary_1_3 gates_summary gates_spares_summary summary_g125 \
 	    gates_g125_summary; do \
@@ -364,7 +365,7 @@ signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status g
 	done; \
 	( $(call signoff_steps,$(GATE_CHECKS),$(BUILD)/signoff/gates_summary.txt) ) > $(BUILD)/signoff/gates.log 2>&1 & \
 	gates=$$!; \
-	( $(call signoff_steps,$(GATE_CHECKS_SPARES) $(GATE_CHECKS_IDLE),$(BUILD)/signoff/gates_spares_summary.txt) ) \
+	( $(call signoff_steps,$(GATE_CHECKS_SPARES) $(GATE_CHECKS_IDLE) $(GATE_CHECKS_R14),$(BUILD)/signoff/gates_spares_summary.txt) ) \
 	    > $(BUILD)/signoff/gates_spares.log 2>&1 & \
 	gates_spares=$$!; \
 	rm -f $(BUILD)/signoff/stream_1_1.done; \
