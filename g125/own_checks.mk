@@ -267,7 +267,8 @@ chain-balance-g125-bad:
 # ------------------------------------------------------------------------------
 
 # Every run of release 1.3's top on the grade's netlists, chain files and
-# spare flops, with release 1.3's IDs and STATUS values. clk runs at the
+# spare flops, with release 1.3's IDs and STATUS values and release 1.4's
+# spill store read side. clk runs at the
 # design file's period, and pclk and tck at the grade's testbench periods,
 # which drift against clk. The other release is 1.1, and the chain files of
 # release 1.3's top are the stale ones.
@@ -278,7 +279,7 @@ G125_GATES_CLOCKS      = python3 g125/gate_clocks.py $(G125_DESIGN) $(G125_BENCH
 
 G125_GATES_SET = GATES_TOP=$(G125_TOP)/final.v GATES_PAIR=$(G125_PART)/layer_pair.v \
                  GATES_TOP_CHAINS="$(G125_GATES_TOP_CHAINS)" GATES_PAIR_CHAINS="$(G125_GATES_PAIR_CHAINS)" \
-                 GATES=$(G125_GATES) GATES_SPARES=1 \
+                 GATES=$(G125_GATES) GATES_SPARES=1 GATES_SPILL_READ=buffer \
                  GATES_ID=$(IDLE_STATUS_ID) GATES_IDCODE=$(IDLE_STATUS_IDCODE) \
                  GATES_STATUS_REST=$(IDLE_STATUS_REST) GATES_STATUS_PASSED=$(IDLE_STATUS_PASSED) \
                  GATES_OTHER_ID=$(ECO_SPILL_COUNT_ID) GATES_OTHER_IDCODE=$(ECO_SPILL_COUNT_IDCODE) \
