@@ -90,16 +90,20 @@ class Netlist:
                     stack += nets
         return registers, sources, buffered, inversions
 
-    # Registers whose D pin a net reaches through buffers
+    # Registers whose D pin a net reaches through buffers and pairs of
+    # inverters; one reached through an odd number of inverters is marked so
     def captures(self, net):
         found = []
-        stack = [net]
+        stack = [(net, 0)]
         while stack:
-            net = stack.pop()
+            net, inversions = stack.pop()
             for instance, pin, _ in self.loads.get(net, []):
                 cell = self.cells[instance]
                 if REGISTER_CELLS.match(cell) and pin == "D":
-                    found.append(scan_map.register_name(instance))
+                    name = scan_map.register_name(instance)
+                    found.append(name if inversions % 2 == 0 else f"{name} (inverted)")
                 elif BUFFER_CELLS.match(cell):
-                    stack += self.pins[instance].get("X", [])
+                    stack += [(output, inversions) for output in self.pins[instance].get("X", [])]
+                elif INVERTER_CELLS.match(cell):
+                    stack += [(output, inversions + 1) for output in self.pins[instance].get("Y", [])]
         return found
