@@ -1399,9 +1399,10 @@ message. The findings are listed below.
      - medium
      - Fixed. The ``pclk`` side raises ``apb_pready`` three edges after it
        takes the answer, and ends the access with ``apb_pslverr`` = 1 instead
-       if it sees the ``clk`` domain in reset at any of those edges. The status copy is not cleared by ``rst_n`` and
-       loads only one ``clk`` cycle after the ``tck`` side has taken the
-       last copy. Zero-delay simulation cannot show the case.
+       if it sees the ``clk`` domain in reset at any of those edges. The
+       status copy is not cleared by ``rst_n`` and loads only one ``clk``
+       cycle after the ``tck`` side has taken the last copy. Zero-delay
+       simulation cannot show the case.
      - the crossing check, which lists the mended crossings with reasons
        true of the mended RTL
    * - DR-97
