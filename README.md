@@ -18,6 +18,50 @@ that made the figures below are recorded in runs/.
 
 ## Status
 
+**Releases 1.4 and 2.1, three mends of the top, at commit d367f78 (run
+R29).** Release 1.3's top had three faults at its ports, and its sign-off
+eased two checks (the design review, section 10): `spill_valid` waited for
+`spill_ready`, STATUS read busy beside done and pass or beside
+start_rejected, an `rst_n` assertion could clear the APB answer and the
+TAP's status copy while the other domain sampled them, `scan_en` was timed
+in no sign-off mode, and the unread-input allowance covered the written
+bits of `apb_pwdata`. Release 1.4 is release 1.3's copy with one patch,
+r14/mends.patch (`make r14-src`), which mends the spill arbiter, the APB
+registers and the TAP controller and adds a test for each fault to the
+testbench's `spill` and `mbist_apb` runs; `make r14-tests-before` shows
+each new test failing on release 1.3's RTL. Its IDs are release 1.3's.
+Its top is laid out anew (`make r14-layout`) in release 1.3's die, pins and
+pin order on release 1.2's routed partition, which the mends leave
+unchanged. Release 2.1 is the 125 MHz grade with the same patch, its top
+laid out anew on release 2.0's partition; the derivative's sources take the
+patch too. Scan shift now leaves `scan_en` free at both levels and in the
+hand-off SDCs, so its tree is timed against its 18 ns budget, and the
+tester must change it at least 11.4 ns before the next rising edge
+(11.35 ns on release 1.4, 10.94 ns on release 2.1, by flat timing; the
+test note, section 6). The sign-off command gave SIGNOFF
+PASS with the release bars at `layer_pair_spares`, `hitorg_r14` (setup
++0.689 ns, hold +0.036 ns), `layer_pair_g125` and `hitorg_g125` (+0.317 ns, +0.055 ns) in the working
+build of that commit; the new tops' rows in runs/signoff.csv
+were recorded by the same build. Every own check of release 1.3 passed on
+release 1.4's top with its bad input: flat timing (+0.584 / +0.036 ns),
+gate-level scan, reset and MBIST with release 1.3's IDs (7,239 and 7,462
+cycles), the macro pin (208 of 212) and spill store pin (137 of 170)
+campaigns, clock slew, IR, TopMetal2 spacing, cell count, the spare check
+(55 groups, 5.28%, worst 286.3 um), channels and chains; `make handoff-release-1.4` wrote and checked its
+views.
+Every own check of release 2.0 passed on release 2.1's layouts with its bad
+input, among them flat timing (+0.317 / +0.044 ns), the gate-level runs
+(7,223 and 7,959 cycles, release 1.3's IDs), the spare checks (35 groups at
+3.34% in the partition, 57 at 5.20% at the top), the cell area (406,513 of
+at most 414,421 um2 at the top) and the phase report, and `make
+handoff-release-2.1` wrote and checked its views. The released
+configurations, whose constraints and configurations changed with
+`scan_en` and the allowance, gave SIGNOFF PASS again in the same build.
+No clean-clone `make signoff` has been run at this commit; later commits
+change documents and records only.
+
+![Release 1.4's routed top: the new top on release 1.2's partitions](runs/hitorg_r14.png)
+
 **Release 3.0, the 256-superstrip derivative, is open: its first step is
 done at commit 509bdfa (run R28).** It is release 1.3's function with 256
 superstrips per layer (every 8-bit ID in range, every word of the 16 bucket
@@ -46,10 +90,22 @@ sign-off command's `rtl`, `equiv` and `structure` checks pass on both
 stitched netlists. The derivative's RTL and testbench patch are final for
 the layout: this commit is its RTL freeze. The released levels rebuild
 byte-identical after the step's changes to shared scripts (105 of 105
-files against run R27). Open for the second step: routing, sign-off to
-SIGNOFF PASS with the release bars at `layer_pair_s256` and `hitorg_s256`,
-the own checks, the hand-off and the exit run of all ten configurations.
-Later commits change CI and documents only.
+files against run R27). Its sources now take release 1.4's mends, and its
+twelve runs pass with the same coverage and mutant figures (run R29). The
+second step has begun in run R29: the partition is routed (`make
+s256-partition`) and gives SIGNOFF PASS with the release bars at
+`layer_pair_s256` (setup +0.313 ns, hold +0.045 ns), and the top is laid
+out on the routed partition's views in a build of its own (`make
+s256-final`; 57 spare groups, 5.48%, worst 287.2 um). The sign-off
+command's run on that top with `--record` passed every check but the IR
+drop: 1.65% on VDD and 1.50% on VSS against the top's 1.1% share, at repair
+buffers on the south edge under `u_pair0`, with 244 mW of power (release
+1.4's top: 198 mW, 0.74%); its run with the release bars was not started,
+and its rows in runs/signoff.csv were not written. The
+partition's spare check fails: five port buffers at its north-west corner
+stand 253.6 to 327.4 um from the nearest group, over the 200 um bound.
+Open for the second step: that distance, the own checks with their bad
+inputs, the hand-off and the exit run of all configurations.
 
 ![The derivative's placed top: the larger die, the strip's repeaters along the partitions, the packet logic near the inner corner](runs/hitorg_s256_placed.png)
 
@@ -204,20 +260,65 @@ the partition's 1,561.92 x 1,334.34 um (2,084,132 um2) and the top's
 6,410.88 x 3,205.44 um bounding box (20,549,691 um2; the notched die is
 15,412,268 um2).
 
+Closed for releases 1.4 and 2.1 (run R29): the three mends with a test
+each that fails on release 1.3's RTL and passes after the mend, the
+crossing reasons true of each release's RTL, `scan_en` timed in scan shift
+at both levels and in the hand-off SDCs with its settling time, the
+unread-input allowance narrowed to bits 1, 2 and 5 to 31 in every top
+configuration, release 1.4's top and the grade's top laid out anew and
+signed off with the release bars, release 1.4's own checks, gate-level runs
+and hand-off, and findings DR-94 to DR-99. The documents now also give the
+read data of an access that ends with an error at `rst_n`, when `tck` may
+stop, reset with `tck` stopped, a TAP start from a captured 1, the event of
+a spill word, `tap_tdo` after `trst_n`, the start's hold under traffic,
+STATUS during a run from release 1.3 on, and the road bound from an empty
+pipeline.
+
 Open, with the reason:
 
-- The derivative (release 3.0) is open: routing, extraction, sign-off with
-  the release bars, the own checks with their bad inputs (gate-level MBIST
-  with the derivative's IDs, DR-83; the hand-off LEF check reading the
-  level's outline, DR-85), the hand-off and one clean `make signoff` at all
-  ten configurations (DR-86) are the second step. Until then the top is
-  laid out against budget views of the partition, an estimate (DR-90).
+- No clean-clone `make signoff` has been run since the mends. The figures
+  of releases 1.4 and 2.1 and of the derivative's partition come from the
+  working build at commit d367f78 (run R29), in which every sign-off run
+  named above passed with the release bars. The released configurations
+  were signed off again in the same build under the changed constraints and
+  configurations: `layer_pair`, `hitorg`, `hitorg_spill_count`,
+  `hitorg_spares` and `hitorg_idle_status` gave SIGNOFF PASS with the release
+  bars, after their timing figures were recorded again (`scan_en` adds
+  timed endpoints and takes one exception away). The first run of
+  `hitorg_spares` was killed by the kernel for memory, with three other
+  top-level runs beside it, and passed when run again.
+- Releases 1.4 and 2.1 keep the IDs of releases 1.3 and 2.0, so software
+  cannot tell a mended part from an earlier one by its ID. The earlier
+  releases keep the faults; the integration notes, section 12.2, give them
+  as errata with their workarounds.
+- A clk-side APB access now takes three more `pclk` cycles, still within
+  the 16 that the interface specification gives; MBIST from APB takes 7,240
+  cycles on release 1.4's RTL (release 1.3: 7,232). `held_q` in the TAP
+  controller is the design's one register without a reset; the four-state
+  reset check passes with it.
+- All three new tops place their spare groups within 285 um and add one
+  past 295 um, so their worst distances (286.3, 290.8 and 287.2 um) lie
+  within 15 um of the 300 um bound; at 265 um each needed more than 6% of
+  its cells.
+- The derivative (release 3.0) is open. Its partition is routed and
+  signed off and its top laid out on the routed partition (run R29); the
+  own checks with their bad inputs (gate-level MBIST with the derivative's
+  IDs, DR-83; the hand-off LEF check reading the level's outline, DR-85),
+  the hand-off and one clean `make signoff` at every configuration (DR-86)
+  remain. Its budget reports still read the trial's top, laid out against
+  budget views of the partition (DR-90).
+- The derivative's top misses its IR drop share (1.65% VDD, 1.50% VSS,
+  at most 1.1%) in the south band under `u_pair0`; its grid there needs
+  more feed before the top can be signed off.
+- The derivative's partition misses the spare groups' 200 um bound at five
+  output port buffers in its north-west corner (`output3252` at 327.4 um,
+  then 295.3, 264.0, 261.1 and 253.6 um). The flow's own report at
+  placement gave 171.9 um to its served points, so those buffers are not
+  among the points that its group placement serves.
 - The derivative's reset budget window is narrow: the top's side at
   `u_pair0` moved between 3.32 and 4.29 ns from one placement to the next,
   while the partition allows 4.50 ns, and the budget is 4.4 ns (DR-91). The
   partition's hit inputs keep +0.050 ns placed under the hits' 6.0 ns.
-- The derivative's top uses 5.74% of its cells as spares against the 6%
-  bound, as release 2.0 does, and later repair may add groups.
 - The derivative's top misses by 0.255 ns at global route in the flow's
   layout mode, its lockup latch into `u_pair3`'s `scan_in`, which no
   sign-off mode times at one period (DR-93).
@@ -388,6 +489,25 @@ measured (run R28), not sign-off figures.
 | Spare groups | 200 / 300 um, at most 3.5% / 6% | 43 groups, 2.93% / 60 groups, 5.74% | R28 |
 | Size | 54,000 and 28,000 placed cells at most | 28,735 and 21,009 cells globally routed with the spares (the block 135,949 and 17 macros) | R28 |
 
+Releases 1.4 and 2.1 have the targets of release 1.3 and of the grade. The
+table gives what the sign-off command and the own checks measured on their
+new tops in run R29; the partitions' figures are those of releases 1.2 and
+2.0, with the sign-off run again.
+
+| Target | Specification | Release 1.4 | Release 2.1 | Run |
+|---|---|---|---|---|
+| Setup at the slow corner, top | >= 0 at 8.503 ns (1.4), 8.000 ns (2.1) | +0.689 ns (partition +0.385 ns) | +0.317 ns (partition +0.187 ns) | R29 |
+| Hold at the fast corner, top | >= 0 | +0.036 ns (partition +0.041 ns) | +0.055 ns (partition +0.058 ns) | R29 |
+| Flat timing, setup / hold | >= 0 | +0.584 / +0.036 ns | +0.317 / +0.044 ns | R29 |
+| `spill_valid` with `spill_ready` low | offered without waiting for ready | 9 cycles after the spilling hit, held to the transfer | the same RTL | R29 |
+| STATUS after a run | done and pass without busy | 0x0000_0046 at the first read | the same RTL | R29 |
+| `scan_en` in scan shift | 18 ns budget, timed | settles 11.35 ns before the next edge | 10.94 ns |  R29 |
+| MBIST, start to done | <= 12,000 cycles | 7,240 (APB), 7,697 (TAP) on the RTL; 7,239 and 7,462 on the final netlist | 7,248 (APB), 7,708 (TAP) on the RTL | R29 |
+| IDs | unchanged | 0x4849_0003, IDCODE 0x3048_4001 on the final netlist | as release 2.0 | R29 |
+| IR drop, top share | <= 1.1% | 0.74% | 0.69% | R29 |
+| Top cell area with spares | the grade: within release 1.2's plus 3% (414,421 um2) | 397,878 um2 | 406,513 um2 | R29 |
+| Spare groups, top | within 300 um, at most 6% | 55 groups, 5.28%, worst 286.3 um | 57 groups, 5.20%, worst 290.8 um | R29 |
+
 The size counts every standard-cell instance of the routed layouts except
 fill and decap cells, as the sign-off command counts placed cells: logic,
 flops, clock trees, timing and hold buffers, port buffers, antenna diodes,
@@ -413,8 +533,10 @@ It runs the sign-off command's lock, design, bench, coverage and mutants
 checks on the RTL, and beside them its lock, design and bench checks on
 release 1.1's and release 1.3's patched copies and its lock and design
 checks of release 1.2's two configurations, with the counter's wrap run and
-its bad input; its lock, design and bench checks of the 125 MHz grade's and
-of the derivative's two configurations; the spare check on a small
+its bad input; its lock, design and bench checks of release 1.4, beside the
+new tests on release 1.3's RTL (`make r14-tests-before`) and their bad
+input; its lock, design and bench checks of the 125 MHz grade's and of the
+derivative's two configurations; the spare check on a small
 generated layout and its two bad copies; takes the partition through
 placement, proves the placed netlist equal to the RTL and holds it to the
 floorplan and scan targets; and runs the sign-off command's early checks of
@@ -429,7 +551,10 @@ routed build (run R27's) and `make reference-tables-check` holds to one
 on a fresh clone of the two commits that made this change, before the
 derivative's steps were added (38.5 minutes before it, and 40 minutes at
 commit 4af9a41). With the derivative's steps it passed in 23 minutes
-(1,356 s) on a fresh clone of commit 9608a9b, with nothing beside it.
+(1,356 s) on a fresh clone of commit 9608a9b, with nothing beside it. With
+release 1.4's steps it passed in 49 minutes on a fresh clone of commit
+e511968, with three sign-off runs and the gate-level runs of run R29 beside
+it on the machine.
 
 | Command | What it builds |
 |---|---|
@@ -437,16 +562,23 @@ commit 4af9a41). With the derivative's steps it passed in 23 minutes
 | `make hitorg` | the top level to GDS on the partition's views |
 | `make eco-spill_count` | release 1.1: the patched copy, its synthesis, and the ECO on release 1.0's routed top to GDS |
 | `make spares` | release 1.2: the spare stage on release 1.0's routed partition and release 1.1's routed top, to GDS, LEF and the partition's Liberty views |
-| `make g125-src` | release 2.0: the grade's patched testbench and design files at 8.000 ns, over release 1.3's copy |
+| `make r14-src` | release 1.4: release 1.3's copy with the mends of r14/mends.patch (RTL, testbench, design file) |
+| `make r14-tests-before`, `make r14-tests-before-bad` | release 1.4's new tests on release 1.3's RTL, where each must fail with its message, and the same on release 1.4's RTL as the bad input |
+| `make r14-layout` | release 1.4's top from synthesis to GDS, abstract and timing views in `build/r14/layout/`, on release 1.2's partition with release 1.3's die and pins (`R14_STAGES=...` for some stages) |
+| `make signoff-hitorg_r14` | the sign-off command on release 1.4's top with the release bars |
+| `make flat-timing-r14`, `make gates-r14` and the rest of `OWN_CHECKS_R14` | release 1.3's own checks on release 1.4's top (r14/own_checks.mk), each with its `-bad` target |
+| `make handoff-release-1.4` | after release 1.4's sign-off: its views, SDCs and spare tables in `build/handoff_1.4/`, with their checks |
+| `make g125-src` | release 2.1: the grade's patched testbench and design files at 8.000 ns, over release 1.4's copy |
 | `make g125-phases`, `make g125-phases-bad` | the grade's phase report: five bench runs (grade and release 1.3 at 8.000 and 8.503 ns) and `build/g125/phases.rst`, and its three bad inputs |
 | `make signoff-hitorg_g125-function`, `make signoff-layer_pair_g125-function` | the sign-off command's lock, design, bench, coverage and mutants checks of the grade at each level |
-| `make g125-layout` | release 2.0: both grade levels from synthesis to GDS, abstract, Liberty views and the top's views at 8.000 ns, in `build/g125/layout/` (`G125_STAGES=...` for some stages) |
+| `make g125-layout` | release 2.1: both grade levels from synthesis to GDS, abstract, Liberty views and the top's views at 8.000 ns, in `build/g125/layout/` (`G125_STAGES=...` for some stages) |
 | `make signoff-layer_pair_g125`, `make signoff-hitorg_g125` | the sign-off command on the grade's levels, with the release bars while the grade has no row in tb/pending |
 | `make g125-period-check`, `make g125-outline-check` | the grade's period check of every sign-off mode and its outline, pin and pin order check against release 1.3 (`-bad` for the bad inputs) |
 | `make flat-timing-g125`, `make gates-g125` and the rest of `OWN_CHECKS_G125` | release 1.3's own checks on the grade's layouts (g125/own_checks.mk), each with its `-bad` target |
-| `make handoff-release-2.0` | after the grade's sign-off: the grade's views, SDCs at 8.000 ns and spare tables in `build/handoff_2.0/`, with their checks |
+| `make handoff-release-2.1` | after the grade's sign-off: the grade's views, SDCs at 8.000 ns and spare tables in `build/handoff_2.1/`, with their checks |
 | `make s256-src` | release 3.0: the derivative's patched sources, testbench and design files at NSS = 256, over release 1.3's copy |
 | `make signoff-hitorg_s256-function`, `make signoff-layer_pair_s256-function` | the sign-off command's lock, design, bench, coverage and mutants checks of the derivative at each level |
+| `make s256-partition`, `make s256-final` | the derivative's partition to GDS, abstract and timing views, and its top in `build/s256/final/` on the routed partition's views |
 | `make s256-layout` | the derivative's levels in `build/s256/layout/` (`S256_STAGES=...` for the stages), the top against the partition's trial LEF and budget views |
 | `make s256-trial` | the derivative's first step: both levels through global route, `budget-split-s256` placed and routed, `early-layer_pair_s256`, `early-hitorg_s256`, the partition's proof, `s256-outline-check` (`-bad`), `paths-s256` and `pictures-s256` |
 | `make budget-split-s256`, `make budget-split-s256-bad` | the derivative's budget report (`S256_SPLIT_STAGE=7_grt` for global route) and its bad input |
@@ -454,7 +586,7 @@ commit 4af9a41). With the derivative's steps it passed in 23 minutes
 | `make released-same SAME_REFERENCE=...` | the released levels' netlists, DEF, SPEF, Liberty, LEF and GDS compared with another build's (`-bad` for the bad input) |
 | `make reference-tables`, `make reference-tables-check` | CI's reference tables written from, or held to, a routed build of the released layouts |
 | `make idle-status` | release 1.3: the patched copy, its synthesis and cone list, and the metal-only gate edit of release 1.2's routed top to GDS, LEF and the spare table |
-| `make signoff` | every level from the checkout, the ECO, the spare stage, the gate edit and the grade's layouts, the sign-off command on `layer_pair`, `hitorg`, `hitorg_spill_count`, `layer_pair_spares`, `hitorg_spares`, `hitorg_idle_status`, `layer_pair_g125` and `hitorg_g125` (with the release bars while nothing is pending), the spare checks, the mask list and the own checks on all five tops with their bad inputs, in four streams (1.0 and 1.1, 1.2, 1.3, the grade with its phase report and hand-off) and three of gate-level runs; a summary in `build/signoff/summary.txt` |
+| `make signoff` | every level from the checkout, the ECO, the spare stage, the gate edit, release 1.4's top and the grade's layouts, the sign-off command on `layer_pair`, `hitorg`, `hitorg_spill_count`, `layer_pair_spares`, `hitorg_spares`, `hitorg_idle_status`, `hitorg_r14`, `layer_pair_g125` and `hitorg_g125` (with the release bars while nothing is pending), release 1.4's own checks and hand-off in release 1.3's stream, the spare checks, the mask list and the own checks on all five tops with their bad inputs, in four streams (1.0 and 1.1, 1.2, 1.3, the grade with its phase report and hand-off) and three of gate-level runs; a summary in `build/signoff/summary.txt` |
 | `make handoff` | after `make signoff`: release 1.3's hand-off views, spare table with the cells in service and mask list in `build/handoff/` and their checks (`make handoff-release-1.2`, `-1.1` and `-1.0` for the earlier releases') |
 | `make budget-split-g125` | after `make signoff`: the report of the grade partition's port budgets against the slack alone and across the edge, per port group (specification, section 19.6); `make budget-split` on release 1.0's levels or, with the `CHECKS_*` variables, any other |
 | `make gates`, `make gates-eco`, `make gates-spares`, `make gates-idle` | gate-level scan flush, scan capture, reset and MBIST simulations of release 1.0's, 1.1's, 1.2's and 1.3's final netlists (macro pin campaigns on 1.0 to 1.2) |
