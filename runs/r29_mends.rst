@@ -216,6 +216,7 @@ whole with the release bars:
 - The first run of ``hitorg_spares`` was killed by the kernel for memory,
   with three other top-level runs beside it; it was run again alone.
 - CI passed on a fresh clone of commit e511968 in 49 minutes with the
-  runs above beside it; its time alone was not measured.
+  runs above beside it, and on a fresh clone of commit 6bcfdbb in 29
+  minutes (1,748 s) alone.
 - Releases 1.4 and 2.1 keep the earlier IDs (the integration notes,
   section 12).

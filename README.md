@@ -554,7 +554,8 @@ commit 4af9a41). With the derivative's steps it passed in 23 minutes
 (1,356 s) on a fresh clone of commit 9608a9b, with nothing beside it. With
 release 1.4's steps it passed in 49 minutes on a fresh clone of commit
 e511968, with three sign-off runs and the gate-level runs of run R29 beside
-it on the machine.
+it on the machine, and in 29 minutes (1,748 s) on a fresh clone of commit
+6bcfdbb with nothing beside it.
 
 | Command | What it builds |
 |---|---|
