@@ -146,18 +146,18 @@ layer_pair_s256,bench_mbist_cycles,7240
 layer_pair_s256,bench_mbist_tap_cycles,7697
 layer_pair_s256,bench_packet_gbps,64.918
 layer_pair_s256,bench_road_latency_cycles,6
-layer_pair_s256,cell_area_um2,489175
+layer_pair_s256,cell_area_um2,486901
 layer_pair_s256,core_area_um2,2.06213e+06
 layer_pair_s256,die_area_um2,2.08413e+06
 layer_pair_s256,excepted_endpoints,0
 layer_pair_s256,exceptions,2
-layer_pair_s256,hold_slack_ns,0.04476
+layer_pair_s256,hold_slack_ns,0.044378
 layer_pair_s256,period_ns,8.503
-layer_pair_s256,power_mw,50.6694
-layer_pair_s256,setup_slack_ns,0.312647
+layer_pair_s256,power_mw,50.6352
+layer_pair_s256,setup_slack_ns,0.312074
 layer_pair_s256,synth_cells,22589
 layer_pair_s256,timed_endpoints,57446
-layer_pair_s256,wire_length_um,1.7057e+06
+layer_pair_s256,wire_length_um,1.70829e+06
 layer_pair_spares,bench_cycles,7990
 layer_pair_spares,bench_mbist_cycles,7233
 layer_pair_spares,bench_mbist_tap_cycles,7698

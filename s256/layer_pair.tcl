@@ -21,6 +21,11 @@ set flow(cell_growth)       1.13
 set flow(spare_reach)       172.0
 set flow(spare_step)        10.0
 
+# Legalization moved five port buffers of the north-west corner 60 to 130 um
+# from their pins, up to 327 um from the nearest group. A group is added
+# beside each cell over 190 um from the nearest, after legalization.
+set flow(spare_top_up)      190.0
+
 # The placed-timing stop, about 5% of the 8.503 ns period
 set flow(place_setup_limit) -0.43
 

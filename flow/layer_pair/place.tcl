@@ -100,6 +100,14 @@ if {[info exists flow(spare_reach)]} {
 
 detailed_placement
 improve_placement -random_seed $flow(place_seed)
+
+# Legalization can move a port buffer far from its pin, out of every group's
+# reach, where the groups were placed. A part that tops up adds a group beside
+# each such cell and legalizes again.
+if {[info exists flow(spare_top_up)]} {
+    top_up_spare_groups $flow(spare_top_up) $reports/4_place_spares.txt
+    detailed_placement
+}
 global_connect
 
 # A speed grade holds each SRAM output's capture register where it stands,
