@@ -51,11 +51,14 @@ puts [format "pdn: TopMetal1 pairs every %.2f um from %.2f um" $tm1_pitch [expr 
 
 # The partitions own TopMetal1 over their area. An obstruction, down to the die
 # edge so that no stub is left under a partition, keeps the top's straps off it
-# while the grid is built and is removed afterwards.
+# while the grid is built and is removed afterwards. A part with band straps
+# keeps the stubs, which join the rows under the partitions to the straps.
+set band_straps [info exists flow(band_strap_width)]
 set tm1 [[ord::get_db_tech] findLayer TopMetal1]
 set keep_out [lmap inst $partitions {
     set box [$inst getBBox]
-    odb::dbObstruction_create $block $tm1 [$box xMin] 0 [$box xMax] [$box yMax]
+    odb::dbObstruction_create $block $tm1 [$box xMin] [expr {$band_straps ? [$box yMin] : 0}] \
+        [$box xMax] [$box yMax]
 }]
 
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
@@ -64,6 +67,19 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $flow(tm1_width) -spacing $flow
     -pitch $tm1_pitch -offset $tm1_offset
 add_pdn_stripe -grid top -layer TopMetal2 -width $flow(tm2_width) -pitch $flow(tm2_pitch) \
     -offset $flow(tm2_offset) -extend_to_boundary
+
+# The rows under the partitions are fed only from the channels' TopMetal1 along
+# their Metal1 rails, 1,560 um at u_pair0. A part may lay a narrow TopMetal2
+# pair over those rows, on the TopMetal1 stubs below the partitions.
+if {$band_straps} {
+    set core_y      [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+    set band_centre [expr {($core_y + [ord::dbu_to_microns [[[lindex $partitions 0] getBBox] yMin]]) / 2}]
+    set band_offset [expr {$band_centre - ($flow(band_strap_width) + $flow(band_strap_gap)) / 2 - $core_y}]
+    add_pdn_stripe -grid top -layer TopMetal2 -width $flow(band_strap_width) -spacing $flow(band_strap_gap) \
+        -pitch [ord::dbu_to_microns [[$block getDieArea] dy]] -offset $band_offset
+    puts [format "pdn: TopMetal2 pair of %.2f um over the rows under the partitions, centred at %.2f um" \
+        $flow(band_strap_width) $band_centre]
+}
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
@@ -114,6 +130,7 @@ foreach net_name {VDD VSS} {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [$box getTechLayer] ne $tm2} continue
+            if {$band_straps && [ord::dbu_to_microns [$box dy]] < $flow(tm2_width)} continue
             if {$south eq "" || [$box yMin] < [$south yMin]} { set south $box }
             if {[$box xMax] <= $notch_x && ($north eq "" || [$box yMax] > [$north yMax])} { set north $box }
         }

@@ -97,14 +97,32 @@ foreach item [lsort -integer -index 1 $south_buffers] {
 }
 puts "place: [llength $south_buffers] port buffers held below the partitions"
 
+proc hold_south_rows {} {
+    global block band_top south_buffers region group
+    set region [odb::dbRegion_create $block south_ports]
+    $region setRegionType EXCLUSIVE
+    set core [$block getCoreArea]
+    odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] $band_top
+    set group [odb::dbGroup_create $region south_ports]
+    foreach item $south_buffers {
+        $group addInst [lindex $item 0]
+    }
+}
+
+# A part may hold the buffers at their sites through global placement, under
+# a hard blockage that keeps the other cells out of the rows, and give the
+# rows to the region after it. Left free, global placement can draw a port's
+# buffer and register along the rows, far from the pin.
 set die [$block getDieArea]
-set region [odb::dbRegion_create $block south_ports]
-$region setRegionType EXCLUSIVE
 set core [$block getCoreArea]
-odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] $band_top
-set group [odb::dbGroup_create $region south_ports]
-foreach item $south_buffers {
-    $group addInst [lindex $item 0]
+set hold_buffers [expr {[info exists flow(hold_south_buffers)] && $flow(hold_south_buffers)}]
+if {$hold_buffers} {
+    foreach item $south_buffers {
+        [lindex $item 0] setPlacementStatus FIRM
+    }
+    set band_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $band_top]
+} else {
+    hold_south_rows
 }
 
 # ------------------------------------------------------------------------------
@@ -113,6 +131,16 @@ foreach item $south_buffers {
 
 global_placement -timing_driven -virtual_cts -routability_driven \
     -density $flow(place_density) -random_seed $flow(place_seed)
+
+# The blockage then turns soft, so that the spare groups serve the whole of
+# those rows, where the tree and later repair put buffers.
+if {$hold_buffers} {
+    $band_blockage setSoft
+    foreach item $south_buffers {
+        [lindex $item 0] setPlacementStatus PLACED
+    }
+    hold_south_rows
+}
 
 # ------------------------------------------------------------------------------
 # Repair and legal placement
@@ -126,8 +154,13 @@ repair_design
 
 # A speed grade places its spare groups among the placed logic, fixed, ahead
 # of legalization, and keeps cells out of the rows that no group can serve.
+# A part may legalize first, where the timed placement and its repair leave
+# cells outside the rows.
 if {[info exists flow(spare_reach)]} {
     source flow/common/spare_groups.tcl
+    if {[info exists flow(spare_legal)] && $flow(spare_legal)} {
+        detailed_placement
+    }
     place_grade_spares $flow(spare_reach) $flow(spare_step) cells $reports/4_place_spares.txt
 }
 
@@ -165,6 +198,9 @@ foreach inst [$group getInsts] {
 }
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+if {$hold_buffers} {
+    odb::dbBlockage_destroy $band_blockage
+}
 
 write_db      $build/4_place.odb
 write_def     $build/4_place.def
