@@ -16,6 +16,7 @@ G125_HANDOFF_TEMPLATES ?= constraints/handoff_g125
 G125_HANDOFF_OUT       ?= $(BUILD)/handoff_2.1
 G125_HANDOFF_CHECKS    ?= $(BUILD)/checks/handoff_2.1
 G125_HANDOFF_RUN       ?= the current build
+G125_HANDOFF_RELEASE   ?= 2.1
 
 # The timing views read each level's flow settings, so they get the grade's.
 G125_HANDOFF_SETTINGS ?= LAYER_PAIR_SETTINGS=g125/layer_pair.tcl HITORG_SETTINGS=g125/hitorg.tcl \
@@ -39,7 +40,7 @@ G125_HANDOFF_SPARES_HO ?= $(G125_HO)/spares.txt
 G125_HANDOFF_GROUP     := eco/spares/spares.json
 
 # $(call g125_spare_table,PARTITION TABLE,TOP TABLE,REPORT,OPTIONS)
-g125_spare_table = python3 flow/handoff/spare_table.py --group $(G125_HANDOFF_GROUP) --release 2.1 \
+g125_spare_table = python3 flow/handoff/spare_table.py --group $(G125_HANDOFF_GROUP) --release $(G125_HANDOFF_RELEASE) \
     --run "$(G125_HANDOFF_RUN)" --level layer_pair $(1) $(G125_LP)/layer_pair.def \
     --level hitorg $(2) $(G125_HO)/final.def --report $(3) $(4)
 

@@ -428,3 +428,6 @@ s256-fault-guard-bad: $(S256_FAULT_BAD)/design.json
 	        || { echo "[s256] run $$run did not fail on the faulted-superstrip assertion"; exit 1; }; \
 	done
 	@echo "[s256] the fault runs failed on traffic to a faulted superstrip"
+
+-include s256/own_checks.mk
+-include s256/handoff.mk

@@ -9,8 +9,9 @@
 # name the top's layout folder, database and sign-off run, HANDOFF_PARTITION
 # and HANDOFF_PARTITION_RUN the partition's, and HANDOFF_EXTRA lists other
 # files that go with the views, such as the spare tables. HANDOFF_DESIGN is
-# the top's design file, whose clk period every session and check takes, and
-# HANDOFF_SDC_TEMPLATES the folder of the mode SDCs at that period.
+# the top's design file, whose clk period every session and check takes,
+# HANDOFF_SDC_TEMPLATES the folder of the mode SDCs at that period, and
+# HANDOFF_DIE_WIDTH the die width that the LEF check holds the abstract to.
 
 HANDOFF_TOP       ?= $(BUILD)/hitorg
 HANDOFF_TOP_DB    ?= 9_finish.odb
@@ -23,6 +24,7 @@ HANDOFF_OUT       ?= $(BUILD)/handoff
 HANDOFF_CHECKS    ?= $(BUILD)/checks/handoff
 HANDOFF_DESIGN    ?= design.json
 HANDOFF_SDC_TEMPLATES ?= constraints/handoff
+HANDOFF_DIE_WIDTH ?= 6128.64
 
 HANDOFF_MODES   := func scan_shift scan_capture mbist
 HANDOFF_CORNERS := slow typ fast
@@ -153,7 +155,7 @@ handoff-lef-check:
 	@mkdir -p $(HANDOFF_CHECKS)
 	@echo "[handoff] LEF check of $(HANDOFF_TOP)/hitorg.lef"
 	@$(HANDOFF_PYTHON) flow/handoff/lef_check.py $(HANDOFF_TOP)/hitorg.lef $(HANDOFF_TOP)/final.v \
-	    $(HANDOFF_CHECKS)/lef_check.txt
+	    $(HANDOFF_CHECKS)/lef_check.txt --die-width $(HANDOFF_DIE_WIDTH)
 
 # A copy cut to the notched outline must pass, and copies of it with one pin
 # moved or an obstruction in the notch must fail with that miss.
@@ -161,11 +163,12 @@ handoff-lef-check-bad:
 	$(call handoff_need,$(HANDOFF_TOP)/hitorg.lef $(HANDOFF_TOP)/final.v)
 	@rm -rf $(HANDOFF_CHECKS)/lef_cases; mkdir -p $(HANDOFF_CHECKS)/lef_cases
 	@echo "[handoff] LEF check on good and bad copies"
-	@PYTHONPATH=flow/handoff $(HANDOFF_PYTHON) tests/cases/lef_cases.py $(HANDOFF_TOP)/hitorg.lef $(HANDOFF_CHECKS)/lef_cases
+	@PYTHONPATH=flow/handoff $(HANDOFF_PYTHON) tests/cases/lef_cases.py $(HANDOFF_TOP)/hitorg.lef $(HANDOFF_CHECKS)/lef_cases \
+	    --die-width $(HANDOFF_DIE_WIDTH)
 	@status=0; \
 	while IFS="$$(printf '\t')" read -r name expected finding; do \
 	    $(HANDOFF_PYTHON) flow/handoff/lef_check.py $(HANDOFF_CHECKS)/lef_cases/$$name.lef $(HANDOFF_TOP)/final.v \
-	        $(HANDOFF_CHECKS)/lef_cases/$$name.txt > /dev/null && verdict=PASS || verdict=FAIL; \
+	        $(HANDOFF_CHECKS)/lef_cases/$$name.txt --die-width $(HANDOFF_DIE_WIDTH) > /dev/null && verdict=PASS || verdict=FAIL; \
 	    if [ $$verdict = $$expected ] && grep -Eq "$$finding" $(HANDOFF_CHECKS)/lef_cases/$$name.txt; then \
 	        echo "case $$name: $$verdict as expected"; \
 	    else \

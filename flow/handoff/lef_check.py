@@ -11,11 +11,20 @@ import sys
 # Outline and pin edges
 # ------------------------------------------------------------------------------
 
-# Die and notch of the specification, section 12.3, in um
+# Die and notch of the specification, section 12.3, in um. The die is a 2:1
+# rectangle with its north-east quarter removed, so its width gives the rest;
+# another outline comes with --die-width.
 WIDTH = 6128.64
 HEIGHT = 3064.32
 NOTCH_X = 3064.32
 NOTCH_Y = 1532.16
+
+
+def set_die(width):
+    global WIDTH, HEIGHT, NOTCH_X, NOTCH_Y
+    WIDTH = width
+    HEIGHT = NOTCH_X = width / 2
+    NOTCH_Y = width / 4
 
 # A pin counts as on a face when its outer side is this close to it. The road
 # pins end one routing spacing (0.24 um) inside the notch faces.
@@ -184,7 +193,9 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("report")
     parser.add_argument("--top", default="hitorg")
+    parser.add_argument("--die-width", type=float, default=WIDTH)
     args = parser.parse_args()
+    set_die(args.die_width)
 
     ports = read_ports(args.netlist, args.top)
     pins, obstructions, size = read_lef(args.lef, args.top)

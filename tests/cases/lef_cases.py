@@ -7,7 +7,7 @@ import argparse
 import os
 import re
 
-from lef_check import HEIGHT, NOTCH_X, NOTCH_Y, WIDTH
+import lef_check
 
 # The pin that the moved copy takes from the south edge to the west edge
 MOVED_PIN = "hit_data[3]"
@@ -27,7 +27,8 @@ def clip(lines):
         if inside_obs and words[:1] == ["RECT"]:
             x1, y1, x2, y2 = (float(word) for word in words[1:5])
             indent = line[:len(line) - len(line.lstrip())]
-            pieces = [(x1, y1, x2, min(y2, NOTCH_Y)), (x1, max(y1, NOTCH_Y), min(x2, NOTCH_X), y2)]
+            pieces = [(x1, y1, x2, min(y2, lef_check.NOTCH_Y)),
+                      (x1, max(y1, lef_check.NOTCH_Y), min(x2, lef_check.NOTCH_X), y2)]
             for a, b, c, d in pieces:
                 if c > a and d > b:
                     out.append("%sRECT  %.3f %.3f %.3f %.3f ;" % (indent, a, b, c, d))
@@ -49,7 +50,7 @@ def move_pin(lines, name):
         if inside and words[:1] == ["RECT"] and not moved:
             x1, y1, x2, y2 = (float(word) for word in words[1:5])
             indent = line[:len(line) - len(line.lstrip())]
-            y = NOTCH_Y + 500.0
+            y = lef_check.NOTCH_Y + 500.0
             line = "%sRECT  0 %.3f %.3f %.3f ;" % (indent, y, y2 - y1, y + x2 - x1)
             moved = True
         out.append(line)
@@ -60,8 +61,8 @@ def move_pin(lines, name):
 
 def block_notch(lines):
     at = next(number for number, line in enumerate(lines) if line.split()[:1] == ["OBS"])
-    x = (NOTCH_X + WIDTH) / 2
-    y = (NOTCH_Y + HEIGHT) / 2
+    x = (lef_check.NOTCH_X + lef_check.WIDTH) / 2
+    y = (lef_check.NOTCH_Y + lef_check.HEIGHT) / 2
     return lines[:at + 1] + ["    LAYER Metal3 ;", "     RECT  %.3f %.3f %.3f %.3f ;" % (x, y, x + 10, y + 10)] + lines[at + 1:]
 
 
@@ -69,7 +70,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
     parser.add_argument("out_dir")
+    parser.add_argument("--die-width", type=float, default=lef_check.WIDTH)
     args = parser.parse_args()
+    lef_check.set_die(args.die_width)
 
     with open(args.lef) as handle:
         lines = handle.read().splitlines()
