@@ -346,8 +346,9 @@ endef
 # Releases 1.0 and 1.1 in one stream, release 1.2 in a second and releases
 # 1.3 and 1.4 in a third, which starts once the 1.2 partition's run has
 # ended, since both tops read it. The 125 MHz grade's stream signs off its partition at
-# once and its top once the first stream has ended, and the gate-level runs
-# go beside them in the background; the summary lists every step.
+# once and its top once the first stream has ended, and then the derivative's
+# levels. The gate-level runs go beside them in the background; the summary
+# lists every step.
 SIGNOFF_STEPS_1_1      := signoff-layer_pair signoff-hitorg signoff-hitorg_spill_count $(OWN_CHECKS) $(OWN_CHECKS_ECO)
 SIGNOFF_STEPS_1_2_PART := signoff-layer_pair_spares
 SIGNOFF_STEPS_1_2      := signoff-hitorg_spares $(SPARE_CHECKS) $(OWN_CHECKS_SPARES)
@@ -355,12 +356,13 @@ SIGNOFF_STEPS_1_3      := signoff-hitorg_idle_status $(OWN_CHECKS_IDLE) $(SPARE_
                           signoff-hitorg_r14 $(OWN_CHECKS_R14) handoff-release-1.4
 SIGNOFF_ALL_STEPS      := $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_1_2_PART) $(SIGNOFF_STEPS_1_2) $(SIGNOFF_STEPS_1_3) \
                           $(GATE_CHECKS) $(GATE_CHECKS_SPARES) $(GATE_CHECKS_IDLE) $(GATE_CHECKS_R14) $(SIGNOFF_STEPS_G125_PART) \
-                          $(SIGNOFF_STEPS_G125) $(GATE_CHECKS_G125)
+                          $(SIGNOFF_STEPS_G125) $(GATE_CHECKS_G125) $(SIGNOFF_STEPS_S256) $(GATE_CHECKS_S256)
 
-signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status r14-layout g125-src g125-layout g125-spares
+signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status r14-layout g125-src g125-layout g125-spares \
+         s256-final
 	@start=$$(date +%s); mkdir -p $(BUILD)/signoff; \
 	for part in summary_1_1 summary_1_2 summary_1_3 gates_summary gates_spares_summary summary_g125 \
-	    gates_g125_summary; do \
+	    gates_g125_summary summary_s256 gates_s256_summary; do \
 	    : > $(BUILD)/signoff/$$part.txt; \
 	done; \
 	( $(call signoff_steps,$(GATE_CHECKS),$(BUILD)/signoff/gates_summary.txt) ) > $(BUILD)/signoff/gates.log 2>&1 & \
@@ -371,10 +373,12 @@ signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status r
 	rm -f $(BUILD)/signoff/stream_1_1.done; \
 	( $(call signoff_steps,$(SIGNOFF_STEPS_G125_PART),$(BUILD)/signoff/summary_g125.txt); \
 	  while [ ! -e $(BUILD)/signoff/stream_1_1.done ]; do sleep 30; done; \
-	  $(call signoff_steps,$(SIGNOFF_STEPS_G125),$(BUILD)/signoff/summary_g125.txt) ) \
+	  $(call signoff_steps,$(SIGNOFF_STEPS_G125),$(BUILD)/signoff/summary_g125.txt); \
+	  $(call signoff_steps,$(SIGNOFF_STEPS_S256),$(BUILD)/signoff/summary_s256.txt) ) \
 	    > $(BUILD)/signoff/g125.log 2>&1 & \
 	grade=$$!; \
-	( $(call signoff_steps,$(GATE_CHECKS_G125),$(BUILD)/signoff/gates_g125_summary.txt) ) \
+	( $(call signoff_steps,$(GATE_CHECKS_G125),$(BUILD)/signoff/gates_g125_summary.txt); \
+	  $(call signoff_steps,$(GATE_CHECKS_S256),$(BUILD)/signoff/gates_s256_summary.txt) ) \
 	    > $(BUILD)/signoff/gates_g125.log 2>&1 & \
 	gates_grade=$$!; \
 	( $(call signoff_steps,$(SIGNOFF_STEPS_1_2_PART),$(BUILD)/signoff/summary_1_2.txt); \
@@ -389,10 +393,12 @@ signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status r
 	wait $$release_1_2 $$gates $$gates_spares $$grade $$gates_grade; \
 	cat $(BUILD)/signoff/summary_1_1.txt $(BUILD)/signoff/summary_1_2.txt $(BUILD)/signoff/summary_1_3.txt \
 	    $(BUILD)/signoff/gates_summary.txt $(BUILD)/signoff/gates_spares_summary.txt \
-	    $(BUILD)/signoff/summary_g125.txt $(BUILD)/signoff/gates_g125_summary.txt > $(BUILD)/signoff/summary.txt; \
+	    $(BUILD)/signoff/summary_g125.txt $(BUILD)/signoff/gates_g125_summary.txt \
+	    $(BUILD)/signoff/summary_s256.txt $(BUILD)/signoff/gates_s256_summary.txt > $(BUILD)/signoff/summary.txt; \
 	cat $(BUILD)/signoff/summary_1_2.txt $(BUILD)/signoff/summary_1_3.txt $(BUILD)/signoff/gates_summary.txt \
 	    $(BUILD)/signoff/gates_spares_summary.txt $(BUILD)/signoff/summary_g125.txt \
-	    $(BUILD)/signoff/gates_g125_summary.txt; \
+	    $(BUILD)/signoff/gates_g125_summary.txt $(BUILD)/signoff/summary_s256.txt \
+	    $(BUILD)/signoff/gates_s256_summary.txt; \
 	echo "[signoff] $$(grep -c ' passed$$' $(BUILD)/signoff/summary.txt) steps passed," \
 	    "$$(grep -c ' FAILED$$' $(BUILD)/signoff/summary.txt) failed, in $$(( $$(date +%s) - start )) s" \
 	    | tee -a $(BUILD)/signoff/summary.txt; \

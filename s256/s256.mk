@@ -429,5 +429,20 @@ s256-fault-guard-bad: $(S256_FAULT_BAD)/design.json
 	done
 	@echo "[s256] the fault runs failed on traffic to a faulted superstrip"
 
+# ------------------------------------------------------------------------------
+# Sign-off of both levels
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff-layer_pair_s256 signoff-hitorg_s256
+signoff-layer_pair_s256: s256-src
+	$(SIGNOFF) run signoff/layer_pair_s256.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/layer_pair_s256
+
+signoff-hitorg_s256: s256-src
+	$(SIGNOFF) run signoff/hitorg_s256.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hitorg_s256
+
+# Steps of make signoff: the partition first, since the top's own checks read
+# its run, then the top, its own checks and the hand-off
+SIGNOFF_STEPS_S256 = signoff-layer_pair_s256 signoff-hitorg_s256 $(OWN_CHECKS_S256) handoff-release-3.0
+
 -include s256/own_checks.mk
 -include s256/handoff.mk
