@@ -71,6 +71,24 @@ hitorg_r14,setup_slack_ns,0.688958
 hitorg_r14,synth_cells,11357
 hitorg_r14,timed_endpoints,53559
 hitorg_r14,wire_length_um,4.09579e+06
+hitorg_s256,bench_cycles,6489
+hitorg_s256,bench_mbist_cycles,7240
+hitorg_s256,bench_mbist_tap_cycles,7697
+hitorg_s256,bench_packet_gbps,64.918
+hitorg_s256,bench_road_latency_cycles,6
+hitorg_s256,cell_area_um2,399814
+hitorg_s256,core_area_um2,2.02821e+07
+hitorg_s256,die_area_um2,2.05497e+07
+hitorg_s256,excepted_endpoints,17934
+hitorg_s256,exceptions,27
+hitorg_s256,hold_slack_ns,0.04628
+hitorg_s256,max_delays_ns,168.503
+hitorg_s256,period_ns,8.503
+hitorg_s256,power_mw,243.603
+hitorg_s256,setup_slack_ns,0.948232
+hitorg_s256,synth_cells,11341
+hitorg_s256,timed_endpoints,53559
+hitorg_s256,wire_length_um,4.04812e+06
 hitorg_spares,bench_cycles,8006
 hitorg_spares,bench_mbist_cycles,7233
 hitorg_spares,bench_mbist_tap_cycles,7698

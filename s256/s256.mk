@@ -298,6 +298,16 @@ pictures-s256: s256-views
 	@IMAGE_DEF=$(S256_LP)/4_place.def IMAGE_OUT=runs/layer_pair_s256_placed.png IMAGE_WIDTH=900 \
 	    $(VIEWER_RUN) flow/common/image.tcl > $(S256_LP)/logs/placed_image.log 2>&1
 
+# Both routed levels of the derivative
+.PHONY: pictures-s256-routed
+pictures-s256-routed:
+	$(call handoff_need,$(S256_FINAL_HO)/final.def $(S256_LP)/layer_pair.def $(S256_LP)/layer_pair.lef)
+	@HITORG_PARTITION_LEF=$(S256_LP)/layer_pair.lef HITORG_IMAGE_DEF=$(S256_FINAL_HO)/final.def \
+	    HITORG_IMAGE=runs/hitorg_s256 HITORG_IMAGE_WIDTH=900 HITORG_IMAGE_WHOLE=1 \
+	    $(VIEWER_RUN) flow/hitorg/image.tcl > $(S256_FINAL_HO)/logs/routed_image.log 2>&1
+	@IMAGE_DEF=$(S256_LP)/layer_pair.def IMAGE_OUT=runs/layer_pair_s256.png IMAGE_WIDTH=900 \
+	    $(VIEWER_RUN) flow/common/image.tcl > $(S256_LP)/logs/routed_image.log 2>&1
+
 # ------------------------------------------------------------------------------
 # Path classes
 # ------------------------------------------------------------------------------
