@@ -456,3 +456,4 @@ SIGNOFF_STEPS_S256 = signoff-layer_pair_s256 signoff-hitorg_s256 $(OWN_CHECKS_S2
 
 -include s256/own_checks.mk
 -include s256/handoff.mk
+-include s256/gates.mk
