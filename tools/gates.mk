@@ -160,12 +160,16 @@ scan-flush-bad:
 	$(call gates_fail,scan_flush_bad,chain 5: length [0-9]+$(comma) expected [0-9]+)
 
 # The other release's chain files with this netlist: every chain whose length
-# the ECO changed must differ.
+# the ECO changed must differ. A top's chain report counts its own partition's
+# chains, so a release whose partition chains differ from this one's (the
+# derivative's) names that partition's files as well.
+GATES_OTHER_PAIR_CHAINS = $(GATES_PAIR_CHAINS)
+
 scan-flush-chains-bad:
 	@test -n "$(GATES_OTHER_TOP_CHAINS)" \
 	    || { echo "[gates] scan_flush_chains_bad: GATES_OTHER_TOP_CHAINS names no chain files"; exit 1; }
 	@mkdir -p $(GATES)/scan_flush_chains_bad
-	python3 $(GATES_BENCH)/chain_lengths.py $(GATES_OTHER_TOP_CHAINS) $(GATES_PAIR_CHAINS) \
+	python3 $(GATES_BENCH)/chain_lengths.py $(GATES_OTHER_TOP_CHAINS) $(GATES_OTHER_PAIR_CHAINS) \
 	    $(GATES)/scan_flush_chains_bad/lengths.f
 	$(call gates_sim,scan_flush_chains_bad,scan_flush_tb,$(SCAN_FLUSH_FILES),$(GATES_TOP),$(GATES_PAIR),$(GATES_SRAM_CORE),$(GATES)/scan_flush_chains_bad/lengths.f)
 	$(call gates_fail,scan_flush_chains_bad,chain [0-9]+: length [0-9]+$(comma) expected [0-9]+)
