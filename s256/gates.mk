@@ -6,7 +6,8 @@
 # Every run of release 1.4's top on the derivative's final top and routed
 # partition, with their chain files and spare flops, the derivative's IDs,
 # release 1.3's STATUS values and release 1.4's spill store read side. The
-# other release is 1.3, whose top chain files are release 1.2's. Its STATUS
+# other release is 1.3, whose chain files are release 1.2's at both levels,
+# since its partition chains are shorter than the derivative's. Its STATUS
 # values are the derivative's, so the STATUS bad input takes release 1.2's.
 # Outputs go to $(BUILD)/gates_s256.
 S256_GATES              = $(BUILD)/gates_s256
@@ -15,6 +16,7 @@ S256_GATES_PAIR         = $(S256_LP)/layer_pair.v
 S256_GATES_TOP_CHAINS   = $(S256_FINAL_HO)/reports/9_finish_chains.txt $(S256_FINAL_HO)/scan_chains.txt
 S256_GATES_PAIR_CHAINS  = $(S256_LP)/reports/9_fill_chains.txt $(S256_LP)/scan_chains.txt
 S256_GATES_OTHER_CHAINS = $(SPARES_GATES_TOP_CHAINS)
+S256_GATES_OTHER_PAIR   = $(SPARES_GATES_PAIR_CHAINS)
 
 S256_GATES_SET = GATES_TOP=$(S256_GATES_TOP) GATES_PAIR=$(S256_GATES_PAIR) \
                  GATES_TOP_CHAINS="$(S256_GATES_TOP_CHAINS)" GATES_PAIR_CHAINS="$(S256_GATES_PAIR_CHAINS)" \
@@ -23,7 +25,7 @@ S256_GATES_SET = GATES_TOP=$(S256_GATES_TOP) GATES_PAIR=$(S256_GATES_PAIR) \
                  GATES_STATUS_REST=$(IDLE_STATUS_REST) GATES_STATUS_PASSED=$(IDLE_STATUS_PASSED) \
                  GATES_OTHER_ID=$(IDLE_STATUS_ID) GATES_OTHER_IDCODE=$(IDLE_STATUS_IDCODE) \
                  GATES_OTHER_STATUS_REST=$(HITORG_STATUS_REST) GATES_OTHER_STATUS_PASSED=$(HITORG_STATUS_PASSED) \
-                 GATES_OTHER_TOP_CHAINS="$(S256_GATES_OTHER_CHAINS)"
+                 GATES_OTHER_TOP_CHAINS="$(S256_GATES_OTHER_CHAINS)" GATES_OTHER_PAIR_CHAINS="$(S256_GATES_OTHER_PAIR)"
 
 GATE_CHECKS_S256 := gates-s256 gates-s256-bad
 
@@ -50,7 +52,7 @@ gates-s256:
 # bit must also be reported at its address, 165, from both starts.
 gates-s256-bad:
 	$(call s256_gates_inputs,$(S256_GATES_TOP) $(S256_GATES_PAIR) $(S256_GATES_TOP_CHAINS) $(S256_GATES_PAIR_CHAINS) \
-	    $(S256_GATES_OTHER_CHAINS))
+	    $(S256_GATES_OTHER_CHAINS) $(S256_GATES_OTHER_PAIR))
 	$(MAKE) --no-print-directory gates-bad scan-flush-chains-bad reset-x-spare-bad mbist-status-bad mbist-idle-bad \
 	    $(S256_GATES_SET)
 	@for run in APB TAP; do \
