@@ -1160,7 +1160,8 @@ listed below in the same form. The derivative's sign-off configurations are
 ``layer_pair_s256`` and ``hitorg_s256``. Its first step (sources,
 testbench, outline and both levels placed and globally routed, run R28)
 closes DR-82 and DR-84 and adds DR-87 to DR-93; DR-83, DR-85 and DR-86 are
-covered in part and stay open for the second step.
+covered in part and stay open for the second step. The second step's
+routed levels (run R30) close DR-83 and DR-85 and add DR-100 to DR-102.
 
 .. list-table::
    :header-rows: 1
@@ -1196,12 +1197,13 @@ covered in part and stay open for the second step.
        with the model's ``REVISION_*``; the derivative would answer with
        release 1.3's IDs and its RTL testbench would still pass.
      - serious
-     - The patch sets both revision constants and the model's; the
+     - Closed. The patch sets both revision constants and the model's; the
        gate-level runs take the derivative's IDs from variables of their
-       own. Open for the gate-level runs, which need the final netlist.
+       own and read them from the final netlist.
      - the testbench's ID and IDCODE reads on the RTL (runs ``resets``
        and ``mbist_tap``, run R28); the gate-level MBIST runs from APB and
-       the TAP with release 1.3's IDs as the bad input, in the second step
+       the TAP on the final netlists, with release 1.3's IDs as the bad
+       input (run R30)
    * - DR-84
      - Constant range-error outputs were expected to fail the structure
        check, and the top's ERROR_COUNT path can never be exercised, so
@@ -1225,11 +1227,13 @@ covered in part and stay open for the second step.
        derivative's outline every road and packet pin would be reported on
        no edge or inside the notch.
      - serious
-     - Open for the second step, which writes the hand-off. The
-       derivative's own outline check reads its figures from the
-       derivation and the top's DEF.
+     - Closed. The LEF check takes the die width, from which it derives
+       the height and the notch, and so do its good and bad copies; the
+       released hand-offs give the released width. The derivative's own
+       outline check reads its figures from the derivation and the top's
+       DEF.
      - the derivative's outline check with its bad input (run R28); the
-       hand-off LEF check in the second step
+       hand-off LEF check of release 3.0 with its two bad copies (run R30)
    * - DR-86
      - A hash manifest cannot stand in for the released levels' sign-off,
        and CI would grow past its 40 minutes.
@@ -1298,10 +1302,11 @@ Found in the derivative's first step, run R28:
        of the port buffer, its hold arcs the mean clock arrival, and its
        mean arrival that of the globally routed partition.
      - minor
-     - Open for the second step, which times the top on the routed
-       partition's own views and flat, and repeats the budget report
-       there.
-     - flat timing and the budget report on the routed levels, second step
+     - The top is laid out and signed off on the routed partition's own
+       views, and flat timing of both routed levels meets setup and hold in
+       every mode (+0.771 ns, +0.046 ns). Open: the budget report was not
+       repeated on the routed levels.
+     - the top's sign-off and flat timing on the routed levels (run R30)
    * - DR-91
      - The reset's budget window is narrow. The top's side at ``u_pair0``,
        3 mm from the reset synchronizer at the middle channel, varied from
@@ -1332,6 +1337,40 @@ Found in the derivative's first step, run R28:
        held off by case analysis (function, capture, MBIST) or timed at 40
        ns (shift). Listed, since the flow's own stop reads the layout mode.
      - the path-class report at global route (run R28)
+   * - DR-100
+     - The rows under the partitions are fed from the channels' TopMetal1
+       alone, along Metal1 rails up to 1,560 um long under ``u_pair0``.
+       Global placement drew 13 spill data port buffers along those rows
+       from the middle channel's mouth to the west end, 2,700 um from their
+       pins, with their registers, and the repeaters that they then needed
+       drew their supply along the rows: the top read 1.65% on VDD and
+       1.50% on VSS against its 1.1% share.
+     - serious
+     - Closed. The south port buffers are held at the sites nearest their
+       pins through global placement, and a TopMetal2 pair (4 um straps, 3
+       um apart) lies over the rows under the partitions on TopMetal1
+       stubs below them. The south taps stay on the wide straps.
+     - the top's IR check (run R30)
+   * - DR-101
+     - The top's spare groups were planned on the cells as global placement
+       and its repair left them, some in the notch and over the strip's
+       blockage, up to 300 um from the rows that legalization puts them in.
+       The strip took 19 groups, the top 63 (6.08% against the 6% bound).
+     - medium
+     - Closed. The derivative's top legalizes before it plans its groups,
+       and the rows under the partitions, where the tree and repair still
+       put buffers, are served as a whole: 53 groups, 5.05%, worst 286.2 um.
+     - the spare check at the top with its bad inputs (run R30)
+   * - DR-102
+     - Legalization moved five output port buffers of the partition's
+       north-west corner 60 to 130 um from their pins, where the groups had
+       been planned, up to 327.4 um from the nearest group against the
+       200 um bound.
+     - medium
+     - Closed. The derivative's partition adds a group beside each cell over
+       190 um from the nearest after legalization, and legalizes again: one
+       group was added, 44 in all (3.05%), worst 173.1 um.
+     - the spare check at the partition with its bad inputs (run R30)
 
 10 Release 1.4: port behaviour and eased checks
 ===============================================

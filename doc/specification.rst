@@ -2218,9 +2218,10 @@ outline that the sizing rule of sections 12.2 and 12.3 gives at NSS = 256.
 Releases 1.0 to 2.0 stay built and signed off by the same ``make signoff``.
 The derivative's sign-off configurations are ``layer_pair_s256`` and
 ``hitorg_s256``, and its files stand under s256/. The work has two steps.
-This section gives the first: the sources, the testbench, the outline and
-both levels placed and globally routed (run R28). The second routes, signs
-off and hands off the derivative.
+Sections 20.1 to 20.9 give the first: the sources, the testbench, the
+outline and both levels placed and globally routed (run R28). Sections
+20.10 and 20.11 give the second, which routes, signs off and hands off the
+derivative (run R30).
 
 20.1 Change
 -----------
@@ -2526,3 +2527,65 @@ keep over 2.3 ns, and the 256-to-1 count read, registered outside the loop,
 derate or port delay changed. The strip's busiest cut crosses 556 nets,
 47.0% of its Metal3 and Metal5 tracks, and the global routes take 19.6%
 of the strip's Metal3 and 23.9% of its Metal5 track length.
+
+20.10 Routed levels
+-------------------
+
+Both levels are routed with the first step's settings and four more, each
+set only in the derivative's settings files, so that the released levels
+rebuild unchanged. They mend what the first sign-off of the routed levels
+showed.
+
+- The partition's legalization moved five output port buffers of its
+  north-west corner 60 to 130 um from their pins, where the spare groups
+  had been planned, up to 327.4 um from the nearest group. A group is now
+  added beside each cell that legalization leaves over 190 um from the
+  nearest, and the partition is legalized again.
+- At the top, global placement drew 13 spill data port buffers along the
+  rows under the partitions from the middle channel's mouth to the west
+  end, 2,700 um from their pins, with their registers. The south port
+  buffers are now held at the sites nearest their pins through global
+  placement, and the rows are given to their region afterwards as before.
+- The top's spare groups were planned on the cells as global placement and
+  its repair left them, some in the notch and over the strip's blockage.
+  They are now planned on the legalized cells, and the rows under the
+  partitions, where the tree and repair still put buffers, are served as a
+  whole.
+- The rows under the partitions were fed from the channels' TopMetal1 alone,
+  along Metal1 rails up to 1,560 um long under ``u_pair0``. A TopMetal2 pair
+  of 4 um straps, 3 um apart, lies over those rows, centred between the
+  core's edge and the partitions, on TopMetal1 stubs below the partitions
+  every 59.32 um. The straps are narrower than 5 um, so TM2.bR does not
+  apply between them, and they stand 6.31 um from the wide straps. The
+  twelve taps stay on the wide straps.
+
+
+20.11 Figures of the routed levels
+----------------------------------
+
+The figures below come from run R30. The sign-off figures are those of the
+sign-off command with the release bars (the partition) and of its record
+run (the top), and the others those of the project's own checks on the
+same layouts.
+
+====================================  =========================  =========================
+Figure                                ``layer_pair_s256``        ``hitorg_s256``
+====================================  =========================  =========================
+setup slack, sign-off                 +0.312 ns                  +0.948 ns
+hold slack, sign-off                  +0.044 ns                  +0.046 ns
+setup and hold, flat timing           \-                         +0.771 ns, +0.046 ns
+``scan_en`` settling, scan shift      \-                         13.15 ns of its 18 ns budget
+power, workload                       50.6 mW                    243.6 mW, partitions included
+IR drop, sign-off, VDD and VSS        0.055%, 0.061%             0.49%, 0.39% (top share 1.1%)
+IR drop, both levels, 1.25 times      \-                         0.86% VDD, 0.71% VSS at the
+the larger load                                                  full load (limit 2%)
+clock slew, worst, slow corner        0.093 ns                   0.148 ns (limit 0.150 ns)
+cells placed, without fill, spares    27,438                     19,959
+spare groups, cells, share            44, 836, 3.05%             53, 1,007, 5.05%
+worst distance to a group             173.1 um (bound 200)       286.2 um (bound 300)
+scan chains                           4 of 1,047 to 1,048        16 of 1,276 to 1,278 flops
+                                      flops
+====================================  =========================  =========================
+
+The top's clock slew is within 2 ps of its limit, at the input of a
+repeater on the ``pclk`` tree (``clkrx_buf7983``) at the slow corner.

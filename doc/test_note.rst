@@ -142,24 +142,25 @@ A scan test runs the following steps.
 4. Hold ``rst_n`` and ``presetn`` high unless a pattern tests the resets.
 5. Set ``scan_en`` high and shift all chains for their full length, with ``clk``
    and ``pclk`` pulsed together at 25 MHz. The bits leaving ``scan_out`` are the
-   previous pattern's response. ``scan_en`` must rise at least 11.4 ns
-   before the first shift edge of ``clk`` and ``pclk``, and not before the
-   last capture edge.
+   previous pattern's response. ``scan_en`` must rise at least the
+   settling time below before the first shift edge of ``clk`` and ``pclk``,
+   and not before the last capture edge.
 6. Set ``scan_en`` low and apply the capture pulses, on ``clk`` at 117.6 MHz and
    on ``pclk`` at 50 MHz for an at-speed pattern. A pattern that writes and
    reads a macro takes three ``clk`` pulses (section 11). ``scan_en`` must fall
-   at least 11.4 ns before the first capture edge of ``clk`` and
-   ``pclk``, and not before the last shift edge.
+   at least the settling time below before the first capture edge of ``clk``
+   and ``pclk``, and not before the last shift edge.
 7. Repeat from step 5 for each pattern.
 8. Leave by asserting ``trst_n`` or loading ``IDCODE``, which lowers
    ``test_mode``, then reset the block as in step 1 before functional use.
 
-The settling time of steps 5 and 6 comes from flat timing in scan shift at
-the slow corner, which times ``scan_en`` against its 18 ns budget, counted
-from the registers' mean clock arrival: release 1.4 needs 11.35 ns and
-release 2.1 10.94 ns (run R29). The derivative's figure comes with its own
-checks. The sign-off of the releases before 1.4 and 2.1 did not time
-``scan_en`` (the integration notes, section 12.2).
+The settling time of steps 5 and 6 is 11.4 ns for releases 1.4 and 2.1 and
+13.2 ns for release 3.0, whose larger die gives ``scan_en`` a longer tree.
+It comes from flat timing in scan shift at the slow corner, which times
+``scan_en`` against its 18 ns budget, counted from the registers' mean clock
+arrival: release 1.4 needs 11.35 ns and release 2.1 10.94 ns (run R29), and
+release 3.0 13.15 ns (run R30). The sign-off of the releases before 1.4 and
+2.1 did not time ``scan_en`` (the integration notes, section 12.2).
 
 7 MBIST from APB
 ================

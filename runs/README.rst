@@ -14,7 +14,8 @@ worse level's figure, an ECO row is release 1.1's top
 top's area, a grade row is the 125 MHz grade's two levels (at 8.000 ns) with
 the top's area, a derivative row is the 256-superstrip derivative's two
 levels (placed slack for setup, at global route for hold) with the top's
-area at global route, a mends row is the new tops of releases 1.4 and 2.1
+area at global route (R30: the sign-off command's figures and the routed
+top's area), a mends row is the new tops of releases 1.4 and 2.1
 (the worse top's figures), and a row of all levels covers every top. A dash means the
 figure does not exist at that stage or is not summed over levels.
 
@@ -46,6 +47,7 @@ R26    all         06d5e24  exit run, one kill  \+0.19  0      \+0.06  0        
 R27    all         5e1210e  exit run            \+0.19  0      \+0.06  0         0      401,387 um2
 R28    derivative  509bdfa  global route        \+0.05  0      \+0.05  0         \-     404,276 um2
 R29    mends       d367f78  sign-off PASS       \+0.32  0      \+0.04  0         0      406,513 um2
+R30    derivative  63def6b  sign-off PASS       \+0.31  0      \+0.04  0         0      399,814 um2
 =====  ==========  =======  ==================  ======  =====  ======  ========  =====  ==========
 
 The sign-off results of the last runs of each level are in the records
@@ -82,3 +84,4 @@ below and in the README's target table.
 - Exit run of the 125 MHz grade (R27)
 - The 256-superstrip derivative: sources, outline and trial (R28)
 - Spill, busy and reset mends, releases 1.4 and 2.1 (R29)
+- The derivative's routed levels signed off, release 3.0 (R30)

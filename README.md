@@ -18,6 +18,37 @@ that made the figures below are recorded in runs/.
 
 ## Status
 
+**Release 3.0, the 256-superstrip derivative, signed off at both levels on
+the layouts of commit 63def6b (run R30).** Its sources carry release 1.4's
+three mends. The sign-off command gave SIGNOFF PASS with the release bars at
+`layer_pair_s256` (setup +0.312 ns, hold +0.044 ns) and `hitorg_s256`
+(+0.948 ns, +0.046 ns, 243.6 mW, IR drop 0.49% on VDD and 0.39% on VSS of
+the top's 1.1% share), after a record run of each. Two causes of the top's
+earlier IR miss (1.65% on VDD) were mended in the derivative's settings
+alone, so the released levels are built as before: global placement had
+drawn 13 spill data port buffers and their registers 2,700 um west along
+the rows under the partitions, which were fed from the channels alone, so
+the south port buffers are now held at their sites through global
+placement and a TopMetal2 pair lies over those rows on TopMetal1 stubs
+below the partitions. The top's spare groups are planned on the legalized
+cells (53 groups, 5.05%, worst 286.2 um, against 63 and 6.08% when planned
+before legalization), and the partition adds a group beside each cell that
+legalization leaves past 190 um (44 groups, 3.05%, worst 173.1 um, against
+327.4 um at five port buffers before). Every own check of release 1.3 ran on
+the derivative's layouts with its bad input and passed, among them flat
+timing (+0.771 / +0.046 ns; `scan_en` settles 13.15 ns before the next
+edge), the IR drop of both levels added (0.86% of 2%), clock slew (148 ps of
+150 ps at the top), the gate-level scan, reset and MBIST runs with the
+derivative's IDs (7,239 and 7,462 cycles) and the macro and spill store pin
+campaigns (208 of 212, 137 of 170), and `make handoff-release-3.0` wrote
+and checked its views, its LEF check now held to the derivative's die. The
+design review adds DR-100 to DR-102 and closes DR-83 and DR-85
+(runs/r30_s256_routed.rst). No clean-clone `make signoff` has been run;
+later commits add checks, targets, documents and records, and change no
+layout script or setting.
+
+![The derivative's routed top: the TopMetal2 pair along the south edge, the strip's repeaters above the partitions](runs/hitorg_s256.png)
+
 **Releases 1.4 and 2.1, three mends of the top, at commit d367f78 (run
 R29).** Release 1.3's top had three faults at its ports, and its sign-off
 eased two checks (the design review, section 10): `spill_valid` waited for
@@ -62,8 +93,7 @@ change documents and records only.
 
 ![Release 1.4's routed top: the new top on release 1.2's partitions](runs/hitorg_r14.png)
 
-**Release 3.0, the 256-superstrip derivative, is open: its first step is
-done at commit 509bdfa (run R28).** It is release 1.3's function with 256
+**Release 3.0's first step, at commit 509bdfa (run R28).** It is release 1.3's function with 256
 superstrips per layer (every 8-bit ID in range, every word of the 16 bucket
 macros in use), at 117.6 MHz with every target of release 1.3, as a new
 die at both levels (the specification, section 20). `make s256-src` applies
@@ -92,20 +122,9 @@ the layout: this commit is its RTL freeze. The released levels rebuild
 byte-identical after the step's changes to shared scripts (105 of 105
 files against run R27). Its sources now take release 1.4's mends, and its
 twelve runs pass with the same coverage and mutant figures (run R29). The
-second step has begun in run R29: the partition is routed (`make
-s256-partition`) and gives SIGNOFF PASS with the release bars at
-`layer_pair_s256` (setup +0.313 ns, hold +0.045 ns), and the top is laid
-out on the routed partition's views in a build of its own (`make
-s256-final`; 57 spare groups, 5.48%, worst 287.2 um). The sign-off
-command's run on that top with `--record` passed every check but the IR
-drop: 1.65% on VDD and 1.50% on VSS against the top's 1.1% share, at repair
-buffers on the south edge under `u_pair0`, with 244 mW of power (release
-1.4's top: 198 mW, 0.74%); its run with the release bars was not started,
-and its rows in runs/signoff.csv were not written. The
-partition's spare check fails: five port buffers at its north-west corner
-stand 253.6 to 327.4 um from the nearest group, over the 200 um bound.
-Open for the second step: that distance, the own checks with their bad
-inputs, the hand-off and the exit run of all configurations.
+second step (runs R29 and R30) routes the partition (`make s256-partition`)
+and lays out the top on the routed partition's views in a build of its own
+(`make s256-final`); its figures are given above.
 
 ![The derivative's placed top: the larger die, the strip's repeaters along the partitions, the packet logic near the inner corner](runs/hitorg_s256_placed.png)
 
@@ -274,12 +293,25 @@ a spill word, `tap_tdo` after `trst_n`, the start's hold under traffic,
 STATUS during a run from release 1.3 on, and the road bound from an empty
 pipeline.
 
+Closed for the derivative's second step (release 3.0, run R30): both
+routed levels signed off with the release bars, their rows in
+runs/signoff.csv, the spare bounds met at both levels, the top's IR drop
+within its share, every own check of release 1.3 on both levels with its
+bad input (s256/own_checks.mk, s256/gates.mk), the hand-off of release 3.0
+with its checks, and findings DR-83, DR-85 and DR-100 to DR-102.
+
 Open, with the reason:
 
 - No clean-clone `make signoff` has been run since the mends. The figures
-  of releases 1.4 and 2.1 and of the derivative's partition come from the
-  working build at commit d367f78 (run R29), in which every sign-off run
-  named above passed with the release bars. The released configurations
+  of releases 1.4 and 2.1 come from the working build at commit d367f78
+  (run R29), and those of the derivative from the working build on the
+  layouts of commit 63def6b (run R30), in which every sign-off run named
+  above passed with the release bars. `make signoff` now holds the
+  derivative's stream too, after the grade's; it has not been run. The
+  released levels were not rebuilt against a reference build after run
+  R30's changes to shared layout scripts, each of which acts only where the
+  derivative's settings ask for it (see below for the result where it
+  ran). The released configurations
   were signed off again in the same build under the changed constraints and
   configurations: `layer_pair`, `hitorg`, `hitorg_spill_count`,
   `hitorg_spares` and `hitorg_idle_status` gave SIGNOFF PASS with the release
@@ -300,21 +332,17 @@ Open, with the reason:
   past 295 um, so their worst distances (286.3, 290.8 and 287.2 um) lie
   within 15 um of the 300 um bound; at 265 um each needed more than 6% of
   its cells.
-- The derivative (release 3.0) is open. Its partition is routed and
-  signed off and its top laid out on the routed partition (run R29); the
-  own checks with their bad inputs (gate-level MBIST with the derivative's
-  IDs, DR-83; the hand-off LEF check reading the level's outline, DR-85),
-  the hand-off and one clean `make signoff` at every configuration (DR-86)
-  remain. Its budget reports still read the trial's top, laid out against
-  budget views of the partition (DR-90).
-- The derivative's top misses its IR drop share (1.65% VDD, 1.50% VSS,
-  at most 1.1%) in the south band under `u_pair0`; its grid there needs
-  more feed before the top can be signed off.
-- The derivative's partition misses the spare groups' 200 um bound at five
-  output port buffers in its north-west corner (`output3252` at 327.4 um,
-  then 295.3, 264.0, 261.1 and 253.6 um). The flow's own report at
-  placement gave 171.9 um to its served points, so those buffers are not
-  among the points that its group placement serves.
+- The derivative's exit run, one clean `make signoff` at every
+  configuration (DR-86), has not been run. Its budget reports still read
+  the trial's top, laid out against budget views of the partition, and
+  were not repeated on the routed levels (DR-90).
+- The derivative's top has 148 ps of clock slew at a `pclk` repeater
+  (`clkrx_buf7983`) at the slow corner, 2 ps within the 150 ps limit, and
+  its spare groups' worst distance is 286.2 um of 300 um. Its `scan_en`
+  needs 13.2 ns of settling time, against 11.4 ns for releases 1.4 and
+  2.1 (the test note, section 6).
+- The derivative's own checks read the extraction of the top's record run;
+  its release run's SPEF files are the same but for their date line.
 - The derivative's reset budget window is narrow: the top's side at
   `u_pair0` moved between 3.32 and 4.29 ns from one placement to the next,
   while the partition allows 4.50 ns, and the budget is 4.4 ns (DR-91). The
@@ -489,6 +517,24 @@ measured (run R28), not sign-off figures.
 | Spare groups | 200 / 300 um, at most 3.5% / 6% | 43 groups, 2.93% / 60 groups, 5.74% | R28 |
 | Size | 54,000 and 28,000 placed cells at most | 28,735 and 21,009 cells globally routed with the spares (the block 135,949 and 17 macros) | R28 |
 
+The routed derivative's figures below are those of the sign-off command
+with the release bars and of the own checks (run R30).
+
+| Target | Specification | Measured, release 3.0 | Run |
+|---|---|---|---|
+| Setup at the slow corner | >= 0 at 8.503 ns | +0.312 ns partition, +0.948 ns top, +0.771 ns flat | R30 |
+| Hold at the fast corner | >= 0 | +0.044 ns partition, +0.046 ns top, +0.046 ns flat | R30 |
+| `scan_en` in scan shift | 18 ns budget, timed | settles 13.15 ns before the next edge | R30 |
+| Clock slew at every tree pin | <= 150 ps | 148 ps top, 93 ps partition (slow corner) | R30 |
+| MBIST, start to done, final netlist | <= 12,000 cycles | 7,239 (APB), 7,462 (TAP) | R30 |
+| IDs, final netlist | APB 0x4849_1003, IDCODE 0x1048_5001 | as specified | R30 |
+| Power, workload | - | 50.6 mW partition, 243.6 mW block | R30 |
+| IR drop | top share <= 1.1%, levels added <= 2% | 0.49% VDD, 0.39% VSS top; 0.86% worst sum at 1.25 x 308.1 mW (MBIST) | R30 |
+| Spare groups | 200 / 300 um, at most 3.5% / 6% | 44 groups, 3.05%, worst 173.1 um / 53 groups, 5.05%, worst 286.2 um | R30 |
+| Scan chains | 16, within 5% | 16 of 1,276 to 1,278 flops (0.16%) | R30 |
+| Channels, TopMetal2 spacing | <= 40 um, >= 5 um | 39.84 um, 6.31 um | R30 |
+| Size | 54,000 and 28,000 placed cells at most | 27,438 and 19,959 placed without fill and spares, 836 and 1,007 spare cells (the block 129,711 and 4,351, 17 macros) | R30 |
+
 Releases 1.4 and 2.1 have the targets of release 1.3 and of the grade. The
 table gives what the sign-off command and the own checks measured on their
 new tops in run R29; the partitions' figures are those of releases 1.2 and
@@ -577,17 +623,21 @@ it on the machine, and in 29 minutes (1,748 s) on a fresh clone of commit
 | `make g125-period-check`, `make g125-outline-check` | the grade's period check of every sign-off mode and its outline, pin and pin order check against release 1.3 (`-bad` for the bad inputs) |
 | `make flat-timing-g125`, `make gates-g125` and the rest of `OWN_CHECKS_G125` | release 1.3's own checks on the grade's layouts (g125/own_checks.mk), each with its `-bad` target |
 | `make handoff-release-2.1` | after the grade's sign-off: the grade's views, SDCs at 8.000 ns and spare tables in `build/handoff_2.1/`, with their checks |
-| `make s256-src` | release 3.0: the derivative's patched sources, testbench and design files at NSS = 256, over release 1.3's copy |
+| `make s256-src` | release 3.0: the derivative's patched sources, testbench and design files at NSS = 256, over release 1.4's copy |
 | `make signoff-hitorg_s256-function`, `make signoff-layer_pair_s256-function` | the sign-off command's lock, design, bench, coverage and mutants checks of the derivative at each level |
 | `make s256-partition`, `make s256-final` | the derivative's partition to GDS, abstract and timing views, and its top in `build/s256/final/` on the routed partition's views |
 | `make s256-layout` | the derivative's levels in `build/s256/layout/` (`S256_STAGES=...` for the stages), the top against the partition's trial LEF and budget views |
 | `make s256-trial` | the derivative's first step: both levels through global route, `budget-split-s256` placed and routed, `early-layer_pair_s256`, `early-hitorg_s256`, the partition's proof, `s256-outline-check` (`-bad`), `paths-s256` and `pictures-s256` |
+| `make signoff-layer_pair_s256`, `make signoff-hitorg_s256` | the sign-off command on the derivative's routed levels, with the release bars while nothing is pending |
+| `make flat-timing-s256`, `make gates-s256` and the rest of `OWN_CHECKS_S256` and `GATE_CHECKS_S256` | release 1.3's own checks on the derivative's layouts (s256/own_checks.mk, s256/gates.mk), each with its `-bad` target |
+| `make handoff-release-3.0` | after the derivative's sign-off: its views, SDCs and spare tables in `build/handoff_3.0/`, with their checks |
+| `make pictures-s256-routed` | the pictures of both routed derivative levels under runs/ |
 | `make budget-split-s256`, `make budget-split-s256-bad` | the derivative's budget report (`S256_SPLIT_STAGE=7_grt` for global route) and its bad input |
 | `make s256-fault-guard-bad` | the derivative's fault runs on a testbench copy whose traffic reaches the faulted superstrips, which must fail |
 | `make released-same SAME_REFERENCE=...` | the released levels' netlists, DEF, SPEF, Liberty, LEF and GDS compared with another build's (`-bad` for the bad input) |
 | `make reference-tables`, `make reference-tables-check` | CI's reference tables written from, or held to, a routed build of the released layouts |
 | `make idle-status` | release 1.3: the patched copy, its synthesis and cone list, and the metal-only gate edit of release 1.2's routed top to GDS, LEF and the spare table |
-| `make signoff` | every level from the checkout, the ECO, the spare stage, the gate edit, release 1.4's top and the grade's layouts, the sign-off command on `layer_pair`, `hitorg`, `hitorg_spill_count`, `layer_pair_spares`, `hitorg_spares`, `hitorg_idle_status`, `hitorg_r14`, `layer_pair_g125` and `hitorg_g125` (with the release bars while nothing is pending), release 1.4's own checks and hand-off in release 1.3's stream, the spare checks, the mask list and the own checks on all five tops with their bad inputs, in four streams (1.0 and 1.1, 1.2, 1.3, the grade with its phase report and hand-off) and three of gate-level runs; a summary in `build/signoff/summary.txt` |
+| `make signoff` | every level from the checkout, the ECO, the spare stage, the gate edit, release 1.4's top, the grade's and the derivative's layouts, the sign-off command on `layer_pair`, `hitorg`, `hitorg_spill_count`, `layer_pair_spares`, `hitorg_spares`, `hitorg_idle_status`, `hitorg_r14`, `layer_pair_g125`, `hitorg_g125`, `layer_pair_s256` and `hitorg_s256` (with the release bars while nothing is pending), release 1.4's own checks and hand-off in release 1.3's stream, the spare checks, the mask list and the own checks on all six tops with their bad inputs, in four streams (1.0 and 1.1, 1.2, 1.3, the grade with its phase report and hand-off followed by the derivative with its hand-off) and three of gate-level runs; a summary in `build/signoff/summary.txt` |
 | `make handoff` | after `make signoff`: release 1.3's hand-off views, spare table with the cells in service and mask list in `build/handoff/` and their checks (`make handoff-release-1.2`, `-1.1` and `-1.0` for the earlier releases') |
 | `make budget-split-g125` | after `make signoff`: the report of the grade partition's port budgets against the slack alone and across the edge, per port group (specification, section 19.6); `make budget-split` on release 1.0's levels or, with the `CHECKS_*` variables, any other |
 | `make gates`, `make gates-eco`, `make gates-spares`, `make gates-idle` | gate-level scan flush, scan capture, reset and MBIST simulations of release 1.0's, 1.1's, 1.2's and 1.3's final netlists (macro pin campaigns on 1.0 to 1.2) |
