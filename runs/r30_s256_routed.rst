@@ -6,9 +6,10 @@ The derivative's second step routes both levels with release 1.4's mends in
 their sources. Its first record run of the top (R29) failed only IR drop,
 and the partition failed its own spare check. Every run below read the
 layouts of the working build at commit 63def6b, the last commit that
-changes a layout script or setting; the checks and hand-off targets that
-they ran were committed after it, and later commits change documents and
-records only. No clean-clone ``make signoff`` ran in this record.
+changes a layout script or setting. The own checks, gate-level runs and
+hand-off ran from targets added in later commits, up to f24efb4, which read
+those layouts and rebuild nothing. No clean-clone ``make signoff`` ran in
+this record.
 
 1 Causes and mends
 ==================
@@ -118,7 +119,16 @@ default this release's, so the other releases' commands are unchanged).
 =================
 
 - The budget report on the routed levels (DR-90).
-- The exit run of all configurations from a clean clone (DR-86), and a
-  rebuild of the released levels against a reference build after this
-  record's changes to shared scripts. Each change is set by a setting that
-  only the derivative's settings files give.
+- The exit run of all configurations from a clean clone (DR-86).
+
+The released levels were rebuilt in a build of their own from commit
+a9764cf, after this record's changes to shared scripts, each of which acts
+only where a setting of the derivative's asks for it. The comparison now
+holds release 1.4's top as well:
+
+.. code-block:: text
+
+   make released-same SAME_REFERENCE=<run R29's working build>
+   same build: 124 of 124 files the same
+   make released-same-bad
+   same build: 1 of 2 files the same, 1 differ, 0 missing

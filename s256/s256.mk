@@ -394,7 +394,7 @@ s256-final: s256-partition
 # reference build (SAME_REFERENCE, such as an exit run's), after a change to a
 # shared script. The bad input is a copy of the reference's partition with one
 # DEF coordinate moved by one unit.
-SAME_FOLDERS := layer_pair hitorg eco_spill_count spares idle_status g125/layout
+SAME_FOLDERS := layer_pair hitorg eco_spill_count spares idle_status g125/layout r14/layout
 SAME_OUT     := $(BUILD)/checks/same_build
 
 .PHONY: released-same released-same-bad

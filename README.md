@@ -306,19 +306,22 @@ Open, with the reason:
   of releases 1.4 and 2.1 come from the working build at commit d367f78
   (run R29), and those of the derivative from the working build on the
   layouts of commit 63def6b (run R30), in which every sign-off run named
-  above passed with the release bars. `make signoff` now holds the
-  derivative's stream too, after the grade's; it has not been run. The
-  released levels were not rebuilt against a reference build after run
-  R30's changes to shared layout scripts, each of which acts only where the
-  derivative's settings ask for it (see below for the result where it
-  ran). The released configurations
-  were signed off again in the same build under the changed constraints and
-  configurations: `layer_pair`, `hitorg`, `hitorg_spill_count`,
-  `hitorg_spares` and `hitorg_idle_status` gave SIGNOFF PASS with the release
-  bars, after their timing figures were recorded again (`scan_en` adds
-  timed endpoints and takes one exception away). The first run of
+  above passed with the release bars. In run R29's build the released
+  configurations were also signed off again under the changed constraints
+  and configurations: `layer_pair`, `hitorg`, `hitorg_spill_count`,
+  `hitorg_spares` and `hitorg_idle_status` gave SIGNOFF PASS with the
+  release bars, after their timing figures were recorded again (`scan_en`
+  adds timed endpoints and takes one exception away). The first run of
   `hitorg_spares` was killed by the kernel for memory, with three other
-  top-level runs beside it, and passed when run again.
+  top-level runs beside it, and passed when run again. `make signoff` now
+  holds the derivative's stream too, after the grade's; it has not been
+  run.
+- Run R30 changes shared layout scripts, each change acting only where the
+  derivative's settings ask for it. The released levels (the builds of
+  releases 1.0 to 1.4 and of the grade) were rebuilt in a build of their
+  own from commit a9764cf and equal those of run R29's working build
+  (`make released-same`, 124 of 124 files, release 1.4's top among them;
+  its bad input fails); they were not signed off again.
 - Releases 1.4 and 2.1 keep the IDs of releases 1.3 and 2.0, so software
   cannot tell a mended part from an earlier one by its ID. The earlier
   releases keep the faults; the integration notes, section 12.2, give them
@@ -601,7 +604,9 @@ commit 4af9a41). With the derivative's steps it passed in 23 minutes
 release 1.4's steps it passed in 49 minutes on a fresh clone of commit
 e511968, with three sign-off runs and the gate-level runs of run R29 beside
 it on the machine, and in 29 minutes (1,748 s) on a fresh clone of commit
-6bcfdbb with nothing beside it.
+6bcfdbb with nothing beside it. With the derivative's second step it passed
+in 31 minutes (1,859 s) on a fresh clone of commit dc881c5, with a rebuild
+of the released layouts beside it.
 
 | Command | What it builds |
 |---|---|
