@@ -35,7 +35,7 @@ cells (53 groups, 5.05%, worst 286.2 um, against 63 and 6.08% when planned
 before legalization), and the partition adds a group beside each cell that
 legalization leaves past 190 um (44 groups, 3.05%, worst 173.1 um, against
 327.4 um at five port buffers before). Every own check of release 1.3 ran on
-the derivative's layouts with its bad input and passed, among them flat
+the derivative's layouts and passed, and each bad input failed, among them flat
 timing (+0.771 / +0.046 ns; `scan_en` settles 13.15 ns before the next
 edge), the IR drop of both levels added (0.86% of 2%), clock slew (148 ps of
 150 ps at the top), the gate-level scan, reset and MBIST runs with the
