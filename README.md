@@ -606,7 +606,9 @@ e511968, with three sign-off runs and the gate-level runs of run R29 beside
 it on the machine, and in 29 minutes (1,748 s) on a fresh clone of commit
 6bcfdbb with nothing beside it. With the derivative's second step it passed
 in 31 minutes (1,859 s) on a fresh clone of commit dc881c5, with a rebuild
-of the released layouts beside it.
+of the released layouts beside it, and in 31 minutes (1,844 s) on a fresh
+clone of commit f99f47d with nothing beside it; the one commit after it
+changes this README only.
 
 | Command | What it builds |
 |---|---|
