@@ -1406,8 +1406,8 @@ message. The findings are listed below.
        while the output buffer's second entry is free, whatever
        ``spill_ready`` does, and the capture gate is enabled by that or by
        MBIST. ``spill_ready`` only takes the output word, so ``spill_valid``
-       rises within the spill path's latency and holds until the transfer,
-       with one word per cycle while ``spill_ready`` is high.
+       rises within the spill path's latency and holds until the transfer.
+       The specification, section 6, gives the stream's rate.
      - testbench run ``spill``: ``spill_ready`` low for 400 cycles after a
        spill, and a consumer that raises ``spill_ready`` only while
        ``spill_valid`` is high; both fail on release 1.3's RTL in ``make

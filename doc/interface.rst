@@ -574,8 +574,10 @@ The cases on the spill path are resolved as follows.
        empty, ``spill_valid`` rises 9 cycles after the spilling hit and holds
        with its word until the transfer. A consumer that raises
        ``spill_ready`` only once it sees ``spill_valid`` receives every word.
-       While ``spill_ready`` is high, one
-       word leaves in every cycle.
+       While ``spill_ready`` is high, one word leaves in every cycle,
+       except that after ``spill_ready`` has been low, ``spill_valid`` can be
+       low for up to two cycles once the output buffer's two words have
+       left.
    * - ``spill_ready`` low
      - ``spill_valid`` and ``spill_data`` hold. The store fills (512 words),
        then the arbiters stop, then the spill FIFO of each spilling layer fills

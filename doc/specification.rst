@@ -339,8 +339,10 @@ read and capture stages advance, while the buffer's second entry is free
 takes the word at the output. ``spill_valid`` therefore rises 9 cycles after a
 spilling hit even while ``spill_ready`` is low, and holds with its word until
 the transfer, and while ``spill_ready`` is high one word leaves in every
-cycle. A held read cycle drives the store's ``B_MEN`` low and holds its
-capture register through the capture clock gate, as on the road side.
+cycle, except that after ``spill_ready`` has been low, ``spill_valid`` can be
+low for up to two cycles once the output buffer's two words have left. A held
+read cycle drives the store's ``B_MEN`` low and holds its capture register
+through the capture clock gate, as on the road side.
 
 Backpressure moves upstream in three steps. When ``spill_ready`` is low, the
 store fills. When the store is full, the arbiters stop. When a layer's spill

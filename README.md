@@ -49,6 +49,21 @@ layout script or setting.
 
 ![The derivative's routed top: the TopMetal2 pair along the south edge, the strip's repeaters above the partitions](runs/hitorg_s256.png)
 
+**The spill stream's rate, documents only.** The specification, section 6,
+and the interface specification, section 8.2, say that while `spill_ready`
+is high one word leaves in every cycle, except that after `spill_ready` has
+been low, `spill_valid` can be low for up to two cycles once the output
+buffer's two words have left. That holds for releases 1.4, 2.1 and 3.0,
+which share the mended spill arbiter: its read side fetches only while the
+output buffer's second entry is free, so words that reach the store while
+the buffer is full wait two cycles for the read and capture stages once it
+drains. No word is lost, repeated or reordered, and a continuous backlog
+still streams one word per cycle. The arbiter's comment in
+r14/mends.patch now leaves the rate to the specification. The patched
+spill arbiter differs from the earlier patch's in those four comment lines
+alone, with every line number kept (compared with `diff`); no synthesis,
+new test or layout run was made for it, and every figure here stands.
+
 **Releases 1.4 and 2.1, three mends of the top, at commit d367f78 (run
 R29).** Release 1.3's top had three faults at its ports, and its sign-off
 eased two checks (the design review, section 10): `spill_valid` waited for
