@@ -231,7 +231,7 @@ CI           := $(BUILD)/ci
 
 include flow/common/reference.mk
 
-ci: ci-function ci-flow ci-early ci-wrap ci-spares ci-r14 ci-g125 ci-g125-early ci-s256 ci-s256-early
+ci: ci-function ci-flow ci-early ci-wrap ci-spares ci-verdict ci-r14 ci-g125 ci-g125-early ci-s256 ci-s256-early
 
 # Testbench, design files and mutants on the RTL, and the testbench of
 # release 1.1 on its patched copy. The mutant run keeps few of its jobs busy
@@ -262,6 +262,10 @@ ci-function: eco-src idle-src
 # Release 1.1's counter across 2^32, which its testbench cannot reach
 .PHONY: ci-wrap
 ci-wrap: spill-wrap spill-wrap-bad
+
+# The verdict of a whole sign-off run on small runs
+.PHONY: ci-verdict
+ci-verdict: signoff-verdict-check
 
 # Release 1.2's spare check on a small generated layout and its two bad
 # copies, since CI builds no routed layout
@@ -317,8 +321,10 @@ tables: $(TABLES_TOP)/final.def $(TABLES_TOP)/scan_chains.txt $(LP)/layer_pair.l
 # top, the sign-off command on each, and the project's own checks of what the
 # command does not measure on both tops, each of them also on its bad input.
 # Every step runs even when one before it fails, and the summary names each
-# step's outcome; the target fails unless every step passed. The gate-level
-# log is build/signoff/gates.log.
+# step's outcome. The verdict (build/signoff/verdict.txt) names each failed
+# step, and a listed miss (flow/checks/listed_misses.txt) with its figure; the
+# target fails unless every step passed, so a listed miss fails it too. The
+# gate-level log is build/signoff/gates.log.
 OWN_CHECKS := check-floorplan-layer_pair-final check-floorplan-layer_pair-bad \
               flat-timing flat-timing-bad tm2-spacing ir-load ir-load-bad clock-slew clock-slew-bad cell-count
 
@@ -335,13 +341,24 @@ SPARE_CHECKS := spare-check-layer_pair spare-check-layer_pair-bad spare-check-hi
 GATE_CHECKS := gates gates-bad gates-eco gates-eco-bad
 
 # $(call signoff_steps,STEPS,SUMMARY): runs each step even when one before it
-# fails, and adds its outcome to the summary
+# fails, and adds its outcome to the summary. Every line that a step prints
+# starts with the step's name in brackets. A step whose name ends in -bad runs
+# bad inputs: the FAIL and ERROR lines of their runs are the failures that the
+# step demands, and the step passes only when each bad input fails as it must.
 define signoff_steps
 for step in $(1); do \
-	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; fi; \
+	    case $$step in *-bad) echo "[$$step] bad inputs, each of which must fail; the step passes when they all do";; esac; \
+	    { if $(MAKE) --no-print-directory $$step 2>&1; then result=passed; else result=FAILED; fi; \
+	      echo $$result > $(SIGNOFF_RESULTS)/$$step; } | sed -u "s|^|[$$step] |"; \
+	    result=$$(cat $(SIGNOFF_RESULTS)/$$step 2>/dev/null || echo FAILED); \
 	    echo "$$step $$result" | tee -a $(2); \
 	done
 endef
+SIGNOFF_RESULTS = $(BUILD)/signoff/results
+
+# The run's verdict: every failed step, a listed miss with its figure, and the
+# counts; it fails unless every step passed
+SIGNOFF_VERDICT = python3 flow/checks/signoff_summary.py --misses flow/checks/listed_misses.txt --build $(BUILD)
 
 # Releases 1.0 and 1.1 in one stream, release 1.2 in a second and releases
 # 1.3 and 1.4 in a third, which starts once the 1.2 partition's run has
@@ -360,7 +377,8 @@ SIGNOFF_ALL_STEPS      := $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_1_2_PART) $(SIGNO
 
 signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status r14-layout g125-src g125-layout g125-spares \
          s256-final
-	@start=$$(date +%s); mkdir -p $(BUILD)/signoff; \
+	@start=$$(date +%s); rm -rf $(SIGNOFF_RESULTS); mkdir -p $(BUILD)/signoff $(SIGNOFF_RESULTS); \
+	$(SIGNOFF_VERDICT) --clear-reports || exit 1; \
 	for part in summary_1_1 summary_1_2 summary_1_3 gates_summary gates_spares_summary summary_g125 \
 	    gates_g125_summary summary_s256 gates_s256_summary; do \
 	    : > $(BUILD)/signoff/$$part.txt; \
@@ -399,10 +417,10 @@ signoff: layer_pair hitorg eco-spill_count $(EC)/hitorg.lef spares idle-status r
 	    $(BUILD)/signoff/gates_spares_summary.txt $(BUILD)/signoff/summary_g125.txt \
 	    $(BUILD)/signoff/gates_g125_summary.txt $(BUILD)/signoff/summary_s256.txt \
 	    $(BUILD)/signoff/gates_s256_summary.txt; \
-	echo "[signoff] $$(grep -c ' passed$$' $(BUILD)/signoff/summary.txt) steps passed," \
-	    "$$(grep -c ' FAILED$$' $(BUILD)/signoff/summary.txt) failed, in $$(( $$(date +%s) - start )) s" \
-	    | tee -a $(BUILD)/signoff/summary.txt; \
-	[ $$(grep -c ' passed$$' $(BUILD)/signoff/summary.txt) = $$(echo $(SIGNOFF_ALL_STEPS) | wc -w) ]
+	status=0; $(SIGNOFF_VERDICT) --summary $(BUILD)/signoff/summary.txt --steps "$(SIGNOFF_ALL_STEPS)" \
+	    --seconds $$(( $$(date +%s) - start )) > $(BUILD)/signoff/verdict.txt || status=$$?; \
+	cat $(BUILD)/signoff/verdict.txt; \
+	exit $$status
 
 # Whole sign-off of each level, outside CI. With nothing pending the release
 # bars apply. SIGNOFF_FLAGS=--record writes the run's figures to

@@ -78,3 +78,27 @@ cell-count: $(CELL_COUNT_BUILD)
 	@mkdir -p $(dir $(CELL_COUNT_OUT))
 	python3 flow/checks/cell_count.py layer_pair=$(CELL_COUNT_PART)/layer_pair.def hitorg=$(CELL_COUNT_TOP)/final.def \
 	    --copies layer_pair=4 $(CELL_COUNT_FLAGS) | tee $(CELL_COUNT_OUT)
+
+# ------------------------------------------------------------------------------
+# The verdict of a whole sign-off run
+# ------------------------------------------------------------------------------
+
+# Small runs, each of which must get its exit status and name its outcome:
+# all steps passed, a listed miss, a failure that is not listed, a listed miss
+# without its report or that passed, a step without an outcome, a stray line.
+VERDICT_CASES := $(BUILD)/checks/signoff_verdict
+
+.PHONY: signoff-verdict-check
+signoff-verdict-check:
+	@rm -rf $(VERDICT_CASES); mkdir -p $(VERDICT_CASES)
+	@echo "[checks] verdict of a sign-off run on small runs"
+	@status=0; for name in $$(python3 tests/cases/signoff_verdict_cases.py $(VERDICT_CASES)); do \
+	    case=$(VERDICT_CASES)/$$name; \
+	    python3 flow/checks/signoff_summary.py --summary $$case/summary.txt --steps "$$(cat $$case/steps.txt)" \
+	        --misses $$case/misses.txt --build $$case/build > $$case/verdict.txt 2>&1 && got=0 || got=$$?; \
+	    want=$$(sed -n 1p $$case/expected.txt); line=$$(sed -n 2p $$case/expected.txt); \
+	    if [ $$got = $$want ] && grep -q -F -- "$$line" $$case/verdict.txt; then \
+	        echo "case $$name: exit $$got as expected"; \
+	    else echo "case $$name: exit $$got, expected $$want with '$$line', see $$case/verdict.txt"; status=1; fi; \
+	done; \
+	[ $$status = 0 ] && echo "PASS signoff verdict: every case as expected" || { echo "FAIL signoff verdict"; exit 1; }
