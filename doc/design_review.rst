@@ -31,7 +31,9 @@ work (DR-62 to DR-67), are given in section 7. The plan's section 14, the
 its findings (DR-82 to DR-86), with those of the derivative's first step,
 are given in section 9. Three faults of the ports and two eased checks found
 in release 1.3's top, and one more from the first sign-off of their fix
-(DR-94 to DR-99), are given in section 10.
+(DR-94 to DR-99), are given in section 10. One fault of the whole sign-off
+run's output, found in a run from a clean checkout (DR-103), is given in
+section 11.
 
 2 Findings
 ==========
@@ -1475,3 +1477,37 @@ message. The findings are listed below.
        them against ``clk`` and ``pclk`` for each capture, which scan
        capture mode times.
      - the crossing check (run R29)
+
+11 The whole sign-off run
+=========================
+
+``make signoff`` runs every sign-off step of every release in streams and
+ends in one outcome per step. The finding is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 34 15
+
+   * - ID
+     - Case
+     - Severity
+     - Resolution
+     - Test
+   * - DR-103
+     - The run's output cannot tell the listed miss from a failure. A run
+       from a clean checkout exits with 2 and prints, among its passing
+       steps, the FAIL and ERROR lines of the bad inputs that those steps
+       demand (flat timing at a 9 ns uncertainty, a spill counter that
+       stops at 2^32 - 1), untagged, and ends with a count of failed steps
+       alone. The one failed step is the partition's spare check, the
+       listed miss DR-54, which the output does not name as such.
+     - minor
+     - Fixed. Every line that a step prints starts with the step's name,
+       a step that runs bad inputs opens with a line saying that they must
+       fail, and the run ends in a verdict that names each failed step and
+       gives a listed miss with its finding and the FAIL lines of its
+       report. A listed miss still fails the run; the verdict also fails
+       on a step without an outcome, a stray summary line, a listed miss
+       without its report and a listed miss that passes.
+     - ``signoff-verdict-check`` (seven small runs, six of which must
+       fail) and a run from a clean checkout (run R32)

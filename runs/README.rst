@@ -48,6 +48,7 @@ R27    all         5e1210e  exit run            \+0.19  0      \+0.06  0        
 R28    derivative  509bdfa  global route        \+0.05  0      \+0.05  0         \-     404,276 um2
 R29    mends       d367f78  sign-off PASS       \+0.32  0      \+0.04  0         0      406,513 um2
 R30    derivative  63def6b  sign-off PASS       \+0.31  0      \+0.04  0         0      399,814 um2
+R32    all         ca77238  exit run, 1 listed  \-      \-     \-      \-        \-     \-
 =====  ==========  =======  ==================  ======  =====  ======  ========  =====  ==========
 
 The sign-off results of the last runs of each level are in the records
@@ -85,3 +86,4 @@ below and in the README's target table.
 - The 256-superstrip derivative: sources, outline and trial (R28)
 - Spill, busy and reset mends, releases 1.4 and 2.1 (R29)
 - The derivative's routed levels signed off, release 3.0 (R30)
+- The whole sign-off run from a clean clone, with its verdict (R32)

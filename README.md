@@ -18,6 +18,29 @@ that made the figures below are recorded in runs/.
 
 ## Status
 
+**`make signoff` fails at one step, the listed spare miss (run R32).**
+`make signoff` from a clean clone of commit ca77238 ran its 133 steps in
+20,398 s after the builds: 132 passed and one failed,
+`spare-check-layer_pair`, release 1.2's partition spare check, whose
+distance item finds 3 of 19,659 logic cells beyond the 200 um bound, worst
+265.2 um at `load_slew6060`. That is the listed miss DR-54 (see the list of
+weaknesses below), so the target exits with 2. The run ends in a verdict
+(also in `build/signoff/verdict.txt`) that names each failed step, gives a
+listed miss (flow/checks/listed_misses.txt) with the FAIL lines of its
+report, and says whether any failure is not listed; here it said "the steps
+that failed are the listed misses". Every line that a step prints starts
+with the step's name in brackets. A step whose name ends in `-bad` runs bad
+inputs that must fail, so it prints their FAIL and ERROR lines and passes
+only when each of them fails: `[flat-timing-bad] FAIL flat timing func slow
+setup -8.012 hold -8.739 ns` is the run at a 9 ns clock uncertainty, and
+the `SPILL_COUNT` errors and `BENCH FAIL (20 errors)` of `spill-wrap-bad`
+are a counter that stops at 2^32 - 1. Every sign-off configuration gave
+SIGNOFF PASS with the release bars in that run. Used memory peaked at 43.2
+GB of 47 GB (sampled every 30 s), with CI beside the builds at the start.
+CI passed in 27 minutes on a fresh clone of commit ca77238, beside that
+run's builds; later commits change documents and records only
+(runs/r32_signoff_verdict.rst).
+
 **Release 3.0, the 256-superstrip derivative, signed off at both levels on
 the layouts of commit 63def6b (run R30).** Its sources carry release 1.4's
 three mends. The sign-off command gave SIGNOFF PASS with the release bars at
@@ -43,9 +66,8 @@ derivative's IDs (7,239 and 7,462 cycles) and the macro and spill store pin
 campaigns (208 of 212, 137 of 170), and `make handoff-release-3.0` wrote
 and checked its views, its LEF check now held to the derivative's die. The
 design review adds DR-100 to DR-102 and closes DR-83 and DR-85
-(runs/r30_s256_routed.rst). No clean-clone `make signoff` has been run;
-later commits add checks, targets, documents and records, and change no
-layout script or setting.
+(runs/r30_s256_routed.rst). The clean-clone `make signoff` of run R32,
+above, signed off every configuration with the release bars.
 
 ![The derivative's routed top: the TopMetal2 pair along the south edge, the strip's repeaters above the partitions](runs/hitorg_s256.png)
 
@@ -444,9 +466,12 @@ Open, with the reason:
   the wires between the bands. No group can stand within their bound
   without moving them, which the release must not do. The partition's
   spare check (`make spare-check-layer_pair`) fails its distance item on
-  them and stays in `make signoff` as a failing step (the design review,
-  DR-54; the specification, section 17.7). The top meets its 300 um bound
-  (worst 298.3 um).
+  them (3 of 19,659 logic cells beyond 200 um, worst 265.2 um at
+  `load_slew6060`, then 262.3 um and 209.7 um) and stays in `make signoff`
+  as a failing step, so that `make signoff` exits non-zero; its verdict
+  names the step as the listed miss with that line of its report (the
+  design review, DR-54; the specification, section 17.7). The top meets
+  its 300 um bound (worst 298.3 um).
 - Release 1.3 takes six cells out of groups 11 and 12, so the top no longer
   has a whole group within 300 um of every logic cell: 933 cells are beyond
   it (worst 554.3 um), and 312 beyond 300 um of a free `a21oi` or `inv_2`
@@ -601,7 +626,8 @@ its bad input; its lock, design and bench checks of release 1.4, beside the
 new tests on release 1.3's RTL (`make r14-tests-before`) and their bad
 input; its lock, design and bench checks of the 125 MHz grade's and of the
 derivative's two configurations; the spare check on a small
-generated layout and its two bad copies; takes the partition through
+generated layout and its two bad copies; the verdict of a whole sign-off
+run on seven small runs, six of which must fail; takes the partition through
 placement, proves the placed netlist equal to the RTL and holds it to the
 floorplan and scan targets; and runs the sign-off command's early checks of
 both levels of release 1.0, of the grade (with its period check and bad
@@ -659,7 +685,7 @@ changes this README only.
 | `make released-same SAME_REFERENCE=...` | the released levels' netlists, DEF, SPEF, Liberty, LEF and GDS compared with another build's (`-bad` for the bad input) |
 | `make reference-tables`, `make reference-tables-check` | CI's reference tables written from, or held to, a routed build of the released layouts |
 | `make idle-status` | release 1.3: the patched copy, its synthesis and cone list, and the metal-only gate edit of release 1.2's routed top to GDS, LEF and the spare table |
-| `make signoff` | every level from the checkout, the ECO, the spare stage, the gate edit, release 1.4's top, the grade's and the derivative's layouts, the sign-off command on `layer_pair`, `hitorg`, `hitorg_spill_count`, `layer_pair_spares`, `hitorg_spares`, `hitorg_idle_status`, `hitorg_r14`, `layer_pair_g125`, `hitorg_g125`, `layer_pair_s256` and `hitorg_s256` (with the release bars while nothing is pending), release 1.4's own checks and hand-off in release 1.3's stream, the spare checks, the mask list and the own checks on all six tops with their bad inputs, in four streams (1.0 and 1.1, 1.2, 1.3, the grade with its phase report and hand-off followed by the derivative with its hand-off) and three of gate-level runs; a summary in `build/signoff/summary.txt` |
+| `make signoff` | every level from the checkout, the ECO, the spare stage, the gate edit, release 1.4's top, the grade's and the derivative's layouts, the sign-off command on `layer_pair`, `hitorg`, `hitorg_spill_count`, `layer_pair_spares`, `hitorg_spares`, `hitorg_idle_status`, `hitorg_r14`, `layer_pair_g125`, `hitorg_g125`, `layer_pair_s256` and `hitorg_s256` (with the release bars while nothing is pending), release 1.4's own checks and hand-off in release 1.3's stream, the spare checks, the mask list and the own checks on all six tops with their bad inputs, in four streams (1.0 and 1.1, 1.2, 1.3, the grade with its phase report and hand-off followed by the derivative with its hand-off) and three of gate-level runs; every line that a step prints starts with the step's name, and a `-bad` step's FAIL and ERROR lines are its bad inputs' failures, which it demands; a summary in `build/signoff/summary.txt` and the verdict in `build/signoff/verdict.txt`, which names each failed step and gives a listed miss (flow/checks/listed_misses.txt) with its figure; it exits non-zero while any step fails, the listed miss DR-54 included |
 | `make handoff` | after `make signoff`: release 1.3's hand-off views, spare table with the cells in service and mask list in `build/handoff/` and their checks (`make handoff-release-1.2`, `-1.1` and `-1.0` for the earlier releases') |
 | `make budget-split-g125` | after `make signoff`: the report of the grade partition's port budgets against the slack alone and across the edge, per port group (specification, section 19.6); `make budget-split` on release 1.0's levels or, with the `CHECKS_*` variables, any other |
 | `make gates`, `make gates-eco`, `make gates-spares`, `make gates-idle` | gate-level scan flush, scan capture, reset and MBIST simulations of release 1.0's, 1.1's, 1.2's and 1.3's final netlists (macro pin campaigns on 1.0 to 1.2) |
