@@ -1,6 +1,6 @@
-==============================================================
+===============================================================
 R32 The whole sign-off run from a clean clone, with its verdict
-==============================================================
+===============================================================
 
 ``make signoff`` from a clean clone of commit ca77238, the commit that tags
 each step's lines and ends the run in a verdict, on this machine, with CI
